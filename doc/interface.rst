@@ -358,6 +358,11 @@ clear. After release the ingress drops beats until a first beat. A register
 access that is in flight is not acknowledged during the reset and completes
 after it, against the reset values.
 
+A register access whose acknowledge has already left the ``clk`` side when
+``rst_n`` asserts is still acknowledged on ``ctrl_clk``, with the read data
+captured on ``ctrl_clk`` before the reset. A write in that window is lost to
+the reset.
+
 ``ctrl_rst_n`` alone resets the control side of the register port. ``reg_ack``
 drops at once. An access in flight is either performed once or not at all. The
 configuration on ``clk`` is kept. After release the port takes a new request

@@ -276,6 +276,9 @@ def hypothesis_score(scaled, exponent, hypothesis):
 # Configuration
 
 class Config:
+    """Configuration as the block uses it: report_length in beats (the
+    REPORT_LENGTH register plus one), subbands as written (0 is taken as 1)."""
+
     def __init__(self):
         self.report_length = 200
         self.subbands = 13
@@ -303,6 +306,16 @@ def cqi(total, count, thresholds):
     return level
 
 
+def sum_scale(most_samples):
+    """Right shift of every score added into the subband sums: the least n
+    with most_samples <= 21 * 2^n, since 21 rank-2 scores of at most 3072 fit
+    in 16 bits."""
+    scale = 0
+    while most_samples > 21 << scale:
+        scale += 1
+    return scale
+
+
 def process_report(samples, subbands, config, sequence):
     """samples: stored (word) values in arrival order, each with a subband
     below `subbands`. Returns the report beats."""
@@ -312,14 +325,19 @@ def process_report(samples, subbands, config, sequence):
         scaled, exponent = normalize(matrix, noise)
         prepared.append((scaled, exponent, tag & 0xF))
 
-    # Search: 16-bit saturating subband sums
+    # Search: 16-bit saturating subband sums, scores scaled down so that the
+    # fullest subband cannot saturate
+    counts = [0] * MAX_SUBBANDS
+    for scaled, exponent, subband in prepared:
+        counts[subband] += 1
+    scale = sum_scale(max(counts))
     sums = {}
     counts = [0] * MAX_SUBBANDS
     for scaled, exponent, subband in prepared:
         first = counts[subband] == 0
         counts[subband] += 1
         for hypothesis in range(HYPOTHESES):
-            score = hypothesis_score(scaled, exponent, hypothesis)
+            score = hypothesis_score(scaled, exponent, hypothesis) >> scale
             key = (subband, hypothesis)
             sums[key] = score if first else min(sums[key] + score, SAT16)
     written = [counts[s] > 0 for s in range(MAX_SUBBANDS)]
@@ -445,7 +463,7 @@ class Ingress:
             self.samples = []
             self.beats = 0
             self.length = config.report_length
-            self.subbands = config.subbands
+            self.subbands = max(config.subbands, 1)
         elif not self.framed:
             self.unframed_beats = min(self.unframed_beats + 1, SAT16)
             return None
