@@ -57,7 +57,7 @@ first plan's one-column-per-hypothesis lanes.
    * - R8
      - low
      - A per-sample exponent does not fit a 384-bit register, and a zero noise variance has no scale.
-     - The broadcast register carries a 5-bit block exponent beside the 384 bits (the noise exponent plus a lift that brings the sample's largest value to 11 bits), and a zero variance is taken as 1.
+     - The broadcast register carries a 3-bit exponent beside the 384 bits, and a zero variance is taken as 1.
      - ``test=corners``: noise 0 and 0xFFFF and an SNR sweep.
    * - R9
      - high

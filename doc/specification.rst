@@ -119,7 +119,7 @@ says "rounded", and otherwise floors.
    * - Noise variance
      - v = max(noise, 1)
      - 16 bits
-   * - Noise exponent
+   * - Block exponent
      - s = floor(msb(v) / 2), 0 to 7
      - 3 bits
    * - Table index
@@ -128,56 +128,41 @@ says "rounded", and otherwise floors.
    * - Inverse square root
      - r = round(2048 sqrt(32 / i)), 1028 to 2048
      - 12 bits
-   * - Lift
-     - t = 11 - bitlength(OR of all m), m = x for x >= 0 and -x - 1 for x < 0 over the 32 I and Q values; 11 for an all-zero matrix
-     - 4 bits
-   * - Block exponent
-     - x = s + t, 0 to 18
-     - 5 bits
    * - Scaled matrix
-     - hs = ((h << t) r + 1024) >> 11 for each I and Q
+     - hs = (h r + 1024) >> 11 for each I and Q
      - 12 bits signed
    * - Rotation by k x 11.25 degrees
-     - ((a C_f - b S_f + 64) >> 7, (a S_f + b C_f + 64) >> 7) with f = k mod 8, then j^(k div 8)
+     - ((x C_f - y S_f + 64) >> 7, (x S_f + y C_f + 64) >> 7) with f = k mod 8, then j^(k div 8)
      - 13 bits signed
    * - Beam on one polarization
-     - A = (hs_0 + rot(hs_1, m) + rot(hs_2, 2m) + rot(hs_3, 3m) + 4) >> 3
-     - 12 bits signed
+     - A = (hs_0 + rot(hs_1, m) + rot(hs_2, 2m) + rot(hs_3, 3m) + 2) >> 2
+     - 13 bits signed
    * - 8-port column
      - c = (A + j^q B + 4) >> 3 for each receive antenna
-     - 10 bits signed
+     - 11 bits signed
    * - 4-port column
-     - c = (hs_0 + t_1 + t_2 + t_3 + 16) >> 5, t_p is hs_p or rot(hs_p, 4), turned by j^k
-     - 10 bits signed
+     - c = (hs_0 + t_1 + t_2 + t_3 + 8) >> 4, t_p is hs_p or rot(hs_p, 4), turned by j^k
+     - 11 bits signed
 
-C_f and S_f are round(128 cos(f pi/16)) and round(128 sin(f pi/16)). The lift
-is the per-sample block exponent: it shifts every sample so that its largest
-element uses the full 12 bits of hs, which keeps the later roundings small
-against the sample's own level whether the estimator's amplitude is high or
-low. With hs in units of the noise standard deviation times 2^x, the SNR of a
-column is its power |c|^2 times 2^(e0 - 2x). The constant e0 gathers the
-codebook's power normalization (1/8 and 1/16 for 8-port rank 1 and 2, 1/4 and
-1/8 for 4-port rank 1 and 2, each a power of two) and the column's scaling,
-and is 9, 8, 8 and 7 for 8-port rank 1, 8-port rank 2, 4-port rank 1 and
-4-port rank 2.
-
-For example, a sample whose largest value is 600 with a noise variance of 64
-gets s = 3 and t = 1, so x = 4, and hs holds the values doubled. A perfectly
-matched 8-port beam then gives columns of magnitude 150 on each antenna, a
-power of 45,000, and an SNR of 45,000 x 2^(9 - 8) = 90,000.
+C_f and S_f are round(128 cos(f pi/16)) and round(128 sin(f pi/16)). With hs in
+units of the noise standard deviation times 2^s, the SNR of a column is its
+power |c|^2 times 2^(e0 - 2s). The constant e0 gathers the codebook's power
+normalization (1/8 and 1/16 for 8-port rank 1 and 2, 1/4 and 1/8 for 4-port
+rank 1 and 2, each a power of two) and the column's scaling, and is 7, 6, 6
+and 5 for 8-port rank 1, 8-port rank 2, 4-port rank 1 and 4-port rank 2.
 
 The SINR unit works in unsigned fixed point with 8 fraction bits, saturating
 at 32 bits.
 
-- Column power: a = sat(|c|^2 << (e0 + 8 - 2x)), shifting right when the
+- Column power: a = sat(|c|^2 << (e0 + 8 - 2s)), shifting right when the
   amount is negative.
 - Rank 1: score = L(256 + a) - 512.
 - Rank 2, columns h1 and h2: a11 and a22 as above, d = h1[0] h2[1] - h1[1] h2[0],
-  dd = sat(|d|^2 << (2 e0 + 8 - 4x)), det = sat(256 + a11 + a22 + dd). Layer 1
+  dd = sat(|d|^2 << (2 e0 + 8 - 4s)), det = sat(256 + a11 + a22 + dd). Layer 1
   scores L(det) - L(256 + a22) and layer 2 scores L(det) - L(256 + a11). The
   hypothesis scores their sum.
-- |d|^2 is taken on 11-bit mantissas: both parts of d are shifted right by
-  k = max(0, bitlength(max(|Re d|, |Im d|)) - 10) before squaring, and the
+- |d|^2 is taken on 12-bit mantissas: both parts of d are shifted right by
+  k = max(0, bitlength(max(|Re d|, |Im d|)) - 11) before squaring, and the
   square is shifted left by 2k.
 - L(x) = 64 msb(x) + T[bits 30:24 of x normalized to bit 31], with
   T[i] = round(64 log2(1 + (2i + 1) / 256)). Scores are therefore in steps of

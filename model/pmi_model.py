@@ -117,11 +117,11 @@ def columns_of(hypothesis):
 
 
 def power_shift(hypothesis):
-    """e0: column power to SNR units is |c|^2 * 2^(e0 - 2 x)."""
+    """e0: column power to SNR units is |c|^2 * 2^(e0 - 2 s)."""
     info = describe(hypothesis)
     if info["ports"] == 8:
-        return 9 if info["rank"] == 1 else 8
-    return 8 if info["rank"] == 1 else 7
+        return 7 if info["rank"] == 1 else 6
+    return 6 if info["rank"] == 1 else 5
 
 
 # Sample fields
@@ -153,29 +153,13 @@ def pack_sample(matrix, noise, tag):
 # Noise normalization
 
 def normalize(matrix, noise):
-    """Scaled matrix hs and block exponent x, with H / sigma = hs * 2^-x.
-
-    The noise gives s = msb(v) div 2 and the inverse square root; the largest
-    element magnitude gives a left shift t that brings it to 11 bits, so that
-    hs always uses its full width. x = s + t, 0 to 18."""
+    """Scaled matrix hs and block exponent s, with H / sigma = hs * 2^-s."""
     variance = max(noise, 1)
     exponent = (bit_length(variance) - 1) // 2
     index = (variance * 32) >> (2 * exponent)
     scale = RSQRT[index]
-    largest = 0
-    for row in matrix:
-        for real, imag in row:
-            largest |= magnitude_bits(real) | magnitude_bits(imag)
-    lift = 11 - bit_length(largest) if largest else 11
-    scaled = [[(((real << lift) * scale + 1024) >> 11, ((imag << lift) * scale + 1024) >> 11)
-               for real, imag in row] for row in matrix]
-    return scaled, exponent + lift
-
-
-def magnitude_bits(value):
-    """|value| for the leading-one search, with -2^k counted as 2^k - 1 so that
-    the shifted value still fits in 12 bits."""
-    return -value - 1 if value < 0 else value
+    scaled = [[((real * scale + 1024) >> 11, (imag * scale + 1024) >> 11) for real, imag in row] for row in matrix]
+    return scaled, exponent
 
 
 # Lane arithmetic
@@ -200,18 +184,18 @@ def times_j(value, count):
 
 
 def beam(scaled, rx, polarization, m):
-    """4-port DFT beam m on one polarization, rounded to 12 bits."""
+    """4-port DFT beam m on one polarization, rounded to 13 bits."""
     base = 4 * polarization
     real, imag = scaled[rx][base]
     for port in range(1, 4):
         rotated = rotate(scaled[rx][base + port], (m * port) % 32)
         real += rotated[0]
         imag += rotated[1]
-    return (real + 4) >> 3, (imag + 4) >> 3
+    return (real + 2) >> 2, (imag + 2) >> 2
 
 
 def column(scaled, descriptor):
-    """Effective channel column: two complex values, 10-bit signed each."""
+    """Effective channel column: two complex values, 11-bit signed each."""
     out = []
     for rx in range(2):
         if descriptor[0] == "beam":
@@ -230,7 +214,7 @@ def column(scaled, descriptor):
                 term = times_j(term, phase // 2)
                 real += term[0]
                 imag += term[1]
-            out.append(((real + 16) >> 5, (imag + 16) >> 5))
+            out.append(((real + 8) >> 4, (imag + 8) >> 4))
     return out
 
 
@@ -258,10 +242,10 @@ def cross_determinant(first, second):
 
 
 def determinant_power(d, amount):
-    """|d|^2 with d cut to 11-bit mantissas, shifted by `amount`."""
+    """|d|^2 with d cut to 12-bit mantissas, shifted by `amount`."""
     real, imag = d
     magnitude = max(abs(real), abs(imag))
-    cut = max(0, bit_length(magnitude) - 10)
+    cut = max(0, bit_length(magnitude) - 11)
     real >>= cut
     imag >>= cut
     return saturate32(shift(real * real + imag * imag, 2 * cut + amount))
