@@ -1,0 +1,100 @@
+# Luffing-PMI design settings for OpenROAD-flow-scripts
+#
+# flow.mk hashes this file by stage: synthesis reads it up to the line
+# '# Floorplan', the floorplan up to '# Placement', placement all of it.
+# Keep those two headings and put each setting under the first stage that uses it.
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = luffing_pmi
+export DESIGN_NICKNAME = luffing_pmi
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# The platform's config.mk assigns DONT_USE_CELLS after this file, so the
+# list only holds when it comes from make's command line (flow.mk does that).
+# DFFHQx4 must stay out because it has no scan twin.
+ifneq ($(origin DONT_USE_CELLS),command line)
+  $(error DONT_USE_CELLS must be given on make's command line, see flow/flow.mk)
+endif
+ifeq ($(filter DFFHQx4%,$(DONT_USE_CELLS)),)
+  $(error DONT_USE_CELLS must hold DFFHQx4)
+endif
+
+export NUM_CORES ?= 8
+
+# Sources
+LANES ?= 8
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/luffing_pmi_func.sdc
+
+ifeq ($(wildcard $(SDC_FILE)),)
+  $(error SDC_FILE $(SDC_FILE) does not exist)
+endif
+
+# Libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# The SRAM views are typical only, so both corners take the same files
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# slang names each instance's module after its path, so the lanes are listed one by one
+LANE_INDICES = $(shell seq 0 $$(($(LANES) - 1)))
+export SYNTH_KEEP_MODULES = $(foreach k,$(LANE_INDICES),pmi_lane$$luffing_pmi.gen_lane[$(k)].u_lane \
+                              pmi_sinr$$luffing_pmi.gen_lane[$(k)].u_lane.u_sinr)
+
+# The stock adder map (FAx1, HAxp5) and the second ABC pass inside synth
+# give slow arithmetic at this clock, so we leave both out.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan
+# floorplan.tcl redoes the outline that ORFS draws from CORE_UTILIZATION and
+# places macros and pins. ORFS skips its own pin placement when FOOTPRINT_TCL is set.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan swap and stitch; a scratch copy can stand in on the command line
+SCAN_SWAP_TCL   ?= $(FLOW_DIR)/scan_swap.tcl
+SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
+export POST_FLOORPLAN_TCL = $(SCAN_SWAP_TCL)
+export SCAN_STITCH_TCL
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export PLACE_DENSITY = 0.60
+
+# Repair
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# Hooks must be present
+FLOW_HOOKS = $(FOOTPRINT_TCL) $(FLOW_DIR)/pins.tcl $(PDN_TCL) $(POST_FLOORPLAN_TCL) \
+             $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(POST_DETAIL_PLACE_TCL)
+$(foreach hook,$(FLOW_HOOKS),$(if $(wildcard $(hook)),,$(error flow hook $(hook) is missing)))

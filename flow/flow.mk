@@ -1,0 +1,81 @@
+# Implementation flow of the block in OpenROAD-flow-scripts
+#
+# Each stage keeps a stamp named after a hash of its inputs' contents and of
+# the stamp before it, so a stage runs again when an input changes, not when
+# its date does.
+
+LANES ?= 8
+FLOW_NUM_CORES = 8
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_CONFIG   = $(FLOW_ROOT)/flow/config.mk
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/luffing_pmi/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/luffing_pmi/base
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
+FLOW_SDC     ?= $(FLOW_ROOT)/constraints/luffing_pmi_func.sdc
+FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+FLOW_SCAN_SWAP   ?= $(FLOW_ROOT)/flow/scan_swap.tcl
+FLOW_SCAN_STITCH ?= $(FLOW_ROOT)/flow/scan_stitch.tcl
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_NUM_CORES) \
+  LANES=$(LANES) DONT_USE_CELLS='$(FLOW_DONT_USE)' SDC_FILE=$(FLOW_SDC) \
+  VERILOG_FILES='$(FLOW_RTL)' SCAN_SWAP_TCL=$(FLOW_SCAN_SWAP) SCAN_STITCH_TCL=$(FLOW_SCAN_STITCH)
+OPENROAD_RUN = openroad -exit -no_init -threads $(FLOW_NUM_CORES)
+
+# Content hashes
+# A stage's hash covers config.mk up to the next stage's heading there.
+flow_hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+config_until = $(shell sed '/^. $(1)$$/,$$d' $(FLOW_CONFIG) | sha256sum | cut -c1-16)
+config_all = $(shell sha256sum < $(FLOW_CONFIG) | cut -c1-16)
+SYNTH_HASH      = $(call flow_hash,$(LANES) $(FLOW_DONT_USE) $(call config_until,Floorplan),\
+                    $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/cell_count.tcl)
+FLOORPLAN_HASH  = $(call flow_hash,$(SYNTH_HASH) $(call config_until,Placement),\
+                    $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl pdn.tcl) $(FLOW_SCAN_SWAP))
+PLACE_HASH      = $(call flow_hash,$(FLOORPLAN_HASH) $(config_all),\
+                    $(addprefix $(FLOW_ROOT)/flow/,place.tcl detail_place.tcl) $(FLOW_SCAN_STITCH))
+CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tcl)
+
+.PHONY: synth floorplan place congestion flow-ci
+
+synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
+congestion: $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH)
+
+$(FLOW_STAMPS)/synth.$(SYNTH_HASH):
+	rm -f $(FLOW_STAMPS)/synth.*
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb UNITS_REPORT=$(FLOW_REPORTS)/synth_units.txt \
+	  $(OPENROAD_RUN) $(FLOW_ROOT)/flow/cell_count.tcl > $(FLOW_WORK)/logs/asap7/luffing_pmi/base/1_4_cell_count.log
+	mkdir -p $(FLOW_STAMPS)
+	touch $@
+
+$(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH): $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
+	rm -f $(FLOW_STAMPS)/floorplan.*
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+$(FLOW_STAMPS)/place.$(PLACE_HASH): $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	rm -f $(FLOW_STAMPS)/place.*
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	touch $@
+
+$(FLOW_STAMPS)/congestion.$(CONGESTION_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
+	rm -f $(FLOW_STAMPS)/congestion.*
+	mkdir -p $(FLOW_WORK)/congestion
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb CONGESTION_DIR=$(FLOW_WORK)/congestion QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash -no_init -threads $(FLOW_NUM_CORES) -log $(FLOW_WORK)/congestion/congestion.log $(FLOW_ROOT)/flow/congestion.tcl
+	touch $@
+
+# Continuous integration: the flow through placement, then the floorplan check
+flow-ci: place
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG)

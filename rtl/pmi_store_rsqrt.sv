@@ -1,0 +1,109 @@
+// Inverse square root of the normalized noise variance, round(2048 * sqrt(32 / index)), Q1.11
+module pmi_store_rsqrt (
+    input  logic [6:0]  index,
+    output logic [11:0] scale
+);
+
+    always_comb begin
+        case (index)
+            7'd32: scale = 12'd2048;
+            7'd33: scale = 12'd2017;
+            7'd34: scale = 12'd1987;
+            7'd35: scale = 12'd1958;
+            7'd36: scale = 12'd1931;
+            7'd37: scale = 12'd1905;
+            7'd38: scale = 12'd1879;
+            7'd39: scale = 12'd1855;
+            7'd40: scale = 12'd1832;
+            7'd41: scale = 12'd1809;
+            7'd42: scale = 12'd1788;
+            7'd43: scale = 12'd1767;
+            7'd44: scale = 12'd1747;
+            7'd45: scale = 12'd1727;
+            7'd46: scale = 12'd1708;
+            7'd47: scale = 12'd1690;
+            7'd48: scale = 12'd1672;
+            7'd49: scale = 12'd1655;
+            7'd50: scale = 12'd1638;
+            7'd51: scale = 12'd1622;
+            7'd52: scale = 12'd1607;
+            7'd53: scale = 12'd1591;
+            7'd54: scale = 12'd1577;
+            7'd55: scale = 12'd1562;
+            7'd56: scale = 12'd1548;
+            7'd57: scale = 12'd1535;
+            7'd58: scale = 12'd1521;
+            7'd59: scale = 12'd1508;
+            7'd60: scale = 12'd1496;
+            7'd61: scale = 12'd1483;
+            7'd62: scale = 12'd1471;
+            7'd63: scale = 12'd1460;
+            7'd64: scale = 12'd1448;
+            7'd65: scale = 12'd1437;
+            7'd66: scale = 12'd1426;
+            7'd67: scale = 12'd1415;
+            7'd68: scale = 12'd1405;
+            7'd69: scale = 12'd1395;
+            7'd70: scale = 12'd1385;
+            7'd71: scale = 12'd1375;
+            7'd72: scale = 12'd1365;
+            7'd73: scale = 12'd1356;
+            7'd74: scale = 12'd1347;
+            7'd75: scale = 12'd1338;
+            7'd76: scale = 12'd1329;
+            7'd77: scale = 12'd1320;
+            7'd78: scale = 12'd1312;
+            7'd79: scale = 12'd1303;
+            7'd80: scale = 12'd1295;
+            7'd81: scale = 12'd1287;
+            7'd82: scale = 12'd1279;
+            7'd83: scale = 12'd1272;
+            7'd84: scale = 12'd1264;
+            7'd85: scale = 12'd1257;
+            7'd86: scale = 12'd1249;
+            7'd87: scale = 12'd1242;
+            7'd88: scale = 12'd1235;
+            7'd89: scale = 12'd1228;
+            7'd90: scale = 12'd1221;
+            7'd91: scale = 12'd1214;
+            7'd92: scale = 12'd1208;
+            7'd93: scale = 12'd1201;
+            7'd94: scale = 12'd1195;
+            7'd95: scale = 12'd1189;
+            7'd96: scale = 12'd1182;
+            7'd97: scale = 12'd1176;
+            7'd98: scale = 12'd1170;
+            7'd99: scale = 12'd1164;
+            7'd100: scale = 12'd1159;
+            7'd101: scale = 12'd1153;
+            7'd102: scale = 12'd1147;
+            7'd103: scale = 12'd1142;
+            7'd104: scale = 12'd1136;
+            7'd105: scale = 12'd1131;
+            7'd106: scale = 12'd1125;
+            7'd107: scale = 12'd1120;
+            7'd108: scale = 12'd1115;
+            7'd109: scale = 12'd1110;
+            7'd110: scale = 12'd1105;
+            7'd111: scale = 12'd1100;
+            7'd112: scale = 12'd1095;
+            7'd113: scale = 12'd1090;
+            7'd114: scale = 12'd1085;
+            7'd115: scale = 12'd1080;
+            7'd116: scale = 12'd1076;
+            7'd117: scale = 12'd1071;
+            7'd118: scale = 12'd1067;
+            7'd119: scale = 12'd1062;
+            7'd120: scale = 12'd1058;
+            7'd121: scale = 12'd1053;
+            7'd122: scale = 12'd1049;
+            7'd123: scale = 12'd1045;
+            7'd124: scale = 12'd1040;
+            7'd125: scale = 12'd1036;
+            7'd126: scale = 12'd1032;
+            7'd127: scale = 12'd1028;
+            default: scale = 12'd0;
+        endcase
+    end
+
+endmodule

@@ -1,0 +1,33 @@
+Luffing-PMI runs
+================
+
+One row per run that decided something. Timing is at SS in the functional
+mode unless a column says otherwise; figures that rest on the SRAMs'
+typical-only views are estimates. Each run's record, with the tool's lines,
+the diagnosis and the fix, is the file of the same name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - LANES
+     - Cells
+     - Std-cell area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Outcome
+   * - synth-1
+     - synthesis
+     - 8
+     - 317,995
+     - about 38,100
+     -
+     -
+     -
+     -
+     -
+     - Six times the planned cells; lane arithmetic reviewed
