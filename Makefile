@@ -3,7 +3,10 @@
 SIGNOFF_CONFIG := signoff/luffing_pmi.toml
 PYTHON ?= python3
 
-.PHONY: all test cases bench check-lock early signoff clean
+# Six lanes come nearest the planned size (runs/synth-2.rst)
+LANES ?= 6
+
+.PHONY: all test test-function test-layout cases bench check-lock early signoff clean
 
 all: test
 
@@ -17,6 +20,16 @@ bench:
 
 check-lock:
 	signoff lock
+
+# CI: function checks and the flow through placement side by side
+test:
+	$(MAKE) -j2 test-function test-layout
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+test-layout: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 include flow/flow.mk
 

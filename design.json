@@ -1,29 +1,30 @@
 {
   "top": "luffing_pmi",
   "files": [
-    "rtl/pmi_sync.sv",
-    "rtl/pmi_reset_sync.sv",
+    "rtl/luffing_pmi.sv",
+    "rtl/pmi_channel_store.sv",
     "rtl/pmi_clock_gate.sv",
+    "rtl/pmi_codeword.sv",
+    "rtl/pmi_ingress.sv",
+    "rtl/pmi_lane.sv",
+    "rtl/pmi_lane_column.sv",
+    "rtl/pmi_lane_rotator.sv",
+    "rtl/pmi_reducer.sv",
+    "rtl/pmi_reducer_accumulators.sv",
+    "rtl/pmi_reducer_control.sv",
+    "rtl/pmi_reducer_holding.sv",
+    "rtl/pmi_reducer_levels.sv",
+    "rtl/pmi_reducer_maximum.sv",
+    "rtl/pmi_reducer_report.sv",
+    "rtl/pmi_regs.sv",
+    "rtl/pmi_reset_sync.sv",
+    "rtl/pmi_sinr.sv",
+    "rtl/pmi_sinr_log2.sv",
+    "rtl/pmi_sinr_square.sv",
     "rtl/pmi_sram_256x128.sv",
     "rtl/pmi_sram_256x32.sv",
     "rtl/pmi_store_rsqrt.sv",
-    "rtl/pmi_ingress.sv",
-    "rtl/pmi_channel_store.sv",
-    "rtl/pmi_codeword.sv",
-    "rtl/pmi_lane_rotator.sv",
-    "rtl/pmi_lane_column.sv",
-    "rtl/pmi_sinr_log2.sv",
-    "rtl/pmi_sinr.sv",
-    "rtl/pmi_lane.sv",
-    "rtl/pmi_reducer_holding.sv",
-    "rtl/pmi_reducer_accumulators.sv",
-    "rtl/pmi_reducer_maximum.sv",
-    "rtl/pmi_reducer_levels.sv",
-    "rtl/pmi_reducer_report.sv",
-    "rtl/pmi_reducer_control.sv",
-    "rtl/pmi_reducer.sv",
-    "rtl/pmi_regs.sv",
-    "rtl/luffing_pmi.sv"
+    "rtl/pmi_sync.sv"
   ],
   "inc": [],
   "clocks": [
@@ -61,9 +62,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=framing",
+      "+test=corners",
+      "+test=codebooks",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -127,6 +127,9 @@ A beat is transferred on a rising edge of ``clk`` at which ``ce_valid`` and
 ``ce_ready`` are both high. The estimator may raise ``ce_valid`` at any time and
 keeps ``ce_data`` stable while ``ce_valid`` is high and ``ce_ready`` is low.
 ``ce_ready`` comes from a flop and is high while a bank is open for filling.
+While the other bank holds a report, ``ce_ready`` may be low every second cycle
+before the beat that closes the filling bank, because the ready flop is set a
+cycle ahead of the beat it admits.
 
 .. list-table:: ``ce_data`` fields
    :header-rows: 1

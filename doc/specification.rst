@@ -305,9 +305,11 @@ reducer's queue are empty, the reducer runs three passes.
 
 Counting the samples behind each subband keeps the CQI right where subbands
 hold different numbers of samples (16 for subbands 0 to 11 and 8 for subband 12
-at 20 MHz). The bank is released after the CQI pass. The results wait in a
-result buffer until the previous report's last beat has left, so the search of
-the next report can run while the report link is stalled.
+at 20 MHz). The bank is released after the CQI pass, and the CQI levels
+are then formed into the result registers while the next report's search
+runs. A report's passes wait until the previous report's last beat has left,
+so a stalled report link lets the next search run and then backs up into the
+banks and ``ce_ready``.
 
 Throughput
 ----------

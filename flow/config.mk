@@ -24,7 +24,7 @@ endif
 export NUM_CORES ?= 8
 
 # Sources
-LANES ?= 8
+LANES ?= 6
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HDL_FRONTEND = slang

@@ -4,7 +4,7 @@
 # the stamp before it, so a stage runs again when an input changes, not when
 # its date does.
 
-LANES ?= 8
+LANES ?= 6
 FLOW_NUM_CORES = 8
 
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)

@@ -200,6 +200,7 @@ set block [ord::get_db_block]
 
 # Scan flops by clock
 set domain_flops [dict create clk {} ctrl_clk {}]
+set clock_roots [dict create]
 set flavour ""
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -209,7 +210,11 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* $master_name]} {
         utl::error FLW 9413 "[$inst getName] is a falling-edge scan flop ($master_name)."
     }
-    set root [clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $clock_roots $clock_net]} {
+        dict set clock_roots $clock_net [clock_root $clock_net]
+    }
+    set root [dict get $clock_roots $clock_net]
     if {![dict exists $domain_flops $root]} {
         utl::error FLW 9414 "[$inst getName] is clocked from '$root', not from clk or ctrl_clk."
     }

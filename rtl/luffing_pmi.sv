@@ -1,6 +1,6 @@
 // Luffing-PMI: LTE precoder, rank and CQI search over a report of channel samples
 module luffing_pmi #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -414,10 +414,10 @@ module pmi_channel_store #(
     // Operands, products and rounding
     // Each product is the sum of three registered partial products, one for
     // each 4-bit digit of the scale, because a whole 12 x 12 multiply does
-    // not fit one cycle. Only bits 23:10 of the sum are kept, since
-    // (p + 1024) >>> 11 equals (p[23:10] + 1) >>> 1.
+    // not fit one cycle. A partial product adds two radix-4 terms, each
+    // chosen from 0, v, 2v and 3v, so the operand register also holds 3v.
+    // The rounding constant 1024 is added with the partial products.
     logic [47:0] operand_next;
-    logic [47:0] operand;
 
     always_comb begin
         operand_next = '0;
@@ -428,40 +428,43 @@ module pmi_channel_store #(
         end
     end
 
-    always_ff @(posedge fetch_clk) begin
-        operand <= operand_next;
-    end
-
     for (genvar i = 0; i < 4; i++) begin : gen_multiplier
         logic signed [11:0] value;
+        logic signed [13:0] triple;
+        logic signed [13:0] term [4];
         logic signed [16:0] partial_next [3];
         logic signed [16:0] partial [3];
-        logic signed [24:0] full_product;
-        logic [13:0]        product;
-        logic [13:0]        rounded;
+        logic signed [24:0] rounded_product;
+        logic [11:0]        product;
 
-        assign value = operand[12*i+:12];
+        always_ff @(posedge fetch_clk) begin
+            value <= operand_next[12*i+:12];
+            triple <= 14'($signed(operand_next[12*i+:12])) * 14'sd3;
+        end
+
+        assign term[0] = '0;
+        assign term[1] = 14'(value);
+        assign term[2] = 14'(value) <<< 1;
+        assign term[3] = triple;
 
         for (genvar j = 0; j < 3; j++) begin : gen_partial
-            assign partial_next[j] = value * $signed({1'b0, scale[4*j+:4]});
+            assign partial_next[j] = 17'(term[scale[4*j+:2]]) + (17'(term[scale[4*j+2+:2]]) <<< 2);
 
             always_ff @(posedge fetch_clk) begin
                 partial[j] <= partial_next[j];
             end
         end
 
-        assign full_product = (25'(partial[2]) <<< 8) + (25'(partial[1]) <<< 4) + 25'(partial[0]);
+        assign rounded_product = (25'(partial[2]) <<< 8) + (25'(partial[1]) <<< 4) + 25'(partial[0]) + 25'sd1024;
 
         always_ff @(posedge fetch_clk) begin
-            product <= full_product[23:10];
+            product <= rounded_product[22:11];
         end
-
-        assign rounded = product + 14'd1;
 
         for (genvar g = 0; g < 8; g++) begin : gen_group
             always_ff @(posedge fetch_clk) begin
                 if (round_group[g]) begin
-                    bcast_matrix[48*g+12*i+:12] <= rounded[12:1];
+                    bcast_matrix[48*g+12*i+:12] <= product;
                 end
             end
         end

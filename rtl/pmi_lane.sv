@@ -1,4 +1,4 @@
-// Projection lane: forms the effective channel column of each hypothesis it owns
+// A projection lane forms the effective channel column of each hypothesis it owns
 // and scores it in its SINR unit. One rotator fills windows of DFT beams, or the
 // rot45 values of the 4-port codebook, from the sample in the input register,
 // while the output stage forms one column a cycle from the other window bank.
@@ -60,8 +60,9 @@ module pmi_lane #(
         return count;
     endfunction
 
-    // Neighbouring lanes start two cycles apart, so that their first words,
-    // which go to alternate sums SRAMs, keep clear of each other's writes
+    // Start offsets 0, 2, 1, 3, 4, 6, 5, 7. Lanes l and l + 2 send their first
+    // words to the same sums SRAM, and this order puts those words on adjacent
+    // cycles, clear of each other's write two cycles later.
     function automatic int start_offset();
         case (LANE_INDEX % 8)
             1: return 2;
@@ -198,7 +199,7 @@ module pmi_lane #(
         end
     end
 
-    // Rotator sequence: the rot45 step first, then one beam window per block
+    // Rotator sequence, rot45 step first, then a beam window per block
     typedef enum logic [1:0] {
         FILL_DONE,
         FILL_DELAY,
@@ -248,6 +249,13 @@ module pmi_lane #(
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             fill_state <= FILL_DONE;
+            fill_delay <= 3'd0;
+            fill_rot45 <= 1'b0;
+            fill_block <= 4'd0;
+            fill_last_slot <= 2'd0;
+            fill_slot <= 2'd0;
+            fill_pair <= 2'd0;
+            fill_port <= 2'd0;
         end else if (capture) begin
             fill_state <= START_DELAY == 0 ? FILL_RUN : FILL_DELAY;
             fill_delay <= 3'(START_DELAY);
@@ -430,7 +438,7 @@ module pmi_lane #(
         rotation_entry <= {rotation_entry[3:1], issue_entry};
     end
 
-    // Beam accumulation: port-0 term, three rotated ports, rounding constant 2.
+    // Beams are the port-0 term, three rotated ports and the rounding constant 2.
     // The quadrant turn picks a part and a sign, and a negative term enters the
     // adder inverted with a carry.
     logic signed [14:0] term_real;
@@ -574,10 +582,27 @@ module pmi_lane #(
     end
 
     always_ff @(posedge clk) begin
-        if (job_take) begin
+        if (!reset_n) begin
+            job_kind <= JOB_BLOCK;
+            job_bank <= 1'b0;
+            job_column <= 6'd0;
+            job_last_column <= 6'd0;
+        end else if (job_take) begin
             job_kind <= job_next_kind;
             job_bank <= job_head_bank;
             job_column <= 6'd0;
+            case (job_next_kind)
+                JOB_BLOCK: job_last_column <= 6'd47;
+                JOB_FOUR_PORT: job_last_column <= 6'(FOUR_PORT_COLUMNS - 1);
+                default: job_last_column <= (job_from_bank ? bank_rank2[job_head_bank] : sample_rank2) ? 6'd1 : 6'd0;
+            endcase
+        end else if (job_active) begin
+            job_column <= job_column + 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (job_take) begin
             if (job_from_bank) begin
                 job_block <= bank_block[job_head_bank];
                 job_exponent <= bank_exponent[job_head_bank];
@@ -594,17 +619,10 @@ module pmi_lane #(
                 job_rank2 <= sample_rank2;
                 job_code <= sample_code;
             end
-            case (job_next_kind)
-                JOB_BLOCK: job_last_column <= 6'd47;
-                JOB_FOUR_PORT: job_last_column <= 6'(FOUR_PORT_COLUMNS - 1);
-                default: job_last_column <= (job_from_bank ? bank_rank2[job_head_bank] : sample_rank2) ? 6'd1 : 6'd0;
-            endcase
-        end else if (job_active) begin
-            job_column <= job_column + 6'd1;
         end
     end
 
-    // Block columns: 16 of rank 1, then two for each rank-2 hypothesis
+    // Block columns, 16 of rank 1, then two per rank-2 hypothesis
     logic [4:0] pair_column;
     logic [3:0] block_i2;
     logic       block_second;
@@ -613,7 +631,7 @@ module pmi_lane #(
     assign block_i2 = pair_column[4:1];
     assign block_second = pair_column[0];
 
-    // Four-port job columns: one or two jobs of 8 or 16 columns
+    // Columns of one or two 4-port groups
     logic       four_port_later;
     logic [1:0] four_port_job_index;
     logic [5:0] four_port_column;
@@ -712,17 +730,17 @@ module pmi_lane #(
     end
 
     // Form stage
-    logic       form_valid;
-    logic        form_bank;
+    logic         form_valid;
+    logic         form_bank;
     logic [103:0] form_beams;
-    logic [1:0] form_cophase;
-    logic [8:0] form_phases;
-    logic       form_four_port;
-    logic       form_rank2;
-    logic       form_second;
-    logic [2:0] form_exponent;
-    logic       form_release;
-    logic       form_four_port_end;
+    logic [1:0]   form_cophase;
+    logic [8:0]   form_phases;
+    logic         form_four_port;
+    logic         form_rank2;
+    logic         form_second;
+    logic [2:0]   form_exponent;
+    logic         form_release;
+    logic         form_four_port_end;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

@@ -1,4 +1,4 @@
-// Column former: one effective channel column (two complex 11-bit values) a cycle.
+// The column former makes one effective channel column, two complex 11-bit values, a cycle.
 // An 8-port column adds the two polarization beams of its window slot with the
 // co-phase j^q. A 4-port column adds the four ports of each antenna, turned by
 // multiples of 45 degrees, where the odd multiples take the precomputed rot45 values.
@@ -35,7 +35,7 @@ module pmi_lane_column (
         return q[1] ? ~picked : picked;
     endfunction
 
-    // 8-port: (A + j^q B + 4) >> 3
+    // 8-port columns (A + j^q B + 4) >> 3
     logic signed [13:0] beam_sum_real_0;
     logic signed [13:0] beam_sum_imag_0;
     logic signed [13:0] beam_sum_real_1;
@@ -50,7 +50,7 @@ module pmi_lane_column (
     assign beam_sum_real_1 = 14'($signed(beam_a_1[12:0])) + turn_real(beam_b_1[12:0], beam_b_1[25:13], cophase) + beam_carry_real;
     assign beam_sum_imag_1 = 14'($signed(beam_a_1[25:13])) + turn_imag(beam_b_1[12:0], beam_b_1[25:13], cophase) + beam_carry_imag;
 
-    // 4-port: port terms of each antenna
+    // 4-port terms of each antenna
     logic signed [13:0] term_real [2][3];
     logic signed [13:0] term_imag [2][3];
     logic [95:0]        channel [2];
@@ -92,7 +92,7 @@ module pmi_lane_column (
         end
     end
 
-    // (sum + 8) >> 4
+    // 4-port columns (sum + 8) >> 4
     logic signed [14:0] port_sum_real [2];
     logic signed [14:0] port_sum_imag [2];
 

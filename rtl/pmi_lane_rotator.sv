@@ -1,6 +1,6 @@
 // Rotation by the fine part of angle * 11.25 degrees with Q1.7 constants, in
-// three stages. Three products give the exact sums
-// re c - im s = c (re + im) - im (c + s) and re s + im c = c (re + im) + re (s - c).
+// three stages. Three products give the exact sums re c - im s, as
+// c (re + im) - im (c + s), and re s + im c, as c (re + im) + re (s - c).
 // The quadrant goes out untouched, because the caller applies it after rounding.
 module pmi_lane_rotator (
     input  logic               clk,
@@ -12,7 +12,7 @@ module pmi_lane_rotator (
     output logic [1:0]         rotated_quadrant
 );
 
-    // c = round(128 cos(f pi / 16)), and c + s, s - c with s = round(128 sin(f pi / 16))
+    // Constants c = round(128 cos(f pi / 16)) and s = round(128 sin(f pi / 16))
     function automatic logic signed [8:0] cosine(logic [2:0] fine);
         case (fine)
             3'd0: return 9'sd128;
@@ -52,7 +52,7 @@ module pmi_lane_rotator (
         endcase
     endfunction
 
-    // Stage 1: operands
+    // Operands
     logic signed [11:0] real_1;
     logic signed [11:0] imag_1;
     logic signed [12:0] sum_1;
@@ -71,7 +71,7 @@ module pmi_lane_rotator (
         quadrant_1 <= angle[4:3];
     end
 
-    // Stage 2: products
+    // Products
     logic signed [21:0] common_2;
     logic signed [21:0] imag_total_2;
     logic signed [21:0] real_difference_2;
@@ -84,7 +84,7 @@ module pmi_lane_rotator (
         quadrant_2 <= quadrant_1;
     end
 
-    // Stage 3: sums, rounded
+    // Rounded sums
     logic signed [21:0] sum_real;
     logic signed [21:0] sum_imag;
 

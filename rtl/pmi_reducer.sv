@@ -208,7 +208,7 @@ module pmi_reducer #(
             end else begin
                 second_sum[17*field +: 17] = {1'b0, second_old[16*field +: 16]} + {5'd0, second_scores[12*field +: 12]};
             end
-            write_data[16*field +: 16] = write_sum[17*field + 16] ? 16'hFFFF : write_sum[17*field +: 16];
+            write_data[16*field +: 16] = write_sum[17*field +: 16] | {16{write_sum[17*field + 16]}};
         end
     end
 

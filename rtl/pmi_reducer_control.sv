@@ -217,10 +217,6 @@ module pmi_reducer_control (
                         state <= IDLE;
                     end
                 end
-
-                default: begin
-                    state <= IDLE;
-                end
             endcase
         end
     end

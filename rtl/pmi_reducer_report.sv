@@ -65,7 +65,7 @@ module pmi_reducer_report (
     assign header_cqi_0 = no_hypothesis ? '0 : levels[3:0];
     assign header_cqi_1 = (no_hypothesis || !rank_two) ? '0 : levels[7:4];
 
-    assign header = {1'b1, no_hypothesis, eight_port, rank_two && !no_hypothesis,
+    assign header = {1'b1, no_hypothesis, eight_port, rank_two,
                      header_i1, header_i2, header_cqi_0, header_cqi_1,
                      subbands, mask, total, sequence_number, 8'd0};
 
@@ -110,6 +110,7 @@ module pmi_reducer_report (
         end
     end
 
+    // Checks
     always @(posedge clk) begin
         if (reset_n) begin
             assert (!(send && rpt_valid_flop));

@@ -113,7 +113,7 @@ module pmi_regs #(
     );
 
     always_ff @(posedge clk) begin
-        if (state == IDLE) begin
+        if ((state == IDLE) & request_synced) begin
             access_write <= held_write;
             access_address <= held_address;
             access_wdata <= held_wdata;

@@ -1,10 +1,9 @@
-// SINR unit of one lane: scores each hypothesis as log2(1 + SINR) per layer.
-// Every column gets its power a. The second column of a rank-2 hypothesis also
-// gets the cross determinant d with the column before it, so that
-// det = 1 + a11 + a22 + |d|^2 and each layer scores log2(det) - log2(1 + a).
-// The two columns of a pair arrive on consecutive cycles, so four multipliers
-// form d over two cycles and one squarer takes both of its mantissas.
-// The pipeline is 14 stages deep and never stalls.
+// The SINR unit of a lane scores each hypothesis as log2(1 + SINR) per layer,
+// from the power a of each column and, for rank 2, the cross determinant d of
+// the two columns, with det = 1 + a11 + a22 + |d|^2 and layer scores
+// log2(det) - log2(1 + a). The two columns of a pair arrive on consecutive
+// cycles, so four multipliers form d over two cycles and one squarer takes both
+// of its mantissas. The pipeline is 14 stages deep and never stalls.
 module pmi_sinr (
     input  logic              clk,
     input  logic              reset_n,
@@ -26,8 +25,8 @@ module pmi_sinr (
 
     localparam logic [31:0] SATURATED = 32'hFFFF_FFFF;
 
-    // value * 2^amount, saturated at 32 bits: the amount is -10 to 44 here, and
-    // a left shift saturates when the value's length plus the amount passes 32
+    // The amount is -10 to 44 here. A left shift saturates at 32 bits when the
+    // value's length plus the amount passes 32, which a narrow shift can test.
     function automatic logic [31:0] saturating_shift(logic [23:0] value, logic signed [6:0] amount);
         logic [4:0] length;
         length = 5'd0;
@@ -45,7 +44,7 @@ module pmi_sinr (
         return 32'(value) << amount[4:0];
     endfunction
 
-    // e0 + 8 - 2s and 2 e0 + 8 - 4s, from the exponent s
+    // Shift amounts e0 + 8 - 2s and 2 e0 + 8 - 4s
     function automatic logic signed [6:0] power_amount(logic four_port, logic rank2, logic [2:0] exponent);
         logic signed [6:0] base;
         base = four_port ? (rank2 ? 7'sd5 : 7'sd6) : (rank2 ? 7'sd6 : 7'sd7);
@@ -80,8 +79,8 @@ module pmi_sinr (
 
     assign busy = |valid_pipe;
 
-    // Stage 1: column squares, and the operands of d. When the second column of
-    // a pair is in, they are h1[0] and h2[1]; one cycle later -h1[1] and h2[0].
+    // Stage 1 squares and operands of d. The operands are h1[0] and h2[1] while
+    // the second column of a pair is in, and -h1[1] and h2[0] one cycle later.
     logic               second_half;
     logic signed [10:0] previous_real_0;
     logic signed [10:0] previous_imag_0;
@@ -118,8 +117,9 @@ module pmi_sinr (
         right_imag_1 <= second_half ? previous_imag_0 : column_imag_1;
     end
 
-    // Stage 2: antenna powers, and the products of d in halves of the right
-    // operand (signed upper six bits, unsigned lower five), each a short tree
+    // Stage 2 antenna powers and products. Each product of d is taken in two
+    // halves of its right operand (signed upper six bits, unsigned lower five),
+    // which keeps the adder trees short.
     logic [21:0]        antenna_power_2 [2];
     logic signed [17:0] upper_2 [4];
     logic signed [17:0] lower_2 [4];
@@ -137,7 +137,7 @@ module pmi_sinr (
         lower_2[3] <= left_imag_1 * $signed({1'b0, right_real_1[4:0]});
     end
 
-    // Stage 3: column power, and the part of d from this cycle's products
+    // Stage 3 column power and part of d
     logic [22:0]        power_3;
     logic signed [23:0] part_real_3;
     logic signed [23:0] part_imag_3;
@@ -148,7 +148,7 @@ module pmi_sinr (
         part_imag_3 <= (24'(upper_2[2]) <<< 5) + 24'(lower_2[2]) + (24'(upper_2[3]) <<< 5) + 24'(lower_2[3]);
     end
 
-    // Stages 4 and 5: d = h1[0] h2[1] + (-h1[1]) h2[0], the parts of two cycles
+    // Stages 4 and 5 sum d over two cycles
     logic               accumulate;
     logic signed [23:0] determinant_real;
     logic signed [23:0] determinant_imag;
@@ -160,7 +160,7 @@ module pmi_sinr (
         determinant_imag <= (accumulate ? determinant_imag : 24'sd0) + part_imag_3;
     end
 
-    // Stage 6: d cut to 12-bit mantissas; the imaginary one waits a cycle
+    // Stage 6 mantissas of d. The imaginary one waits a cycle for the squarer.
     logic signed [23:0] magnitude_real;
     logic signed [23:0] magnitude_imag;
     logic [22:0]        magnitude_bits;
@@ -193,7 +193,7 @@ module pmi_sinr (
         shift_6 <= 7'sd2 * $signed({3'd0, cut}) + determinant_amount(four_port_pipe[5], exponent_pipe[5]);
     end
 
-    // Stages 7 to 9: the two mantissa squares, then |d|^2
+    // Stages 7 to 9 mantissa squares and their sum
     logic [22:0]       mantissa_square;
     logic [22:0]       mantissa_square_7;
     logic [22:0]       mantissa_square_previous;
@@ -220,7 +220,7 @@ module pmi_sinr (
         power_pipe <= {power_pipe[8:4], power_3};
     end
 
-    // Stage 10: both terms in SNR units
+    // Stage 10 scaling to SNR units
     logic [31:0] power_10;
     logic [31:0] determinant_10;
 
@@ -229,8 +229,8 @@ module pmi_sinr (
         determinant_10 <= saturating_shift(mantissa_power_9, shift_9);
     end
 
-    // Stage 11: 1 + a, and det = (1 + a11) + a22 + |d|^2 with the first column's
-    // 1 + a still in its register; units of 1/256
+    // Stage 11 forms 1 + a and det in units of 1/256. The first column's 1 + a
+    // is still in its register, so det = (1 + a11) + a22 + |d|^2 adds three terms.
     logic [32:0] power_sum;
     logic [33:0] determinant_sum;
     logic [31:0] power_11;
@@ -244,7 +244,7 @@ module pmi_sinr (
         determinant_11 <= determinant_sum[33:32] != 2'd0 ? SATURATED : determinant_sum[31:0];
     end
 
-    // Stages 12 and 13: logarithms
+    // Stages 12 and 13 logarithms
     logic [11:0] log_determinant_13;
     logic [11:0] log_power_13;
     logic [11:0] log_power_previous;
@@ -265,7 +265,7 @@ module pmi_sinr (
         log_power_previous <= log_power_13;
     end
 
-    // Stage 14: layer scores
+    // Stage 14 layer scores
     logic [11:0] layer_1;
     logic [11:0] layer_2;
 

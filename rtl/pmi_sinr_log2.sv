@@ -139,7 +139,7 @@ module pmi_sinr_log2 (
         endcase
     endfunction
 
-    // Stage 1: leading one and the seven bits below it
+    // Leading one and the next seven bits
     logic [4:0]  leading;
     logic [31:0] aligned;
     logic [4:0]  msb_1;
@@ -161,7 +161,7 @@ module pmi_sinr_log2 (
         index_1 <= aligned[6:0];
     end
 
-    // Stage 2: 64 msb + table
+    // 64 msb plus table value
     always_ff @(posedge clk) begin
         log_value <= {1'b0, msb_1, 6'd0} + {5'd0, fraction(index_1)};
     end

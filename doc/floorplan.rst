@@ -1,0 +1,173 @@
+Luffing-PMI floorplan
+=====================
+
+The block is a 1.5:1 rectangle with its long edges west and east. The twelve
+SRAM macros stand in a north row and a south row, each flush with its core
+edge, and the standard cells fill the band between the rows and the free
+stretches of the rows. Data enters on the west edge, flows east through the
+store and the lanes, and leaves on the east edge. The scripts are
+``flow/floorplan.tcl`` (outline and macros), ``flow/pins.tcl``,
+``flow/pdn.tcl`` and ``flow/place.tcl``, all hooks of OpenROAD-flow-scripts,
+and ``scripts/check_floorplan.py`` holds the placed database to the rules below.
+
+Outline
+-------
+
+Utilization counts standard cells, taps and macros over the core, as the
+flow and sign-off count it. ``floorplan.tcl`` measures the synthesized
+netlist, adds the area that the scan swap brings right after the floorplan
+(each DFFHQNx flop becomes the SDFHx flop of the same drive, 0.073 um2 more)
+and an estimate of the taps, and sizes the core for 53% at a height to width
+ratio of 1.5. The core height is a whole number of rows and the width a whole
+number of sites. A margin of four rows (1.08 um) separates core and die.
+
+The taps are estimated from the tapcell rule: a tap at both ends of every row
+piece and one every 50 um inside the long rows of the middle band. Rows beside
+the macros come in five pieces (the west strip, three channels and the stretch
+between bank and sums).
+
+Figures from run place-1 (RTL of LANES = 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells, synthesized
+     - 31,459 um2
+   * - Scan swap (30,272 flops)
+     - 2,207 um2
+   * - Taps, estimated (10,765)
+     - 314 um2
+   * - Macros (ten 256x128, two 256x32)
+     - 14,747 um2
+   * - Core for 53%
+     - 247.644 x 371.250 um (91,938 um2)
+   * - Die
+     - 249.804 x 373.410 um
+   * - After tapcell (11,380 taps)
+     - 53.0%
+   * - After placement
+     - PLACED_UTILIZATION
+
+The plan's outline (about 166 by 249 um) assumed 7,000 um2 of cells. The
+synthesized RTL is more than four times that, so the core grew with it and
+the middle band is 199 um tall instead of 73 um.
+
+Macros
+------
+
+Each row holds three pairs of macros. The two macros of a pair turn their pin
+edges (all pins sit on the left edge of a fakeram, on M4) towards each other
+across a channel, and the channel leads into the middle band. From the west:
+a 15 um strip for the link's capture flops, then bank matrix 0 and 1 across
+channel 1, back to back with matrix 2 and the noise macro across channel 2.
+The sums pair (sums 0 and 1 in the north row, 2 and 3 in the south row)
+stands flush with the east edge across channel 3, next to the reducer and the
+east pins. The stretch between the bank and the sums pair is left to the
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east, with orientation
+   * - North (bank A)
+     - matrix 0 MY, matrix 1 R0, matrix 2 MY, noise R0, sums 0 MY, sums 1 R0
+   * - South (bank B)
+     - matrix 0 R180, matrix 1 MX, matrix 2 R180, noise MX, sums 2 R180, sums 3 MX
+
+The south row is the north row mirrored about the middle, so in both rows the
+read-data pins (the lower half of a fakeram's pin column) face the band where
+the broadcast register and the reducer take them. A channel must carry the
+nets of two macros (534 pins) away on the vertical layers M3 and M5. With half
+of those tracks counted on, since the power straps and the router's reserve
+take the rest, that gives 21.9 um.
+
+Every macro has a 2 um halo, inside which tapcell leaves no rows, and each
+channel carries a soft placement blockage, so only the legalizer and the
+repair buffers put cells there. Macros sit on the site and row grid and step
+towards the middle by whole rows until their pins lie on M4 tracks, which
+leaves them at most 1.9 um (less than the halo) from the core edge. They are
+placed FIRM, so the flow's macro placer finds nothing left to place.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - ``ce_data[407:0]``, ``ce_valid``, ``ce_ready``, spread over the whole edge
+   * - East
+     - M4
+     - ``ctrl_clk``, ``ctrl_rst_n``, ``reg_*``, then ``rpt_ready``, ``rpt_valid``, ``rpt_data[63:0]``, within the middle band
+   * - South
+     - M5
+     - ``clk`` and ``rst_n`` at the mouth of the channel nearest the middle; ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]`` below the west strip
+
+Each ``ce_data`` bit is written into one word of bank A and the same word of
+bank B, whose pins face the same channel. The bits run from north to south in
+the order of the bank A pins they feed: macro by macro from west to east, and
+down each macro's pin column, so the write bus keeps one order from the edge
+to the macros. ``ce_valid`` and ``ce_ready`` sit in the middle of the edge.
+On the east edge the sums macros block M4 over their height, so the pins keep
+to the band.
+
+After global placement, ``place.tcl`` moves every link port's buffer and the
+ingress cells between it and its flop (the capture flops, and the ready flop
+with its reset gate) next to the pin, and detailed placement legalizes them.
+The link leaves 289 ps inside the block (904 ps less the 588 ps budget and
+27 ps of uncertainty), so the capture flops and the ready flop must stay
+within reach of the west pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, pitch (um)
+   * - M1, M2
+     - Rails on the rows
+     - 0.018, 0.54
+   * - M5
+     - Straps, also over the macros
+     - 0.12, 5.4
+   * - M6
+     - Straps
+     - 0.288, 5.4
+   * - M7
+     - Top straps, the block's supply pins
+     - 0.544, 10.8
+
+The parent's grid lands on the M7 straps from above, so signals keep off
+them and nothing is drawn on M8 or M9. Each SRAM joins the M5 straps that
+cross it through its M4 supply pins. The M6 to M7 vias are placed at a cut
+pitch of 0.078 um, because pdngen's default array puts them 34 nm apart where
+the rule deck wants 45 nm.
+
+Placement and congestion
+------------------------
+
+PLACEMENT_SECTION
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the placed database and
+``flow/config.mk`` and fails on any miss, a missing file or a value it cannot
+read: utilization within 1.5 points of the target, the aspect within 0.02, the
+macro set and paths, halos of at least 2 um with no cell inside, macros FIRM
+on the grid with pins on M4 tracks, each pin edge facing a channel blockage
+and the read-data pins facing the band, every port on its edge and layer, the
+nine scan chains traced from ``scan_in`` to ``scan_out`` (eight on clk of
+equal length within 2%, one on ctrl_clk, every scan flop on one chain, none
+ending on a synchronizer's first stage), routing layers M2 to M7 and nothing
+above, and every supply pin on VDD or VSS with the supply pins on M7.
