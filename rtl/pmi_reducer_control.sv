@@ -118,6 +118,7 @@ module pmi_reducer_control (
     logic [39:0]       rank_value;
     logic [19:0]       rank_hypothesis;
     logic              rank_index;
+    logic [19:0]       rank_best_value;
     logic              rank_better;
     logic              rank_two_wins;
     logic              none_found;
@@ -410,7 +411,8 @@ module pmi_reducer_control (
     // Groups come in increasing order and only a strictly larger sum replaces
     // the best, so a tie keeps the lowest hypothesis.
     assign rank_index = best_group >= 7'd34;
-    assign rank_better = best_found && (!rank_found[rank_index] || best_value > rank_value[20*rank_index +: 20]);
+    assign rank_best_value = rank_index ? rank_value[39:20] : rank_value[19:0];
+    assign rank_better = best_found && (!rank_found[rank_index] || best_value > rank_best_value);
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -424,8 +426,13 @@ module pmi_reducer_control (
 
     always_ff @(posedge clk) begin
         if (state == WIDEBAND && best_valid && rank_better) begin
-            rank_value[20*rank_index +: 20] <= best_value;
-            rank_hypothesis[10*rank_index +: 10] <= {best_group, best_index};
+            if (rank_index) begin
+                rank_value[39:20] <= best_value;
+                rank_hypothesis[19:10] <= {best_group, best_index};
+            end else begin
+                rank_value[19:0] <= best_value;
+                rank_hypothesis[9:0] <= {best_group, best_index};
+            end
         end
     end
 
@@ -468,7 +475,11 @@ module pmi_reducer_control (
         end else if (capture) begin
             choices <= '0;
         end else if (state == SUBBAND && best_valid && best_second && best_written) begin
-            choices[4*best_subband +: 4] <= pair_take_second ? {1'b1, best_index} : pair_index;
+            for (int subband = 0; subband < 15; subband++) begin
+                if (best_subband == 4'(subband)) begin
+                    choices[4*subband +: 4] <= pair_take_second ? {1'b1, best_index} : pair_index;
+                end
+            end
         end
     end
 

@@ -103,13 +103,16 @@ module pmi_reducer_levels (
         end
     end
 
+    // Each slot compares its own index, so that no part-select has a variable base
     always_ff @(posedge clk) begin
-        if (product_valid) begin
+        for (int slot = 0; slot < 16; slot++) begin
             for (int layer = 0; layer < 2; layer++) begin
-                if (reached[layer]) begin
-                    levels[8*product_slot + 4*layer +: 4] <= product_step;
-                end else if (product_step == 4'd1) begin
-                    levels[8*product_slot + 4*layer +: 4] <= 4'd0;
+                if (product_valid && product_slot == 4'(slot)) begin
+                    if (reached[layer]) begin
+                        levels[8*slot + 4*layer +: 4] <= product_step;
+                    end else if (product_step == 4'd1) begin
+                        levels[8*slot + 4*layer +: 4] <= 4'd0;
+                    end
                 end
             end
         end

@@ -31,3 +31,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Six times the planned cells; lane arithmetic reviewed
+   * - synth-2
+     - synthesis
+     - 8 and 6
+     - 255,240 and 217,150
+     - 31,501 and 26,943
+     -
+     -
+     -
+     -
+     -
+     - Six lanes chosen; still four times the planned cells
