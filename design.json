@@ -72,7 +72,8 @@
       "+test=framing",
       "+test=corners",
       "+test=codebooks",
-      "+test=counters"
+      "+test=counters",
+      "+test=probes"
     ]
   },
   "spec": "doc/specification.rst",

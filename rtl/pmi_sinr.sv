@@ -28,13 +28,37 @@ module pmi_sinr (
     // The amount is -10 to 44 here. A left shift saturates at 32 bits when the
     // value's length plus the amount passes 32, which a narrow shift can test.
     function automatic logic [31:0] saturating_shift(logic [23:0] value, logic signed [6:0] amount);
-        logic [4:0] length;
-        length = 5'd0;
-        for (int b = 0; b < 24; b++) begin
-            if (value[b]) begin
-                length = 5'(b + 1);
-            end
+        logic [4:0]  length;
+        logic [31:0] rest;
+        logic [4:0]  position;
+        rest = {8'd0, value};
+        position = 5'd0;
+        if (rest[31:16] != 16'd0) begin
+            position[4] = 1'b1;
+        end else begin
+            rest = rest << 16;
         end
+        if (rest[31:24] != 8'd0) begin
+            position[3] = 1'b1;
+        end else begin
+            rest = rest << 8;
+        end
+        if (rest[31:28] != 4'd0) begin
+            position[2] = 1'b1;
+        end else begin
+            rest = rest << 4;
+        end
+        if (rest[31:30] != 2'd0) begin
+            position[1] = 1'b1;
+        end else begin
+            rest = rest << 2;
+        end
+        if (rest[31]) begin
+            position[0] = 1'b1;
+        end else begin
+            rest = rest << 1;
+        end
+        length = value == 24'd0 ? 5'd0 : position + 5'd1;
         if (amount < 0) begin
             return 32'(value >> 7'(-amount));
         end
@@ -231,18 +255,20 @@ module pmi_sinr (
 
     // Stage 11 forms 1 + a and det in units of 1/256. The first column's 1 + a
     // is still in its register, so det = (1 + a11) + a22 + |d|^2 adds three terms.
-    logic [32:0] power_sum;
-    logic [33:0] determinant_sum;
-    logic [31:0] power_11;
-    logic [31:0] determinant_11;
-
-    assign power_sum = 33'(power_10) + 33'd256;
-    assign determinant_sum = 34'(power_11) + 34'(power_10) + 34'(determinant_10);
+    // All terms are non-negative, so both sums saturate at 32 bits only where
+    // the logarithms take them.
+    logic [32:0] power_11;
+    logic [33:0] determinant_11;
+    logic [31:0] power_saturated;
+    logic [31:0] determinant_saturated;
 
     always_ff @(posedge clk) begin
-        power_11 <= power_sum[32] ? SATURATED : power_sum[31:0];
-        determinant_11 <= determinant_sum[33:32] != 2'd0 ? SATURATED : determinant_sum[31:0];
+        power_11 <= 33'(power_10) + 33'd256;
+        determinant_11 <= 34'(power_11) + 34'(power_10) + 34'(determinant_10);
     end
+
+    assign power_saturated = power_11[32] ? SATURATED : power_11[31:0];
+    assign determinant_saturated = determinant_11[33:32] != 2'd0 ? SATURATED : determinant_11[31:0];
 
     // Stages 12 and 13 logarithms
     logic [11:0] log_determinant_13;
@@ -251,13 +277,13 @@ module pmi_sinr (
 
     pmi_sinr_log2 u_log_determinant (
         .clk       (clk),
-        .value     (determinant_11),
+        .value     (determinant_saturated),
         .log_value (log_determinant_13)
     );
 
     pmi_sinr_log2 u_log_power (
         .clk       (clk),
-        .value     (power_11),
+        .value     (power_saturated),
         .log_value (log_power_13)
     );
 

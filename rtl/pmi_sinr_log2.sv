@@ -139,26 +139,46 @@ module pmi_sinr_log2 (
         endcase
     endfunction
 
-    // Leading one and the next seven bits
+    // Leading one by halves. Each step that finds the upper half empty shifts
+    // the value up, so the value ends normalized to bit 31 in five steps.
     logic [4:0]  leading;
     logic [31:0] aligned;
     logic [4:0]  msb_1;
     logic [6:0]  index_1;
 
     always_comb begin
-        leading = 5'd8;
-        for (int b = 9; b < 32; b++) begin
-            if (value[b]) begin
-                leading = 5'(b);
-            end
+        leading = 5'd0;
+        aligned = value;
+        if (aligned[31:16] != 16'd0) begin
+            leading[4] = 1'b1;
+        end else begin
+            aligned = aligned << 16;
+        end
+        if (aligned[31:24] != 8'd0) begin
+            leading[3] = 1'b1;
+        end else begin
+            aligned = aligned << 8;
+        end
+        if (aligned[31:28] != 4'd0) begin
+            leading[2] = 1'b1;
+        end else begin
+            aligned = aligned << 4;
+        end
+        if (aligned[31:30] != 2'd0) begin
+            leading[1] = 1'b1;
+        end else begin
+            aligned = aligned << 2;
+        end
+        if (aligned[31]) begin
+            leading[0] = 1'b1;
+        end else begin
+            aligned = aligned << 1;
         end
     end
 
-    assign aligned = value >> (leading - 5'd7);
-
     always_ff @(posedge clk) begin
         msb_1 <= leading;
-        index_1 <= aligned[6:0];
+        index_1 <= aligned[30:24];
     end
 
     // 64 msb plus table value

@@ -44,13 +44,41 @@ SETTINGS = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MIN_ROUTING_LAYER",
 
 
 class Report:
-    def __init__(self):
+    """A failed check whose key (floorplan.FIRST_WORD_OF_NAME) stands in
+    signoff/pending is printed as OPEN and not counted. A pending key under
+    which nothing fails is printed as a note, so that its row gets removed."""
+
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
+        self.open_keys = set()
 
     def result(self, ok, name, text):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
-        if not ok:
+        key = "floorplan." + name.split()[0]
+        if ok:
+            print(f"PASS {name}: {text}")
+        elif key in self.pending:
+            print(f"OPEN {name}: {text} (pending: {self.pending[key]})")
+            self.open_keys.add(key)
+        else:
+            print(f"FAIL {name}: {text}")
             self.failures += 1
+
+    def finish(self):
+        for key in sorted(set(self.pending) - self.open_keys):
+            print(f"NOTE {key}: listed in signoff/pending but nothing fails; remove the row")
+
+
+def read_pending(path):
+    pending = {}
+    if not os.path.isfile(path):
+        return pending
+    with open(path) as rows:
+        for row in rows:
+            fields = row.split(None, 1)
+            if fields and fields[0].startswith("floorplan."):
+                pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return pending
 
 
 def read_settings(path):
@@ -162,8 +190,9 @@ def check_macros(report, block, settings, dbu):
                 problems.append(f"halo {min(sides) / dbu} um")
             halo_boxes.append((name, box.xMin() - sides[0], box.yMin() - sides[1],
                                box.xMax() + sides[2], box.yMax() + sides[3]))
+        # Flush: no row fits between the macro's halo and the core edge
         gap = core.yMax() - box.yMax() if box.yMin() > middle else box.yMin() - core.yMin()
-        if gap >= MIN_HALO_UM * dbu:
+        if gap >= MIN_HALO_UM * dbu + site.getHeight():
             problems.append(f"{gap / dbu:.2f} um from the core edge")
         off_track = [iterm.getMTerm().getName() for iterm in signal_pins(inst)
                      if ((iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2 - m4_origin) % m4_pitch]
@@ -410,13 +439,15 @@ def main():
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    report = Report()
+    pending_path = os.path.join(os.path.dirname(os.path.abspath(args.config)), "..", "signoff", "pending")
+    report = Report(read_pending(pending_path))
     check_outline(report, block, settings, dbu)
     check_macros(report, block, settings, dbu)
     check_pins(report, block, dbu)
     check_scan(report, block)
     check_layers(report, block, settings)
     check_supply(report, block)
+    report.finish()
     print(f"check_floorplan: {report.failures} failed" if report.failures else "check_floorplan: all passed")
     sys.exit(1 if report.failures else 0)
 

@@ -586,6 +586,20 @@ def registers():
         case.write(address, 0)
     case.read_counters()
 
+    # Each counter clears alone
+    alone = random.Random(4040)
+    for address in (DISCARDED_REPORTS, UNFRAMED_BEATS, BAD_SUBBAND_SAMPLES):
+        case.send(unframed_beats(alone, 2))
+        report = random_report(alone, 8, 13)
+        report[5] = word(gaussian_matrix(alone, 500), 3000, 14)
+        case.send([report[0]] + report)
+        case.emit()
+        case.settle()
+        case.write(address, 0)
+        case.read_counters()
+    case.write(UNFRAMED_BEATS, 0)
+    case.write(DISCARDED_REPORTS, 0)
+
     # REPORT_LENGTH and SUBBAND_COUNT written while a bank fills
     case.write(REPORT_LENGTH, 11)
     first = random_report(rng, 12, 13)
@@ -888,7 +902,124 @@ def counters():
     return case
 
 
-RUNS = [workload, reset_core, resets, backpressure, registers, framing, corners, codebooks, counters]
+def hypothesis_of(header, eight_port, i2):
+    rank = ((header >> 60) & 1) + 1
+    if eight_port:
+        base = 0 if rank == 1 else model.EIGHT_PORT_RANK2_BASE
+        return base + 16 * ((header >> 56) & 0xF) + i2
+    return (model.FOUR_PORT_RANK1_BASE if rank == 1 else model.FOUR_PORT_RANK2_BASE) + i2
+
+
+def probe_thresholds(samples, config):
+    """CQI thresholds in pairs v and v + 1 around the exact layer scores of a
+    report with one sample per subband, so that any change of such a score
+    moves its CQI. The subband scores come first, then the wideband sums over
+    the report length, as far as 15 thresholds go."""
+    beats = model.process_report(samples, len(samples), config, 0)
+    header = beats[0]
+    check(not (header >> 62) & 1, "probe report finds no hypothesis")
+    rank = ((header >> 60) & 1) + 1
+    chosen = hypothesis_of(header, config.eight_port, (header >> 52) & 0xF)
+    values = []
+    totals = [0, 0]
+    for value in samples:
+        matrix, noise, tag = model.unpack_sample(value)
+        scaled_matrix, exponent = model.normalize(matrix, noise)
+        subband = hypothesis_of(header, config.eight_port, (beats[1 + (tag & 0xF)] >> 54) & 0xF)
+        values += model.layer_scores(scaled_matrix, exponent, subband)
+        for layer, score in enumerate(model.layer_scores(scaled_matrix, exponent, chosen)):
+            totals[layer] += score
+    values += [total // len(samples) for total in totals[:rank]]
+    thresholds = set()
+    for value in values:
+        pair = {max(0, min(4095, value + step)) for step in (0, 1)}
+        if len(thresholds | pair) > 15:
+            break
+        thresholds |= pair
+    return sorted(thresholds) + [4095] * (15 - len(thresholds)), rank
+
+
+def send_probe(case, samples, rank=None):
+    thresholds, found = probe_thresholds(samples, case.shadow.model_config())
+    check(rank is None or found == rank, f"probe report has rank {found}")
+    for index, value in enumerate(thresholds):
+        case.write(CQI_THRESHOLD + index, value)
+    case.commit()
+    case.send(samples)
+    return case.emit()[0]
+
+
+def on_rounding_edge(value, hypothesis):
+    """Moves port 0 so that the real part of the column sum sits one below a
+    rounding step on antenna 0 and on the step on antenna 1. We need noise 1,
+    where the normalization keeps the matrix as it is."""
+    matrix, noise, tag = model.unpack_sample(value)
+    check(noise == 1, "rounding edge needs noise 1")
+    descriptor = model.columns_of(hypothesis)[0]
+
+    def real_part(rx, delta):
+        moved = [list(row) for row in matrix]
+        moved[rx][0] = (moved[rx][0][0] + delta, moved[rx][0][1])
+        return model.column(model.normalize(moved, noise)[0], descriptor)[rx][0]
+
+    for rx in range(2):
+        step = next(delta for delta in range(1, 17) if real_part(rx, delta) > real_part(rx, delta - 1))
+        delta = step - 1 if rx == 0 else step
+        matrix[rx][0] = (matrix[rx][0][0] + delta, matrix[rx][0][1])
+        check(real_part(rx, 1) > real_part(rx, 0) if rx == 0 else real_part(rx, -1) < real_part(rx, 0),
+              "column sum not on a rounding edge")
+    return model.pack_sample(matrix, noise, tag)
+
+
+def probes():
+    rng = random.Random(1111)
+    case = Case("probes", watchdog(40 * 8, 200000))
+
+    # 4-port rank 1 with low noise. Port 1 of each precoder turns by an odd
+    # multiple of 90 degrees, and the third sample sits on a rounding edge.
+    # Rank 2 is not allowed here, since at noise 1 the small second layer of
+    # these channels would win.
+    case.write(CODEBOOK, 0)
+    case.write_restriction(ALL_ALLOWED & ~(0xFFFF << model.FOUR_PORT_RANK2_BASE))
+    for n in (1, 5, 7, 11):
+        hypothesis = model.FOUR_PORT_RANK1_BASE + n
+        for length in (3, 6):
+            case.write(REPORT_LENGTH, length - 1)
+            case.write(SUBBAND_COUNT, length)
+            samples = codeword_report(rng, hypothesis, length, length, 40, 1, spread=1.0)
+            samples[2] = on_rounding_edge(samples[2], hypothesis)
+            beats = send_probe(case, samples, rank=1)
+            check(header_fields(beats[0])["i2"] == n, f"probe codeword {hypothesis} gives {header_fields(beats[0])}")
+
+    # 4-port rank 2, then 8-port rank 1, small to large exponents
+    case.write_restriction(ALL_ALLOWED)
+    case.write(REPORT_LENGTH, 2)
+    case.write(SUBBAND_COUNT, 3)
+    for n in (4, 9):
+        send_probe(case, codeword_report(rng, model.FOUR_PORT_RANK2_BASE + n, 3, 3, 300, 256, spread=5.0), rank=2)
+    case.write(CODEBOOK, 1)
+    case.write(REPORT_LENGTH, 5)
+    case.write(SUBBAND_COUNT, 6)
+    for noise in (1, 256, 60000):
+        samples = [word(gaussian_matrix(rng, 400), noise, index, index == 0) for index in range(6)]
+        send_probe(case, samples)
+
+    # 8-port rank 2 from weak channels at moderate noise, which keep the
+    # cross determinant small enough for its low bits to show
+    case.write(REPORT_LENGTH, 1)
+    case.write(SUBBAND_COUNT, 2)
+    for _ in range(6):
+        while True:
+            samples = [word(gaussian_matrix(rng, 30), 256, index, index == 0) for index in range(2)]
+            config = case.shadow.model_config()
+            if header_fields(model.process_report(samples, 2, config, 0)[0])["rank"] == 2:
+                break
+        send_probe(case, samples, rank=2)
+    case.finish()
+    return case
+
+
+RUNS = [workload, reset_core, resets, backpressure, registers, framing, corners, codebooks, counters, probes]
 
 
 def build(run):
