@@ -48,7 +48,7 @@ Figures from run place-1 (RTL of LANES = 8):
    * - After tapcell (11,380 taps)
      - 53.0%
    * - After placement
-     - PLACED_UTILIZATION
+     - 55.9% (run place-1)
 
 The plan's outline (about 166 by 249 um) assumed 7,000 um2 of cells. The
 synthesized RTL is more than four times that, so the core grew with it and

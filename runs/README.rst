@@ -42,3 +42,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Six lanes chosen; still four times the planned cells
+   * - place-1
+     - detailed placement
+     - 8
+     - 255,240
+     - 31,501 (synthesis)
+     - -1,242.5
+     - -107,695
+     -
+     -
+     -
+     - Lane column former spread out; link paths miss by 100 ps
