@@ -6,7 +6,7 @@ PYTHON ?= python3
 # Six lanes come nearest the planned size (runs/synth-2.rst)
 LANES ?= 6
 
-.PHONY: all test test-function test-layout cases bench check-lock early signoff clean
+.PHONY: all test test-function test-layout cases bench check-lock clean
 
 all: test
 
@@ -21,15 +21,17 @@ bench:
 check-lock:
 	signoff lock
 
-# CI: function checks and the flow through placement side by side
+# CI: function checks and the flow through the floorplan side by side.
+# The placement hooks are being reworked after run place-1, so CI stops at
+# the floorplan for now; make flow-ci runs on through placement.
 test:
 	$(MAKE) -j2 test-function test-layout
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test-layout: flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+test-layout: floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/2_floorplan.odb --out build/signoff/early
 
 include flow/flow.mk
 

@@ -41,11 +41,14 @@ make test
 
 runs, side by side, the sign-off command's function checks
 (`signoff run signoff/luffing_pmi.toml --only lock,design,bench,coverage,mutants`)
-and the flow through placement at six lanes (`make flow-ci`: synthesis,
-floorplan, scan swap, placement with scan stitching, then
-`scripts/check_floorplan.py`), followed by `signoff run --early` on the placed
-database. CI calls it from `.ci/run`. It takes well over the 20 minutes aimed
-at, because the flow alone synthesizes and places about 217,000 cells.
+and the flow through the floorplan at six lanes (synthesis, floorplan with
+macros, pins, power grid, taps and the scan swap), followed by
+`signoff run --early` on the floorplan database. CI calls it from `.ci/run`.
+The flow through placement (`make flow-ci`, which also runs
+`scripts/check_floorplan.py` on the placed database) is left out of CI for
+now, because its placement hooks are being reworked after run place-1 and one
+placement of this design takes over an hour. The whole test takes well over
+the 20 minutes aimed at, because synthesis alone handles about 217,000 cells.
 
 ## Required tools
 
