@@ -1,0 +1,46 @@
+Luffing-PMI verification
+========================
+
+The top-level testbench (``tb/luffing_pmi_tb.sv``) runs one script per run from
+``tests/cases/NAME``. ``tests/generate_cases.py`` writes each script with its
+link stimulus and the expected report beats from the reference model
+(``model/pmi_model.py``). Every report beat is compared with the model in every
+run. The sign-off command builds the bench with Verilator and runs all ten
+runs; together they take about 11 seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - Three back-to-back 200-sample reports in the 20 MHz layout (16 samples to subbands 0 to 11, 8 to subband 12), the link sending whenever ``ce_ready`` allows, ``rpt_ready`` high, a fourth report keeping the link busy. Prints ``cycles_per_sample`` and ``lanes`` (read from ``LANES``).
+   * - ``test=reset_core``
+     - ``rst_n`` alone in mid-fill with the link sending and a read in flight, and alone in the end-of-report work, then a write in the first ``ctrl_clk`` cycle, cleared counters and status, a restarted sequence number and a correct report after each reset.
+   * - ``test=resets``
+     - ``rst_n`` 1 ns after each of ``ctrl_clk`` edges 1 to 7 of a read and of a write; ``ctrl_rst_n`` during a write at three points, then a register access and a link beat in the first cycle after release.
+   * - ``test=backpressure``
+     - ``rpt_ready`` low for more than 11,000 cycles with samples arriving and register accesses during the stall, then every beat correct, then ``rpt_ready`` toggling.
+   * - ``test=registers``
+     - Reset values, holes, read-only and read-write fields; length and subband count written while a bank fills; a restriction written over 17 writes while reports are reduced; a shadow write held by a pending commit; each counter cleared alone.
+   * - ``test=framing``
+     - Unframed beats, bad subbands 13, 15 and 255, discards, all tags 0, subband counts 4, 0 and 15, one-beat and empty reports, 200 samples in one subband.
+   * - ``test=corners``
+     - Flat channel with equal subband CQIs, line-of-sight and correlated channels giving rank 1, noise 0 and 0xFFFF, an SNR sweep, a rank-2 channel with unequal layers, and back-to-back reports with different subband-0 precoders.
+   * - ``test=codebooks``
+     - One-codeword channels giving that PMI and rank in both codebooks and ranks, restricted sets, and the no-hypothesis flag.
+   * - ``test=counters``
+     - Counter saturation and clears, and the sequence number wrapping after 256 reports.
+   * - ``test=probes``
+     - Short reports with one sample per subband whose CQI thresholds are programmed as a ladder around the model's exact layer scores, so that an error of one score step moves a CQI. Both codebooks and ranks, small and large exponents, every lane in both CQI roles.
+
+Every run also checks the valid/ready rules of both links, that no beat comes
+when none is expected, the header sequence numbers, the ``reg_ack`` protocol,
+``ce_ready`` and ``rpt_valid`` low during ``rst_n`` and ``reg_ack`` low during
+``ctrl_rst_n``, and has a watchdog.
+
+Not checked by this bench: requests that meet in exactly one cycle (they
+cannot be placed from the ports), lane counts other than the default (the
+bench may not override parameters; the lane and reducer were run at 6 to 12
+lanes in unit benches outside the repository), scan mode, and 256-beat
+reports.
