@@ -1,4 +1,4 @@
-# Chain file scan_chains.tsv in RESULTS_DIR: chain, order from scan_in, instance, inversions from scan_in to its QN (mod 2).
+# Writes RESULTS_DIR/scan_chains.tsv with a header row and one tab-separated line a flop: chain, order from scan_in (1 first), instance as OpenROAD names it, inversions from scan_in to its QN mod 2.
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Shift a random pattern through every scan chain of a stitched database and check each flop and scan_out."""
+"""Shift a random pattern through every scan chain of a stitched database and check each flop and scan_out.
+
+Only the logic that reaches a scan flop's SI, SE or CLK pin or a scan_out port is simulated, with every
+D pin and clock-gate enable tied low, because shift mode ignores them and the whole netlist is too large
+for a simulator to build in reasonable time.
+"""
 
 import argparse
 import os
@@ -10,7 +15,8 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CELL_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
+LIBERTY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CHAIN_HEADER = ["chain", "order", "instance", "parity"]
 CHAINS = 9
 EXTRA_CYCLES = 32
@@ -53,29 +59,113 @@ def read_chains(path):
     return chains
 
 
-def write_cell_models(netlist, path):
+def write_cell_models(netlist, work, timeout):
     flavours = sorted(set(re.findall(r"\b\w+_ASAP7_75t_(\w+)\b", netlist.read_text())))
     if not flavours:
         raise ShiftError(f"{netlist} holds no ASAP7 cells")
-    modules = []
-    primitives = {}
-    sources = sorted(CELL_MODELS.glob("asap7sc7p5t_*_RVT_TT_*.v"))
-    if len(sources) != 5:
-        raise ShiftError(f"expected five RVT model files in {CELL_MODELS}, found {len(sources)}")
-    for source in sources:
-        text = source.read_text()
-        for match in re.finditer(r"^primitive (\w+).*?^endprimitive", text, re.S | re.M):
-            primitives.setdefault(match.group(1), match.group(0))
-        modules += re.findall(r"^module \w+_ASAP7_75t_R\b.*?^endmodule", text, re.S | re.M)
-    # The kit ships models for one flavour only. The other flavours have the same cells and functions.
-    with open(path, "w") as out:
-        out.write("`timescale 1ps/1ps\n")
-        out.write("\n".join(primitives.values()) + "\n")
+    script = []
+    for flavour in flavours:
+        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
+            found = sorted(LIBERTY.glob(f"asap7sc7p5t_{group}_{VT_NAMES[flavour]}_SS_nldm_*.lib*"))
+            if not found:
+                raise ShiftError(f"no {group} Liberty for flavour {flavour} in {LIBERTY}")
+            script.append(f"read_liberty -ignore_miss_func {found[0]}")
+    models = work / "cells.v"
+    script.append(f"write_verilog -noattr {models}")
+    (work / "cells.ys").write_text("\n".join(script) + "\n")
+    run(["yosys", "-q", "-s", str(work / "cells.ys")], work / "cells.log", timeout)
+    # Yosys makes no model of a clock_gating_integrated_cell, so the ICGs get one here, beside the
+    # physical-only cells that the netlist lists.
+    gates = work / "clock_gates.v"
+    with open(gates, "w") as out:
         for flavour in flavours:
-            for module in modules:
-                out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", module) + "\n")
             for filler in ("TAPCELL", "FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"):
                 out.write(f"module {filler}_ASAP7_75t_{flavour}; endmodule\n")
+            for drive in ("1", "2", "3", "4", "5"):
+                out.write(
+                    f"module ICGx{drive}_ASAP7_75t_{flavour} (input CLK, input ENA, input SE, output GCLK);\n"
+                    "    reg open;\n"
+                    "    always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;\n"
+                    "    assign GCLK = CLK & open;\n"
+                    "endmodule\n")
+    return [models, gates]
+
+
+def pin_directions(models):
+    directions = {}
+    for model in models:
+        for name, body in re.findall(r"^module (\w+)\s*\((.*?)^endmodule", model.read_text(), re.S | re.M):
+            pins = directions.setdefault(name, {})
+            for direction, pin in re.findall(r"\b(input|output)\s+(?:logic\s+|wire\s+|reg\s+)?(\w+)", body):
+                pins[pin] = direction
+    return directions
+
+
+def slice_netlist(netlist, directions, path):
+    text = netlist.read_text()
+    head, separator, body = text.partition(";\n")
+    statements = body.split(";\n")
+    instances = []
+    driver = {}
+    alias = {}
+    for index, statement in enumerate(statements):
+        stripped = statement.strip()
+        match = re.match(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", stripped, re.S)
+        if stripped.startswith("assign "):
+            lhs, rhs = (side.strip() for side in stripped[len("assign "):].split("=", 1))
+            alias[lhs] = rhs
+        elif match and match.group(1) not in ("input", "output", "wire", "inout"):
+            cell = match.group(1)
+            pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+            instances.append((index, cell, pins))
+            if cell not in directions:
+                continue
+            for pin, net in pins.items():
+                if directions[cell].get(pin) == "output" and net:
+                    driver[net] = len(instances) - 1
+
+    def followed(cell, pins):
+        if cell.startswith("SDFH"):
+            return [pins.get(pin, "") for pin in ("SI", "SE", "CLK")]
+        if cell.startswith("ICG"):
+            return [pins.get(pin, "") for pin in ("CLK", "SE")]
+        return [net for pin, net in pins.items() if directions.get(cell, {}).get(pin) == "input"]
+
+    kept = set()
+    queue = [net for net in alias if net.startswith("scan_out")]
+    for number, (index, cell, pins) in enumerate(instances):
+        if cell.startswith("SDFH"):
+            kept.add(number)
+            queue += followed(cell, pins)
+    seen = set()
+    while queue:
+        net = queue.pop()
+        if not net or net in seen or "'" in net:
+            continue
+        seen.add(net)
+        if net in alias:
+            queue.append(alias[net])
+            continue
+        if net not in driver:
+            continue
+        number = driver[net]
+        if number in kept:
+            continue
+        index, cell, pins = instances[number]
+        kept.add(number)
+        queue += followed(cell, pins)
+    for number, (index, cell, pins) in enumerate(instances):
+        if cell not in directions and number in kept:
+            raise ShiftError(f"no model gives the pins of {cell}")
+    dropped = {instances[number][0] for number in range(len(instances)) if number not in kept}
+    with open(path, "w") as out:
+        out.write(head + separator)
+        for index, statement in enumerate(statements):
+            if index in dropped:
+                continue
+            statement = re.sub(r"\.(D|ENA)\([^()]*\)", r".\1(1'b0)", statement)
+            out.write(statement + (";\n" if index < len(statements) - 1 else ""))
+    return len(kept), len(instances)
 
 
 def write_bench(chains, path, seed):
@@ -158,6 +248,7 @@ def main():
     parser.add_argument("--work", default="build/sdc/scan_shift", help="folder for the netlist, bench and logs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool")
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs for Verilator")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -173,22 +264,26 @@ def main():
         if not netlist.exists():
             raise ShiftError(f"openroad wrote no {netlist}")
 
-        models = work / "cells.v"
-        write_cell_models(netlist, models)
+        models = write_cell_models(netlist, work, args.timeout)
+        scan_logic = work / "scan_logic.v"
+        kept, total = slice_netlist(netlist, pin_directions(models), scan_logic)
+        print(f"scan shift: simulating {kept} of {total} instances")
         bench = work / "scan_shift_tb.sv"
         write_bench(chains, bench, args.seed)
 
         macros = sorted(str(path) for path in (ROOT / "tb/macros").glob("*.sv"))
-        binary = work / "scan_shift.vvp"
-        run(["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb", str(bench), str(netlist), str(models), *macros],
+        build = work / "obj_dir"
+        run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O1",
+             "--build-jobs", str(args.jobs), "--Mdir", str(build), "--top-module", "scan_shift_tb", "-o", "scan_shift",
+             str(bench), str(scan_logic), *map(str, models), *macros],
             work / "compile.log", args.timeout)
-        run(["vvp", "-n", str(binary)], work / "simulation.log", args.timeout)
+        run([str(build / "scan_shift")], work / "simulation.log", args.timeout)
         output = (work / "simulation.log").read_text()
         print(output.strip())
         verdicts = re.findall(r"^SHIFT (PASS|FAIL)", output, re.M)
         if verdicts != ["PASS"]:
             raise ShiftError("the shift simulation did not pass")
-    except (ShiftError, OSError, ValueError) as error:
+    except (ShiftError, OSError, ValueError, KeyError) as error:
         print(f"scan shift: FAIL: {error}")
         return 1
     lengths = ", ".join(str(len(chains[k])) for k in range(CHAINS))
