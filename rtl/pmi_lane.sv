@@ -852,19 +852,32 @@ module pmi_lane #(
         .column_imag_1 (column_imag_1)
     );
 
+    // Tags follow the column former's two stages
+    logic       half_valid;
+    logic       half_rank2;
+    logic       half_second;
+    logic       half_four_port;
+    logic [2:0] half_exponent;
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
+            half_valid <= 1'b0;
             column_valid <= 1'b0;
         end else begin
-            column_valid <= form_valid;
+            half_valid <= form_valid;
+            column_valid <= half_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        column_rank2 <= form_rank2;
-        column_second <= form_second;
-        column_four_port <= form_four_port;
-        column_exponent <= form_exponent;
+        half_rank2 <= form_rank2;
+        half_second <= form_second;
+        half_four_port <= form_four_port;
+        half_exponent <= form_exponent;
+        column_rank2 <= half_rank2;
+        column_second <= half_second;
+        column_four_port <= half_four_port;
+        column_exponent <= half_exponent;
     end
 
     // SINR
@@ -968,7 +981,7 @@ module pmi_lane #(
         if (!reset_n) begin
             idle <= 1'b1;
         end else begin
-            idle <= !(capture || fill_state != FILL_DONE || rotation_valid != 0 || window_write || job_count != 0 || job_active || form_valid || column_valid || sinr_busy || tag_count != 0 || word_valid || cqi_valid);
+            idle <= !(capture || fill_state != FILL_DONE || rotation_valid != 0 || window_write || job_count != 0 || job_active || form_valid || half_valid || column_valid || sinr_busy || tag_count != 0 || word_valid || cqi_valid);
         end
     end
 

@@ -2,6 +2,8 @@
 // An 8-port column adds the two polarization beams of its window slot with the
 // co-phase j^q. A 4-port column adds the four ports of each antenna, turned by
 // multiples of 45 degrees, where the odd multiples take the precomputed rot45 values.
+// It takes two stages: the first picks and turns the terms and adds them in two
+// halves, the second adds the halves and rounds. Every input is read in the first.
 module pmi_lane_column (
     input  logic               clk,
     input  logic               four_port,
@@ -92,29 +94,47 @@ module pmi_lane_column (
         end
     end
 
-    // 4-port columns (sum + 8) >> 4
-    logic signed [14:0] port_sum_real [2];
-    logic signed [14:0] port_sum_imag [2];
+    // Halves of each sum. An 8-port sum goes in doubled with a zero partner,
+    // so the second stage rounds both kinds at bit 4.
+    logic signed [14:0] half_real [2][2];
+    logic signed [14:0] half_imag [2][2];
+
+    always_ff @(posedge clk) begin
+        if (four_port) begin
+            for (int r = 0; r < 2; r++) begin
+                half_real[r][0] <= 15'($signed(channel[r][11:0])) + 15'(term_real[r][0]);
+                half_imag[r][0] <= 15'($signed(channel[r][23:12])) + 15'(term_imag[r][0]);
+                half_real[r][1] <= 15'(term_real[r][1]) + 15'(term_real[r][2]) + port_carry_real;
+                half_imag[r][1] <= 15'(term_imag[r][1]) + 15'(term_imag[r][2]) + port_carry_imag;
+            end
+        end else begin
+            half_real[0][0] <= {beam_sum_real_0, 1'b0};
+            half_imag[0][0] <= {beam_sum_imag_0, 1'b0};
+            half_real[1][0] <= {beam_sum_real_1, 1'b0};
+            half_imag[1][0] <= {beam_sum_imag_1, 1'b0};
+            for (int r = 0; r < 2; r++) begin
+                half_real[r][1] <= 15'sd0;
+                half_imag[r][1] <= 15'sd0;
+            end
+        end
+    end
+
+    // Sums (sum + 8) >> 4
+    logic signed [14:0] sum_real [2];
+    logic signed [14:0] sum_imag [2];
 
     always_comb begin
         for (int r = 0; r < 2; r++) begin
-            port_sum_real[r] = 15'($signed(channel[r][11:0])) + 15'(term_real[r][0]) + 15'(term_real[r][1]) + 15'(term_real[r][2]) + port_carry_real;
-            port_sum_imag[r] = 15'($signed(channel[r][23:12])) + 15'(term_imag[r][0]) + 15'(term_imag[r][1]) + 15'(term_imag[r][2]) + port_carry_imag;
+            sum_real[r] = half_real[r][0] + half_real[r][1];
+            sum_imag[r] = half_imag[r][0] + half_imag[r][1];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (four_port) begin
-            column_real_0 <= port_sum_real[0][14:4];
-            column_imag_0 <= port_sum_imag[0][14:4];
-            column_real_1 <= port_sum_real[1][14:4];
-            column_imag_1 <= port_sum_imag[1][14:4];
-        end else begin
-            column_real_0 <= beam_sum_real_0[13:3];
-            column_imag_0 <= beam_sum_imag_0[13:3];
-            column_real_1 <= beam_sum_real_1[13:3];
-            column_imag_1 <= beam_sum_imag_1[13:3];
-        end
+        column_real_0 <= sum_real[0][14:4];
+        column_imag_0 <= sum_imag[0][14:4];
+        column_real_1 <= sum_real[1][14:4];
+        column_imag_1 <= sum_imag[1][14:4];
     end
 
 endmodule
