@@ -3,7 +3,7 @@
 // the two columns, with det = 1 + a11 + a22 + |d|^2 and layer scores
 // log2(det) - log2(1 + a). The two columns of a pair arrive on consecutive
 // cycles, so four multipliers form d over two cycles and one squarer takes both
-// of its mantissas. The pipeline is 14 stages deep and never stalls.
+// of its mantissas. The pipeline is 15 stages deep and never stalls.
 module pmi_sinr (
     input  logic              clk,
     input  logic              reset_n,
@@ -80,25 +80,25 @@ module pmi_sinr (
     endfunction
 
     // Tags
-    logic [14:1]      valid_pipe;
-    logic [14:1]      complete_pipe;
-    logic [13:1]      rank2_pipe;
-    logic [9:1]       four_port_pipe;
-    logic [9:1][2:0]  exponent_pipe;
+    logic [15:1]      valid_pipe;
+    logic [15:1]      complete_pipe;
+    logic [14:1]      rank2_pipe;
+    logic [10:1]      four_port_pipe;
+    logic [10:1][2:0] exponent_pipe;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             valid_pipe <= '0;
         end else begin
-            valid_pipe <= {valid_pipe[13:1], column_valid};
+            valid_pipe <= {valid_pipe[14:1], column_valid};
         end
     end
 
     always_ff @(posedge clk) begin
-        complete_pipe <= {complete_pipe[13:1], !column_rank2 || column_second};
-        rank2_pipe <= {rank2_pipe[12:1], column_rank2};
-        four_port_pipe <= {four_port_pipe[8:1], column_four_port};
-        exponent_pipe <= {exponent_pipe[8:1], column_exponent};
+        complete_pipe <= {complete_pipe[14:1], !column_rank2 || column_second};
+        rank2_pipe <= {rank2_pipe[13:1], column_rank2};
+        four_port_pipe <= {four_port_pipe[9:1], column_four_port};
+        exponent_pipe <= {exponent_pipe[9:1], column_exponent};
     end
 
     assign busy = |valid_pipe;
@@ -184,123 +184,132 @@ module pmi_sinr (
         determinant_imag <= (accumulate ? determinant_imag : 24'sd0) + part_imag_3;
     end
 
-    // Stage 6 mantissas of d. The imaginary one waits a cycle for the squarer.
+    // Stage 6 magnitude bits of d
     logic signed [23:0] magnitude_real;
     logic signed [23:0] magnitude_imag;
-    logic [22:0]        magnitude_bits;
-    logic [3:0]         cut;
-    logic signed [23:0] shifted_real;
-    logic signed [23:0] shifted_imag;
-    logic signed [11:0] mantissa_6;
-    logic signed [11:0] mantissa_waiting;
-    logic signed [6:0]  shift_6;
+    logic [22:0]        magnitude_bits_6;
+    logic signed [23:0] determinant_real_6;
+    logic signed [23:0] determinant_imag_6;
 
     assign magnitude_real = determinant_real[23] ? -determinant_real : determinant_real;
     assign magnitude_imag = determinant_imag[23] ? -determinant_imag : determinant_imag;
-    assign magnitude_bits = magnitude_real[22:0] | magnitude_imag[22:0];
+
+    always_ff @(posedge clk) begin
+        magnitude_bits_6 <= magnitude_real[22:0] | magnitude_imag[22:0];
+        determinant_real_6 <= determinant_real;
+        determinant_imag_6 <= determinant_imag;
+    end
+
+    // Stage 7 mantissas of d. The imaginary one waits a cycle for the squarer.
+    logic [3:0]         cut;
+    logic signed [23:0] shifted_real;
+    logic signed [23:0] shifted_imag;
+    logic signed [11:0] mantissa_7;
+    logic signed [11:0] mantissa_waiting;
+    logic signed [6:0]  shift_7;
 
     always_comb begin
         cut = 4'd0;
         for (int b = 11; b < 23; b++) begin
-            if (magnitude_bits[b]) begin
+            if (magnitude_bits_6[b]) begin
                 cut = 4'(b - 10);
             end
         end
     end
 
-    assign shifted_real = determinant_real >>> cut;
-    assign shifted_imag = determinant_imag >>> cut;
+    assign shifted_real = determinant_real_6 >>> cut;
+    assign shifted_imag = determinant_imag_6 >>> cut;
 
     always_ff @(posedge clk) begin
-        mantissa_6 <= rank2_pipe[6] && complete_pipe[6] ? mantissa_waiting : shifted_real[11:0];
+        mantissa_7 <= rank2_pipe[7] && complete_pipe[7] ? mantissa_waiting : shifted_real[11:0];
         mantissa_waiting <= shifted_imag[11:0];
-        shift_6 <= 7'sd2 * $signed({3'd0, cut}) + determinant_amount(four_port_pipe[5], exponent_pipe[5]);
+        shift_7 <= 7'sd2 * $signed({3'd0, cut}) + determinant_amount(four_port_pipe[6], exponent_pipe[6]);
     end
 
-    // Stages 7 to 9 mantissa squares and their sum
+    // Stages 8 to 10 mantissa squares and their sum
     logic [22:0]       mantissa_square;
-    logic [22:0]       mantissa_square_7;
+    logic [22:0]       mantissa_square_8;
     logic [22:0]       mantissa_square_previous;
-    logic signed [6:0] shift_7;
     logic signed [6:0] shift_8;
-    logic [23:0]       mantissa_power_9;
     logic signed [6:0] shift_9;
+    logic [23:0]       mantissa_power_10;
+    logic signed [6:0] shift_10;
 
-    pmi_sinr_square #(.WIDTH(12)) u_square_mantissa (.value(mantissa_6), .square(mantissa_square));
+    pmi_sinr_square #(.WIDTH(12)) u_square_mantissa (.value(mantissa_7), .square(mantissa_square));
 
     always_ff @(posedge clk) begin
-        mantissa_square_7 <= mantissa_square;
-        mantissa_square_previous <= mantissa_square_7;
-        mantissa_power_9 <= 24'(mantissa_square_7) + 24'(mantissa_square_previous);
-        shift_7 <= shift_6;
+        mantissa_square_8 <= mantissa_square;
+        mantissa_square_previous <= mantissa_square_8;
+        mantissa_power_10 <= 24'(mantissa_square_8) + 24'(mantissa_square_previous);
         shift_8 <= shift_7;
         shift_9 <= shift_8;
+        shift_10 <= shift_9;
     end
 
     // Power waits for d
-    logic [9:4][22:0] power_pipe;
+    logic [10:4][22:0] power_pipe;
 
     always_ff @(posedge clk) begin
-        power_pipe <= {power_pipe[8:4], power_3};
+        power_pipe <= {power_pipe[9:4], power_3};
     end
 
-    // Stage 10 scaling to SNR units
-    logic [31:0] power_10;
-    logic [31:0] determinant_10;
+    // Stage 11 scaling to SNR units
+    logic [31:0] power_11;
+    logic [31:0] determinant_11;
 
     always_ff @(posedge clk) begin
-        power_10 <= saturating_shift(24'(power_pipe[9]), power_amount(four_port_pipe[9], rank2_pipe[9], exponent_pipe[9]));
-        determinant_10 <= saturating_shift(mantissa_power_9, shift_9);
+        power_11 <= saturating_shift(24'(power_pipe[10]), power_amount(four_port_pipe[10], rank2_pipe[10], exponent_pipe[10]));
+        determinant_11 <= saturating_shift(mantissa_power_10, shift_10);
     end
 
-    // Stage 11 forms 1 + a and det in units of 1/256. The first column's 1 + a
+    // Stage 12 forms 1 + a and det in units of 1/256. The first column's 1 + a
     // is still in its register, so det = (1 + a11) + a22 + |d|^2 adds three terms.
     // All terms are non-negative, so both sums saturate at 32 bits only where
     // the logarithms take them.
-    logic [32:0] power_11;
-    logic [33:0] determinant_11;
+    logic [32:0] power_12;
+    logic [33:0] determinant_12;
     logic [31:0] power_saturated;
     logic [31:0] determinant_saturated;
 
     always_ff @(posedge clk) begin
-        power_11 <= 33'(power_10) + 33'd256;
-        determinant_11 <= 34'(power_11) + 34'(power_10) + 34'(determinant_10);
+        power_12 <= 33'(power_11) + 33'd256;
+        determinant_12 <= 34'(power_12) + 34'(power_11) + 34'(determinant_11);
     end
 
-    assign power_saturated = power_11[32] ? SATURATED : power_11[31:0];
-    assign determinant_saturated = determinant_11[33:32] != 2'd0 ? SATURATED : determinant_11[31:0];
+    assign power_saturated = power_12[32] ? SATURATED : power_12[31:0];
+    assign determinant_saturated = determinant_12[33:32] != 2'd0 ? SATURATED : determinant_12[31:0];
 
-    // Stages 12 and 13 logarithms
-    logic [11:0] log_determinant_13;
-    logic [11:0] log_power_13;
+    // Stages 13 and 14 logarithms
+    logic [11:0] log_determinant_14;
+    logic [11:0] log_power_14;
     logic [11:0] log_power_previous;
 
     pmi_sinr_log2 u_log_determinant (
         .clk       (clk),
         .value     (determinant_saturated),
-        .log_value (log_determinant_13)
+        .log_value (log_determinant_14)
     );
 
     pmi_sinr_log2 u_log_power (
         .clk       (clk),
         .value     (power_saturated),
-        .log_value (log_power_13)
+        .log_value (log_power_14)
     );
 
     always_ff @(posedge clk) begin
-        log_power_previous <= log_power_13;
+        log_power_previous <= log_power_14;
     end
 
-    // Stage 14 layer scores
+    // Stage 15 layer scores
     logic [11:0] layer_1;
     logic [11:0] layer_2;
 
     always_comb begin
-        if (rank2_pipe[13]) begin
-            layer_1 = log_determinant_13 - log_power_13;
-            layer_2 = log_determinant_13 - log_power_previous;
+        if (rank2_pipe[14]) begin
+            layer_1 = log_determinant_14 - log_power_14;
+            layer_2 = log_determinant_14 - log_power_previous;
         end else begin
-            layer_1 = log_power_13 - 12'd512;
+            layer_1 = log_power_14 - 12'd512;
             layer_2 = 12'd0;
         end
     end
@@ -311,6 +320,6 @@ module pmi_sinr (
         result_layer_2 <= layer_2[10:0];
     end
 
-    assign result_valid = valid_pipe[14] && complete_pipe[14];
+    assign result_valid = valid_pipe[15] && complete_pipe[15];
 
 endmodule
