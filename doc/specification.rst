@@ -281,6 +281,53 @@ The end-of-report work adds about 2,000 cycles a report, 10 a sample. Only 6,
 unit of work and 16 blocks do not spread evenly over other counts. Every count
 from 6 to 12 works, and the testbench runs at 6, 8 and 12.
 
+Lane pipeline
+-------------
+
+The output stage of a lane is a pipeline that takes one column a cycle and
+never stalls. A column leaves the form register and is scored 17 cycles later.
+A stage should hold no more than about 450 ps of logic at the slow corner
+before wire, because the lane's cells are spread out in placement and the wire
+delay comes on top within the 904.2 ps cycle. The column former and the
+mantissa shift of d are split for this. The other SINR stages, the log2
+units and the rotator's product stage still hold 550 to 720 ps in a
+synthesis of one lane, and are the next to be split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Work
+   * - Form
+     - ``form_*``
+     - Window read of the column's slot and the column descriptor
+   * - Column 1
+     - ``half_*``
+     - Phase select and j^k turn of each term, two half sums per part
+   * - Column 2
+     - ``column_*``
+     - Sum of the halves and rounding to 11 bits
+   * - SINR 1 to 5
+     -
+     - Squares, antenna powers, products of d and their sum over two cycles
+   * - SINR 6
+     - ``magnitude_bits_6``
+     - OR of the magnitudes of both parts of d
+   * - SINR 7
+     - ``mantissa_7``, ``shift_7``
+     - Leading-one search and the shift to 12-bit mantissas
+   * - SINR 8 to 15
+     -
+     - Mantissa squares, scaling, 1 + a and det, logarithms, layer scores
+
+An 8-port column enters the second column stage doubled, with a zero half, so
+both column kinds round at bit 4 and give the same values as the single sums
+of the arithmetic table. Every input of the column former is read in its first
+stage, so the hand-back of the window banks and of the input register keeps
+its timing. The added stages lengthen only the latency, and the lane's word
+tags wait in a queue of four, which still covers it.
+
 End of report
 -------------
 
