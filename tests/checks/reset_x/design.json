@@ -1,0 +1,6 @@
+{
+  "top": "luffing_pmi",
+  "files": [
+    "luffing_pmi_unreset.sv"
+  ]
+}
