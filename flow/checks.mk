@@ -1,0 +1,48 @@
+# Own checks on the routed block, for the targets that signoff does not measure.
+# Needs FLOW_WORK, FLOW_RESULTS, FLOW_CONFIG, FLOW_SDC and ORFS from flow/flow.mk.
+
+CHECKS_WORK    = $(FLOW_WORK)/checks
+CHECKS_THREADS = 4
+CHECKS_ODB    ?= $(FLOW_RESULTS)/6_final.odb
+CHECKS_SPEF   ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
+
+# The documents give no skew target, so the limit is set here and the figures are recorded
+CHECK_SKEW_PS ?= 50
+
+# A finished gcd run of ORFS spares the self-test from building one
+CHECKS_GCD ?=
+
+# The platform's library list of one corner, as the flow reads it
+orfs_libraries = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: own-checks own-checks-selftest check-cells check-clock check-reset-x check-floorplan-final check-scan-shift
+
+# Every check runs, and the target fails if any of them does
+own-checks:
+	$(MAKE) --no-print-directory -k check-cells check-clock check-reset-x check-floorplan-final check-scan-shift
+
+check-cells:
+	python3 $(FLOW_ROOT)/scripts/check_cells.py --odb $(CHECKS_ODB)
+
+check-clock:
+	mkdir -p $(CHECKS_WORK)/clock
+	ss_libs="$(call orfs_libraries,WC_NLDM_LIB_FILES)"; \
+	ff_libs="$(call orfs_libraries,BC_NLDM_LIB_FILES)"; \
+	python3 $(FLOW_ROOT)/scripts/check_clock.py --odb $(CHECKS_ODB) --sdc $(FLOW_SDC) \
+	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --ss-libs "$$ss_libs" --ff-libs "$$ff_libs" \
+	  --skew-limit $(CHECK_SKEW_PS) --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/clock
+
+check-reset-x:
+	python3 $(FLOW_ROOT)/scripts/check_reset_x.py --lanes $(LANES) --work $(CHECKS_WORK)/reset_x
+
+check-floorplan-final:
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG) --odb $(CHECKS_ODB)
+
+check-scan-shift:
+	python3 $(FLOW_ROOT)/scripts/scan_shift_sim.py --odb $(CHECKS_ODB) --chains $(FLOW_RESULTS)/scan_chains.tsv \
+	  --jobs $(CHECKS_THREADS) --work $(CHECKS_WORK)/scan_shift
+
+# Every check on its bad input, each of which it must fail
+own-checks-selftest:
+	python3 $(FLOW_ROOT)/tests/checks/run_bad_inputs.py --work $(CHECKS_WORK)/selftest \
+	  --threads $(CHECKS_THREADS) $(if $(CHECKS_GCD),--gcd $(CHECKS_GCD))
