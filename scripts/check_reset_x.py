@@ -10,7 +10,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb/reset_x_tb.sv"
-VERDICT = re.compile(r"^RESET X (PASS|FAIL) (?:(\d+) of )?(\d+) checks over (\d+) clk cycles$")
+VERDICT = re.compile(r"^RESET X (PASS|FAIL) (?:(\d+) of )?(\d+) checks over (\d+) clk cycles, "
+                     r"ce_ready high in (\d+), (\d+) reads acknowledged$")
 KNOWN_LINES = [re.compile(r"^MISS "), re.compile(r"^\S+:\d+: \$finish called at \d+")]
 
 
@@ -86,10 +87,12 @@ def main():
         verdict = verdicts[0]
         misses = int(verdict.group(2) or 0)
         checks, cycles = int(verdict.group(3)), int(verdict.group(4))
+        ready, reads = int(verdict.group(5)), int(verdict.group(6))
         # Two reset rounds, each followed by at least the given cycles
         ok = verdict.group(1) == "PASS" and misses == 0 and checks > 0 and cycles >= 2 * args.cycles
         print(f"{'PASS' if ok else 'FAIL'} reset X: {misses} X, Z or non-low outputs in {checks} checks over "
-              f"{cycles} clk cycles, limit 0 with at least {2 * args.cycles} cycles")
+              f"{cycles} clk cycles, limit 0 with at least {2 * args.cycles} cycles "
+              f"(ce_ready high in {ready} cycles, {reads} of 3 register reads acknowledged)")
         failures += not ok
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"FAIL reset X: {error}")

@@ -44,6 +44,8 @@ module reset_x_tb;
     int errors = 0;
     int checks = 0;
     int clk_cycles = 0;
+    int ready_cycles = 0;
+    int reads_done = 0;
     bit checking = 1'b0;
 
     // A narrower value is zero-extended on the way in, which neither adds nor hides an X
@@ -60,6 +62,7 @@ module reset_x_tb;
     always @(negedge clk) begin
         if (checking) begin
             clk_cycles++;
+            if (ce_ready === 1'b1) ready_cycles++;
             expect_known("ce_ready", ce_ready, !rst_n);
             expect_known("rpt_valid", rpt_valid, !rst_n);
             for (int chain = 0; chain < 9; chain++)
@@ -89,7 +92,9 @@ module reset_x_tb;
             @(negedge ctrl_clk);
             waited++;
         end
-        if (reg_ack !== 1'b1) begin
+        if (reg_ack === 1'b1)
+            reads_done++;
+        else begin
             errors++;
             $display("MISS no reg_ack for address %h after %0d ctrl_clk cycles", address, ACCESS_LIMIT);
         end
@@ -132,9 +137,11 @@ module reset_x_tb;
         repeat (CYCLES) @(negedge clk);
 
         if (errors == 0)
-            $display("RESET X PASS %0d checks over %0d clk cycles", checks, clk_cycles);
+            $display("RESET X PASS %0d checks over %0d clk cycles, ce_ready high in %0d, %0d reads acknowledged",
+                     checks, clk_cycles, ready_cycles, reads_done);
         else
-            $display("RESET X FAIL %0d of %0d checks over %0d clk cycles", errors, checks, clk_cycles);
+            $display("RESET X FAIL %0d of %0d checks over %0d clk cycles, ce_ready high in %0d, %0d reads acknowledged",
+                     errors, checks, clk_cycles, ready_cycles, reads_done);
         $finish;
     end
 
