@@ -19,7 +19,7 @@ orfs_libraries = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
 # Every check runs, and the target fails if any of them does
 own-checks:
-	$(MAKE) --no-print-directory -k check-cells check-clock check-reset-x check-floorplan-final check-scan-shift
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-cells check-clock check-reset-x check-floorplan-final check-scan-shift
 
 check-cells:
 	python3 $(FLOW_ROOT)/scripts/check_cells.py --odb $(CHECKS_ODB)

@@ -20,6 +20,7 @@ EXPECTED_SRAMS = 12
 NUMBER = r"-?\d+(?:\.\d+)?"
 LINES = {
     "parasitics": re.compile(r"^CLOCK parasitics (spef \S+|estimated placement)$"),
+    "tree": re.compile(r"^CLOCK tree (\d+)$"),
     "transition": re.compile(rf"^CLOCK transition (\d+) (\d+) (\d+) ({NUMBER}) (\S+)$"),
     "flops": re.compile(rf"^CLOCK flops (\d+) (\d+)(?: ({NUMBER}) ({NUMBER}) ({NUMBER}))?$"),
     "ports": re.compile(rf"^CLOCK ports (\d+) (\d+)(?: ({NUMBER}) ({NUMBER}) ({NUMBER}))?$"),
@@ -90,6 +91,10 @@ def arrivals(match):
 def check_corner(report, corner, found, args):
     label = corner.upper()
     print(f"{label} parasitics: {found['parasitics'].group(1)}")
+
+    # The tree builder names its nets clknet_*, so none means the database is from before CTS
+    tree_nets = int(found["tree"].group(1))
+    report.result(tree_nets > 0, f"{label} clock tree", f"{tree_nets} clock nets built by CTS (clknet_*)")
 
     transition = found["transition"]
     nets, pins, over = (int(transition.group(k)) for k in (1, 2, 3))

@@ -38,8 +38,10 @@ set pin_count 0
 set over 0
 set worst 0.0
 set worst_pin none
+set tree_nets 0
 foreach net [sta::find_all_clk_nets] {
     incr net_count
+    if {[string match clknet_* [$net getName]]} { incr tree_nets }
     set names {}
     foreach iterm [$net getITerms] {
         lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -60,6 +62,7 @@ foreach net [sta::find_all_clk_nets] {
         }
     }
 }
+puts "CLOCK tree $tree_nets"
 puts "CLOCK transition $net_count $pin_count $over [format %.2f $worst] $worst_pin"
 
 # Arrival of the rising clock at a pin, midway between the early and late paths, which

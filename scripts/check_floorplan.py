@@ -138,7 +138,9 @@ def is_repeater(inst):
 def check_outline(report, block, settings, dbu):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
-    used = sum(area(inst.getMaster()) for inst in block.getInsts())
+    # Fillers and decaps on a routed database are no part of the utilization
+    used = sum(area(inst.getMaster()) for inst in block.getInsts()
+               if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
     utilization = 100.0 * used / core_area
     target = number(settings, "CORE_UTILIZATION")
     report.result(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",

@@ -53,9 +53,9 @@ def cases(work, gcd, threads):
     bad_mix = work / "bad_mix.odb"
     ss_libs = platform_libraries("WC_NLDM_LIB_FILES", work / "vars")
     ff_libs = platform_libraries("BC_NLDM_LIB_FILES", work / "vars")
-    clock = [python, str(SCRIPTS / "check_clock.py"), "--odb", final, "--sdc", str(gcd / "6_final.sdc"),
-             "--spef", str(gcd / "6_final.spef"), "--ss-libs", ss_libs, "--ff-libs", ff_libs,
-             "--clock", "core_clock", "--port-inputs", "req_* resp_*", "--threads", str(threads)]
+    clock_base = [python, str(SCRIPTS / "check_clock.py"), "--ss-libs", ss_libs, "--ff-libs", ff_libs,
+                  "--clock", "core_clock", "--port-inputs", "req_* resp_*", "--threads", str(threads)]
+    clock = clock_base + ["--odb", final, "--sdc", str(gcd / "6_final.sdc"), "--spef", str(gcd / "6_final.spef")]
     reset_x = [python, str(SCRIPTS / "check_reset_x.py")]
     return [
         ("cells, SLVT and hold-buffer mix",
@@ -70,6 +70,10 @@ def cases(work, gcd, threads):
          [clock + ["--skew-limit", "1", "--work", str(work / "clock_gcd")]],
          ["FAIL SS SRAM offset: no SRAM clock pins found", "FAIL FF SRAM offset: no SRAM clock pins found",
           "FAIL SS skew", "FAIL FF skew"]),
+        ("clock, database before CTS",
+         [clock_base + ["--odb", str(gcd / "3_place.odb"), "--sdc", str(gcd / "3_place.sdc"), "--skew-limit", "50",
+                        "--work", str(work / "clock_placed")]],
+         ["FAIL SS clock tree", "FAIL FF clock tree"]),
         ("clock, missing library",
          [clock + ["--skew-limit", "50", "--ss-libs", str(work / "missing.lib"), "--work", str(work / "clock_lib")]],
          ["FAIL SS corner: missing SS libraries"]),
