@@ -69,6 +69,7 @@
       "+test=resets",
       "+test=backpressure",
       "+test=registers",
+      "+test=commits",
       "+test=framing",
       "+test=corners",
       "+test=codebooks",

@@ -286,6 +286,15 @@ class Config:
         self.restriction = (1 << HYPOTHESES) - 1
         self.thresholds = list(DEFAULT_CQI_THRESHOLDS)
 
+    def copy(self):
+        other = Config()
+        other.report_length = self.report_length
+        other.subbands = self.subbands
+        other.eight_port = self.eight_port
+        other.restriction = self.restriction
+        other.thresholds = list(self.thresholds)
+        return other
+
     def allowed(self, hypothesis):
         return (self.restriction >> hypothesis) & 1 == 1
 
@@ -437,23 +446,30 @@ def candidates_of(hypothesis):
     return [base + n for n in range(16)]
 
 
-# Ingress framing
+# Ingress framing and commits
 
 class Ingress:
-    """Beat-level framing: first-sample marker, report length, subband checks."""
+    """Beat-level framing: first-sample marker, report length, subband checks.
+    Each report keeps the set that is live when its first beat arrives, and a
+    commit makes the shadow set live for every report that opens after it."""
 
     def __init__(self):
+        self.live = Config()
         self.framed = False
         self.samples = []
         self.beats = 0
         self.length = 0
         self.subbands = 0
+        self.config = self.live
         self.unframed_beats = 0
         self.discarded_reports = 0
         self.bad_subband_samples = 0
 
-    def accept(self, word, config):
-        """Returns (samples, subbands) when a report closes, else None."""
+    def commit(self, shadow):
+        self.live = shadow.copy()
+
+    def accept(self, word):
+        """Returns (samples, subbands, config) when a report closes, else None."""
         tag = (word >> 400) & 0xFF
         first = tag >> 7
         if first:
@@ -462,8 +478,9 @@ class Ingress:
             self.framed = True
             self.samples = []
             self.beats = 0
-            self.length = config.report_length
-            self.subbands = max(config.subbands, 1)
+            self.config = self.live
+            self.length = self.config.report_length
+            self.subbands = max(self.config.subbands, 1)
         elif not self.framed:
             self.unframed_beats = min(self.unframed_beats + 1, SAT16)
             return None
@@ -474,5 +491,5 @@ class Ingress:
             self.bad_subband_samples = min(self.bad_subband_samples + 1, SAT16)
         if self.beats == self.length:
             self.framed = False
-            return self.samples, self.subbands
+            return self.samples, self.subbands, self.config
         return None

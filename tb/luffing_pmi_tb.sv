@@ -25,15 +25,14 @@ module luffing_pmi_tb;
     localparam int OP_READ_RESULT    = 17;
     localparam int OP_RESET_EOR      = 18;
     localparam int OP_CTRL_RESET     = 19;
-    localparam int OP_HELD_WRITE     = 20;
-    localparam int OP_WAIT_VALID     = 21;
-    localparam int OP_CHECK_STALL    = 22;
-    localparam int OP_FIGURES        = 23;
-    localparam int OP_REPEAT         = 24;
-    localparam int OP_CLEAR_TRAFFIC  = 25;
-    localparam int OP_READ_ACROSS    = 26;
-    localparam int OP_WRITE_ACROSS   = 27;
-    localparam int OP_EXPECT_ACROSS  = 28;
+    localparam int OP_WAIT_VALID     = 20;
+    localparam int OP_CHECK_STALL    = 21;
+    localparam int OP_FIGURES        = 22;
+    localparam int OP_REPEAT         = 23;
+    localparam int OP_CLEAR_TRAFFIC  = 24;
+    localparam int OP_READ_ACROSS    = 25;
+    localparam int OP_WRITE_ACROSS   = 26;
+    localparam int OP_EXPECT_ACROSS  = 27;
 
     // Registers
     localparam logic [11:0] ADDR_LANES    = 12'h001;
@@ -47,7 +46,6 @@ module luffing_pmi_tb;
     localparam int MAX_REPORTS    = 256;
     localparam int MAX_ERRORS     = 4;
     localparam int ACCESS_LIMIT   = 200;
-    localparam int HELD_LIMIT     = 1000;
     localparam int POLL_LIMIT     = 400;
     localparam int COUNT_SLACK    = 4;
     localparam int READY_LIMIT    = 16;
@@ -519,35 +517,6 @@ module luffing_pmi_tb;
         ctrl_rst_n = 1'b1;
     endtask
 
-    // A shadow write while a commit waits for the end-of-report work
-    task automatic held_write(input logic [11:0] address, input logic [31:0] data);
-        logic [31:0] value;
-        int headers;
-        bit pending;
-        int tries;
-        headers = headers_seen;
-        pending = 1'b0;
-        tries = 0;
-        while (!pending && headers_seen == headers && tries < POLL_LIMIT) begin
-            reg_write(ADDR_CONTROL, 32'd1);
-            reg_read(ADDR_CONTROL, value);
-            pending = value[0];
-            tries++;
-        end
-        note($sformatf("commit pending seen after %0d tries", tries));
-        if (!pending) begin
-            fail("no pending commit seen before the report left");
-            return;
-        end
-        reg_write(ADDR_CONTROL, 32'd1);
-        start_access(1'b1, address, data);
-        complete_access(HELD_LIMIT, value);
-        reg_read(ADDR_CONTROL, value);
-        if (value[0] !== 1'b0) begin
-            fail("commit still pending after the held write");
-        end
-    endtask
-
     // Counter clear while filler beats keep it counting: afterwards it holds
     // between the beats taken after the acknowledge and those taken after the request
     task automatic clear_under_traffic(input logic [11:0] address);
@@ -573,14 +542,14 @@ module luffing_pmi_tb;
         end
     endtask
 
-    // rst_n 1 ns after the given ctrl_clk edge of an access, held over the acknowledge
+    // rst_n a given time after the given ctrl_clk edge of an access, held for the given clk cycles
     logic [11:0] across_address = '0;
     bit          across_write = 1'b0;
     bit          across_early = 1'b0;
     logic [31:0] across_value = '0;
 
     task automatic access_across_reset(input logic write, input logic [11:0] address, input logic [31:0] data,
-                                       input int edges);
+                                       input int hold, input int edges, input real offset_ns);
         real   assert_ns;
         real   release_ns;
         string kind;
@@ -595,9 +564,9 @@ module luffing_pmi_tb;
                 repeat (edges) begin
                     @(posedge ctrl_clk);
                 end
-                #1.0;
+                #(offset_ns);
                 assert_ns = $realtime;
-                core_reset(40, 1'b0);
+                core_reset(hold, 1'b0);
                 release_ns = $realtime;
             end
             complete_access(ACCESS_LIMIT, across_value);
@@ -605,7 +574,8 @@ module luffing_pmi_tb;
         across_early = ack_ns < release_ns;
         kind = write ? "write" : "read";
         window = ack_ns < assert_ns ? "before rst_n" : across_early ? "during rst_n" : "after rst_n";
-        note($sformatf("%s %03h, rst_n at edge %0d: acknowledged %s", kind, address, edges, window));
+        note($sformatf("%s %03h, rst_n %.1f ns after edge %0d for %0d cycles: acknowledged %s", kind, address,
+                       offset_ns, edges, hold, window));
     endtask
 
     // Script
@@ -742,9 +712,6 @@ module luffing_pmi_tb;
                 OP_CTRL_RESET: begin
                     ctrl_reset_in_write(a[11:0], b, int'(c));
                 end
-                OP_HELD_WRITE: begin
-                    held_write(a[11:0], b);
-                end
                 OP_WAIT_VALID: begin
                     do begin
                         @(negedge clk);
@@ -770,20 +737,23 @@ module luffing_pmi_tb;
                     clear_under_traffic(a[11:0]);
                 end
                 OP_READ_ACROSS: begin
-                    access_across_reset(1'b0, a[11:0], '0, int'(d));
+                    access_across_reset(1'b0, a[11:0], '0, int'(c), int'(d), real'(a[23:12]) / 10.0);
                 end
                 OP_WRITE_ACROSS: begin
-                    access_across_reset(1'b1, a[11:0], b, int'(d));
+                    access_across_reset(1'b1, a[11:0], b, int'(c), int'(d), real'(a[23:12]) / 10.0);
                 end
+                // With a set, an access acknowledged after the release may show either outcome
                 OP_EXPECT_ACROSS: begin
                     if (across_write) begin
                         reg_read(across_address, value);
                     end else begin
                         value = across_value;
                     end
-                    if ((value & d) !== ((across_early ? b : c) & d)) begin
-                        fail($sformatf("%03h across rst_n: expected %h, got %h", across_address,
-                                       across_early ? b : c, value));
+                    note($sformatf("%03h across rst_n reads %h", across_address, value));
+                    if (across_early ? (value & d) !== (b & d)
+                                     : (value & d) !== (c & d) && !(a != 0 && (value & d) === (b & d))) begin
+                        fail($sformatf("%03h across rst_n, acknowledged %s the release: got %h", across_address,
+                                       across_early ? "before" : "after", value));
                     end
                 end
                 default: begin

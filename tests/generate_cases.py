@@ -35,7 +35,7 @@ OPERATIONS = [
     "END", "WATCHDOG", "SEND", "WAIT_SENT", "WAIT_REPORTS", "WRITE", "READ",
     "READ_EITHER", "POLL", "IDLE", "GAP", "FILLER", "RPT_READY", "LANES",
     "CHECK_UNFRAMED", "MEASURE_REF", "RESET_FILL", "READ_RESULT", "RESET_EOR",
-    "CTRL_RESET", "HELD_WRITE", "WAIT_VALID", "CHECK_STALL", "FIGURES",
+    "CTRL_RESET", "WAIT_VALID", "CHECK_STALL", "FIGURES",
     "REPEAT", "CLEAR_TRAFFIC", "READ_ACROSS_RESET", "WRITE_ACROSS_RESET", "EXPECT_ACROSS",
 ]
 OPCODE = {name: code for code, name in enumerate(OPERATIONS)}
@@ -202,41 +202,12 @@ def check(condition, message):
 
 # Model of everything the ports show
 
-class Configuration:
-    def __init__(self):
-        self.eight_port = True
-        self.restriction = ALL_ALLOWED
-        self.thresholds = list(model.DEFAULT_CQI_THRESHOLDS)
-
-    def copy(self):
-        other = Configuration()
-        other.eight_port = self.eight_port
-        other.restriction = self.restriction
-        other.thresholds = list(self.thresholds)
-        return other
-
-    def model_config(self):
-        config = model.Config()
-        config.eight_port = self.eight_port
-        config.restriction = self.restriction
-        config.thresholds = list(self.thresholds)
-        return config
+SHADOW = (REPORT_LENGTH, SUBBAND_COUNT, CODEBOOK)
 
 
-class Framing:
-    """The live framing registers, as the ingress model reads them."""
-
-    def __init__(self):
-        self.length_register = 199
-        self.subband_register = 13
-
-    @property
-    def report_length(self):
-        return self.length_register + 1
-
-    @property
-    def subbands(self):
-        return max(self.subband_register, 1)
+def is_shadow(address):
+    return (address in SHADOW or RESTRICTION <= address <= RESTRICTION + 16
+            or CQI_THRESHOLD <= address <= CQI_THRESHOLD + 14)
 
 
 class Case:
@@ -256,19 +227,23 @@ class Case:
         self.script.append((OPCODE[name], a, b, c, d))
 
     def core_reset(self):
-        self.framing = Framing()
-        self.shadow = Configuration()
-        self.live = Configuration()
+        self.shadow = model.Config()
         self.ingress = model.Ingress()
         self.closed = []
+        self.pending = False
+        self.dropped = False
         self.sequence = 0
+
+    @property
+    def live(self):
+        return self.ingress.live
 
     # Link
 
     def send(self, words):
         for value in words:
             self.stream.append(value)
-            closed = self.ingress.accept(value, self.framing)
+            closed = self.ingress.accept(value)
             if closed:
                 self.closed.append(closed)
         self.op("SEND", len(self.stream))
@@ -279,7 +254,7 @@ class Case:
         self.op("REPEAT", count)
         self.stream.append(value)
         for _ in range(count):
-            closed = self.ingress.accept(value, self.framing)
+            closed = self.ingress.accept(value)
             if closed:
                 self.closed.append(closed)
         self.op("SEND", len(self.stream))
@@ -288,11 +263,11 @@ class Case:
         self.op("WAIT_SENT", len(self.stream))
 
     def emit(self, count=None):
-        """Expected beats of the closed reports, under the live set they meet."""
+        """Expected beats of the closed reports, each under the set it opened under."""
         count = len(self.closed) if count is None else count
         results = []
-        for samples, subbands in self.closed[:count]:
-            beats = model.process_report(samples, subbands, self.live.model_config(), self.sequence)
+        for samples, subbands, config in self.closed[:count]:
+            beats = model.process_report(samples, subbands, config, self.sequence)
             self.beats.extend(beats)
             results.append(beats)
             self.sequence = (self.sequence + 1) & 0xFF
@@ -303,23 +278,17 @@ class Case:
 
     # Registers
 
-    def write(self, address, value, drain=True):
-        """drain waits for the link first, so that a framing register never
-        meets a first beat that was already on its way."""
-        if drain and address in (REPORT_LENGTH, SUBBAND_COUNT):
-            self.wait_sent()
+    def write(self, address, value):
         self.apply(address, value)
         self.op("WRITE", address, value)
 
-    def held_write(self, address, value):
-        self.apply(address, value)
-        self.op("HELD_WRITE", address, value)
-
     def apply(self, address, value):
-        if address == REPORT_LENGTH:
-            self.framing.length_register = value & 0xFF
+        if is_shadow(address) and self.pending:
+            self.dropped = True
+        elif address == REPORT_LENGTH:
+            self.shadow.report_length = (value & 0xFF) + 1
         elif address == SUBBAND_COUNT:
-            self.framing.subband_register = value & 0xF
+            self.shadow.subbands = value & 0xF
         elif address == CODEBOOK:
             self.shadow.eight_port = bool(value & 1)
         elif RESTRICTION <= address <= RESTRICTION + 16:
@@ -328,6 +297,8 @@ class Case:
             self.shadow.restriction |= (value & FULL_MASK) << shift
         elif CQI_THRESHOLD <= address <= CQI_THRESHOLD + 14:
             self.shadow.thresholds[address - CQI_THRESHOLD] = value & 0xFFF
+        elif address == CONTROL and value & 2:
+            self.dropped = False
         elif address == UNFRAMED_BEATS:
             self.ingress.unframed_beats = 0
         elif address == DISCARDED_REPORTS:
@@ -338,13 +309,30 @@ class Case:
     def read(self, address, value, mask=FULL_MASK):
         self.op("READ", address, value & mask, mask)
 
-    def commit(self):
-        """Commits only when no report is on its way, so the live set each
-        report meets is known."""
-        check(not self.closed, f"{self.name}: commit with a report in flight")
-        self.write(CONTROL, 1)
+    def commit(self, wait=True):
+        """Requests a commit once the link has gone quiet, so that it is known
+        which reports open after it and take the new set. The commit stays
+        pending while a report opened before it is still open or held, and
+        wait polls until it has been applied."""
+        self.wait_sent()
+        self.op("WRITE", CONTROL, 1)
+        self.ingress.commit(self.shadow)
+        self.pending = self.ingress.framed or bool(self.closed)
+        if wait:
+            check(not self.ingress.framed, f"{self.name}: commit waits for a report that is never closed")
+            self.wait_commit()
+
+    def wait_commit(self):
         self.op("POLL", CONTROL, 0, 1)
-        self.live = self.shadow.copy()
+        self.pending = False
+
+    def frame(self, length=None, subbands=None):
+        """Report length (register value) and subband count, committed."""
+        if length is not None:
+            self.write(REPORT_LENGTH, length)
+        if subbands is not None:
+            self.write(SUBBAND_COUNT, subbands)
+        self.commit()
 
     def write_restriction(self, restriction):
         for index in range(17):
@@ -363,6 +351,7 @@ class Case:
 
     def finish(self):
         check(not self.closed, f"{self.name}: reports left without beats")
+        check(not self.pending, f"{self.name}: commit left pending")
         self.op("END")
 
 
@@ -402,7 +391,7 @@ def workload():
 def reset_core():
     rng = random.Random(202)
     case = Case("reset_core", watchdog(8 * 16, 20000))
-    case.write(REPORT_LENGTH, 15)
+    case.frame(15)
     reference = random_report(rng, 16, 13)
     reference[5] = word(gaussian_matrix(rng, 500), 4000, 13)
     case.send(reference)
@@ -410,15 +399,15 @@ def reset_core():
     case.op("MEASURE_REF", len(case.stream))
     case.read(BAD_SUBBAND_SAMPLES, 1, 0xFFFF)
 
-    # rst_n in mid-fill, with a read in flight and the link sending
+    # rst_n in mid-fill, with a read in flight and the link sending. The rest
+    # of the report and the filler beats after it are unframed.
     case.op("FILLER", 1)
     first = case.send(random_report(rng, 16, 13))
-    case.send(random_report(rng, 16, 13))
-    case.op("RESET_FILL", first + 5, REPORT_LENGTH)
+    case.op("RESET_FILL", first - 11, REPORT_LENGTH)
     case.core_reset()
     case.op("READ_RESULT", 0, 199, 0xFF)
-    case.write(REPORT_LENGTH, 15)
     case.op("FILLER", 0)
+    case.frame(15)
     case.send(random_report(rng, 16, 13))
     case.emit()
     case.op("CHECK_UNFRAMED")
@@ -432,11 +421,12 @@ def reset_core():
     case.send(random_report(rng, 16, 13))
     case.op("RESET_EOR", len(case.stream) - 16, 120)
     case.core_reset()
-    case.write(REPORT_LENGTH, 15, drain=False)
+    case.write(REPORT_LENGTH, 15)
     case.op("GAP", 0)
     case.wait_sent()
     case.op("CHECK_UNFRAMED")
     case.read(STATUS, 0, 0xF)
+    case.commit()
     case.send(random_report(rng, 16, 13))
     case.emit()
     case.finish()
@@ -447,18 +437,36 @@ def resets():
     rng = random.Random(909)
     case = Case("resets", watchdog(4 * 16, 40000))
 
-    # rst_n 1 ns after each ctrl_clk edge of an access. Acknowledged before the
-    # release, a read returns the value before the reset and a write is lost.
+    # rst_n 1 ns after each ctrl_clk edge of an access, for 40 cycles of clk.
+    # The address field carries the delay after the edge in tenths of a ns.
+    # Acknowledged before the release, a read returns the value before the
+    # reset and a write is lost. Acknowledged after it, the access was done
+    # against the reset values.
     for edges in range(1, 8):
         case.write(REPORT_LENGTH, 15)
-        case.op("READ_ACROSS_RESET", REPORT_LENGTH, 0, 0, edges)
+        case.op("READ_ACROSS_RESET", REPORT_LENGTH | 10 << 12, 0, 40, edges)
         case.core_reset()
         case.op("EXPECT_ACROSS", 0, 15, 199, 0xFF)
     for edges in range(1, 8):
-        case.op("WRITE_ACROSS_RESET", REPORT_LENGTH, 5, 0, edges)
+        case.op("WRITE_ACROSS_RESET", REPORT_LENGTH | 10 << 12, 5, 40, edges)
         case.core_reset()
         case.op("EXPECT_ACROSS", 0, 199, 5, 0xFF)
-    case.write(REPORT_LENGTH, 15)
+
+    # The same with the shortest resets and four delays across a ctrl_clk
+    # cycle. An acknowledge that left the clk side before rst_n can now reach
+    # the port after the release, so there either outcome is allowed, but
+    # nothing else.
+    for hold in (4, 6):
+        for tenths in (5, 15, 25, 35):
+            for edges in range(2, 7):
+                case.write(REPORT_LENGTH, 15)
+                case.op("READ_ACROSS_RESET", REPORT_LENGTH | tenths << 12, 0, hold, edges)
+                case.core_reset()
+                case.op("EXPECT_ACROSS", 1, 15, 199, 0xFF)
+                case.op("WRITE_ACROSS_RESET", REPORT_LENGTH | tenths << 12, 5, hold, edges)
+                case.core_reset()
+                case.op("EXPECT_ACROSS", 1, 199, 5, 0xFF)
+    case.frame(15)
     case.send(random_report(rng, 16, 13))
     case.emit()
 
@@ -484,7 +492,7 @@ def resets():
 def backpressure():
     rng = random.Random(303)
     case = Case("backpressure", watchdog(6 * 16, 30000))
-    case.write(REPORT_LENGTH, 15)
+    case.frame(15)
     case.op("RPT_READY", 0)
     for _ in range(4):
         case.send(random_report(rng, 16, 13))
@@ -493,7 +501,7 @@ def backpressure():
     case.read(ID, ID_VALUE)
     case.write(CQI_THRESHOLD + 3, 77)
     case.read(CQI_THRESHOLD + 3, 77, 0xFFF)
-    case.write(REPORT_LENGTH, 15, drain=False)
+    case.write(REPORT_LENGTH, 15)
     case.read(STATUS, 0x6, 0x6)
     case.op("IDLE", 3000)
     case.op("CHECK_STALL", 2 * 16, 3 * 16)
@@ -573,7 +581,7 @@ def registers():
     case.read(CONTROL, 0, 0x1)
 
     # Counter clears
-    case.write(REPORT_LENGTH, 7)
+    case.frame(7)
     case.send(unframed_beats(rng, 3))
     report = random_report(rng, 8, 13)
     report[3] = word(gaussian_matrix(rng, 500), 3000, 14)
@@ -600,14 +608,17 @@ def registers():
     case.write(UNFRAMED_BEATS, 0)
     case.write(DISCARDED_REPORTS, 0)
 
-    # REPORT_LENGTH and SUBBAND_COUNT written while a bank fills
-    case.write(REPORT_LENGTH, 11)
+    # REPORT_LENGTH and SUBBAND_COUNT committed while a bank fills: the open
+    # report keeps its length and the next one takes the new values
+    case.frame(11)
     first = random_report(rng, 12, 13)
     case.send(first[:4])
     case.wait_sent()
     case.read(STATUS, 0, 0x8)
     case.write(REPORT_LENGTH, 7)
     case.write(SUBBAND_COUNT, 6)
+    case.commit(wait=False)
+    case.read(CONTROL, 1, 0x3)
     case.send(first[4:])
     second = random_report(rng, 8, 6)
     second[6] = word(gaussian_matrix(rng, 500), 3000, 7)
@@ -615,13 +626,14 @@ def registers():
     case.wait_sent()
     case.read(STATUS, 0x8, 0x8)
     case.emit()
+    case.wait_commit()
     case.read(STATUS, 0, 0xF)
 
     # A restriction written over many writes while reports are reduced
     best = 7
     restricted = (0xFFFF << 144) | (0xFFFF << (model.EIGHT_PORT_RANK2_BASE + 48))
     base = codeword_report(rng, best, 8, 6, 900, 2000)
-    old_beats = model.process_report(base, 6, case.live.model_config(), 0)
+    old_beats = model.process_report(base, 6, case.live, 0)
     check(header_fields(old_beats[0])["i2"] == best % 16 and header_fields(old_beats[0])["i1"] == 0,
           "restriction case does not pick its codeword")
     for index in range(1, 17):
@@ -629,7 +641,7 @@ def registers():
         for word_index in range(index):
             mask = FULL_MASK << (32 * word_index)
             half.restriction = (half.restriction & ~mask) | (restricted & mask)
-        half_beats = model.process_report(base, 6, half.model_config(), 0)
+        half_beats = model.process_report(base, 6, half, 0)
         check(half_beats[0] != old_beats[0], "a half-written restriction is not visible")
     for _ in range(4):
         case.send(base)
@@ -644,22 +656,93 @@ def registers():
     new_beats = case.emit()[0]
     check(header_fields(new_beats[0])["i1"] in (9, 3), "restricted report outside its groups")
 
-    # A shadow write held while a commit waits for the end-of-report work
+    # A commit behind a stalled report link stays pending. A shadow write
+    # meanwhile is acknowledged at once, dropped and flagged.
     held = random_report(rng, 8, 6, rms=500, noise=(1500, 2500))
-    beats = model.process_report(held, 6, case.live.model_config(), 0)
-    level = header_fields(beats[0])["cqi"][0]
-    check(level > 1, "held-write case has too low a CQI")
+    level = header_fields(model.process_report(held, 6, case.live, 0)[0])["cqi"][0]
+    check(level > 1, "dropped-write case has too low a CQI")
+    case.op("RPT_READY", 0)
     case.send(held)
-    case.held_write(CQI_THRESHOLD + level - 1, 4095)
-    before = case.emit()[0]
-    case.read(CONTROL, 0, 0x1)
+    case.send(held)
+    case.op("WAIT_VALID")
+    case.write(CQI_THRESHOLD + level - 1, 4095)
+    case.commit(wait=False)
+    case.read(CONTROL, 1, 0x3)
+    case.write(CQI_THRESHOLD + level - 1, 77)
+    case.write(CODEBOOK, 0)
+    case.read(CONTROL, 3, 0x3)
     case.read(CQI_THRESHOLD + level - 1, 4095, 0xFFF)
-    case.send(held)
-    unchanged = case.emit()[0]
-    case.commit()
+    case.read(CODEBOOK, 1, 0x1)
+    case.write(CONTROL, 2)
+    case.read(CONTROL, 1, 0x3)
+    case.read(STATUS, 0x1, 0x1)
+    case.op("RPT_READY", 1)
+    before = case.emit()
+    case.wait_commit()
     case.send(held)
     after = case.emit()[0]
-    check(same_report(before, unchanged) and not same_report(after, unchanged), "held-write case shows no threshold change")
+    check(same_report(before[0], before[1]) and not same_report(after, before[0]),
+          "dropped-write case shows no threshold change")
+    case.read(STATUS, 0, 0xF)
+    case.finish()
+    return case
+
+
+def commits():
+    rng = random.Random(1313)
+    case = Case("commits", watchdog(8 * 16, 30000))
+
+    # A commit with the estimator still off applies at once. One more shadow
+    # write straight after it is acknowledged and kept for the next commit,
+    # and the first report takes the committed set, not the reset values.
+    committed = model.Config()
+    committed.report_length = 16
+    committed.restriction = ALL_ALLOWED & ~sum(1 << h for h in range(model.HYPOTHESES) if h % 3 == 0)
+    committed.thresholds = [2 * value for value in model.DEFAULT_CQI_THRESHOLDS]
+    first = random_report(rng, 16, 13, noise=(1000, 4000))
+    level = header_fields(model.process_report(first, 13, committed, 0)[0])["cqi"][0]
+    check(level > 0, "first commit case has CQI 0")
+    later = committed.copy()
+    later.thresholds[level - 1] = 4095
+    results = [model.process_report(first, 13, config, 0)[0] for config in (model.Config(), committed, later)]
+    check(len(set(results)) == 3, "first commit case cannot tell the sets apart")
+    case.write(REPORT_LENGTH, committed.report_length - 1)
+    case.write_restriction(committed.restriction)
+    for index, value in enumerate(committed.thresholds):
+        case.write(CQI_THRESHOLD + index, value)
+    case.commit(wait=False)
+    case.write(CQI_THRESHOLD + level - 1, 4095)
+    case.read(CONTROL, 0, 0x3)
+    case.read(CQI_THRESHOLD + level - 1, 4095, 0xFFF)
+    case.send(first)
+    case.emit()
+
+    # A commit under traffic, from 8 ports to 4 ports with a new bitmap,
+    # thresholds and framing. One report is held and searched and the next
+    # is half received, and both keep the old set. Reports opened after the
+    # commit take the new one.
+    reports = [random_report(rng, 16, 13, noise=(1000, 4000)) for _ in range(2)]
+    case.send(reports[0] + reports[1][:5])
+    case.write(REPORT_LENGTH, 11)
+    case.write(SUBBAND_COUNT, 6)
+    case.write(CODEBOOK, 0)
+    case.write(RESTRICTION + 8, 0xFFFF0F0F)
+    case.write(RESTRICTION + 16, 0x3C3C0000)
+    for index in range(8):
+        case.write(CQI_THRESHOLD + index, 3 * model.DEFAULT_CQI_THRESHOLDS[index])
+    old = case.live.copy()
+    case.commit(wait=False)
+    case.read(CONTROL, 1, 0x3)
+    case.send(reports[1][5:])
+    reports += [random_report(rng, 12, 6, noise=(1000, 4000)) for _ in range(2)]
+    case.send(reports[2] + reports[3])
+    results = case.emit()
+    for report, beats in zip(reports[:2], results[:2]):
+        check(not same_report(beats, model.process_report(report, 13, case.live, 0)), "old report would not show the new set")
+    for report, beats in zip(reports[2:], results[2:]):
+        check(not same_report(beats, model.process_report(report, 6, old, 0)), "new report would not show the old set")
+    case.wait_commit()
+    case.read(CODEBOOK, 0, 0x1)
     case.read(STATUS, 0, 0xF)
     case.finish()
     return case
@@ -671,7 +754,7 @@ def framing():
 
     # Unframed beats, bad and ignored tag bits, discards
     case.send(unframed_beats(rng, 5))
-    case.write(REPORT_LENGTH, 7)
+    case.frame(7)
     report = random_report(rng, 8, 13)
     for index, tag in ((2, 13), (4, 0x75), (5, 15), (7, 0x7C)):
         report[index] = word(gaussian_matrix(rng, 500), 5000, tag)
@@ -695,22 +778,20 @@ def framing():
     case.read_counters()
 
     # Subband counts
-    case.write(SUBBAND_COUNT, 4)
+    case.frame(subbands=4)
     case.send([word(gaussian_matrix(rng, 500), 4000, index % 6, index == 0) for index in range(8)])
-    case.write(SUBBAND_COUNT, 0)
+    case.frame(subbands=0)
     case.send([word(gaussian_matrix(rng, 500), 4000, 1 if index == 3 else 0, index == 0) for index in range(8)])
-    case.write(SUBBAND_COUNT, 15)
-    case.write(REPORT_LENGTH, 15)
+    case.frame(15, 15)
     case.send([word(gaussian_matrix(rng, 500), 4000, index, index == 0) for index in range(16)])
     case.emit()
 
     # One-beat reports, and a report with nothing stored
-    case.write(REPORT_LENGTH, 0)
+    case.frame(0)
     case.send(random_report(rng, 1, 15))
     case.send([word(gaussian_matrix(rng, 500), 4000, 14, True)])
     case.send(unframed_beats(rng, 2))
-    case.write(SUBBAND_COUNT, 2)
-    case.write(REPORT_LENGTH, 3)
+    case.frame(3, 2)
     case.send([word(gaussian_matrix(rng, 500), 4000, 5, index == 0) for index in range(4)])
     case.emit()
     case.op("RPT_READY", 1)
@@ -718,8 +799,7 @@ def framing():
 
     # All 200 samples in subband 0 of one, at an SNR that would saturate the
     # sums unscaled. The noise takes every mantissa of the normalization.
-    case.write(SUBBAND_COUNT, 1)
-    case.write(REPORT_LENGTH, 199)
+    case.frame(199, 1)
     strong = random.Random(5050)
     report = [word(gaussian_matrix(strong, 1500), 32 * (32 + index % 96), 0, index == 0) for index in range(200)]
     unscaled = 0
@@ -745,7 +825,7 @@ def corners():
     levels = {subband_fields(beat)["cqi"] for beat in beats[1:]}
     check(len(levels) == 1, "flat channel gives unequal subband CQIs")
 
-    case.write(REPORT_LENGTH, 7)
+    case.frame(7)
 
     # Line of sight and strongly correlated rows
     row = [cmath.rect(150, rng.uniform(0, 2 * math.pi)) for _ in range(8)]
@@ -775,8 +855,7 @@ def corners():
     check(subband_fields(beats[1])["cqi"] == subband_fields(beats[2])["cqi"], "noise 0 differs from noise 1")
 
     # SNR sweep over fifteen subbands
-    case.write(SUBBAND_COUNT, 15)
-    case.write(REPORT_LENGTH, 29)
+    case.frame(29, 15)
     sweep_channel = gaussian_matrix(rng, 80)
     noises = [max(1, int(2 ** (index * 16 / 14.0)) - 1) for index in range(15)]
     case.send([word(sweep_channel, noises[index // 2], index // 2, index == 0) for index in range(30)])
@@ -785,8 +864,7 @@ def corners():
     check(all(a >= b for a, b in zip(levels, levels[1:])) and levels[0] - levels[-1] >= 10, f"SNR sweep levels {levels}")
 
     # Rank 2 with unequal layers
-    case.write(SUBBAND_COUNT, 13)
-    case.write(REPORT_LENGTH, 7)
+    case.frame(7, 13)
     hypothesis = model.EIGHT_PORT_RANK2_BASE + 16 * 4 + 6
     samples = []
     for index in range(8):
@@ -803,11 +881,11 @@ def corners():
     while True:
         pair_rng = random.Random(6060 + seed)
         pair = [multipath_report(pair_rng, 16, 18, lambda index: index % 13, paths=2) for _ in range(2)]
-        results = [model.process_report(report, 13, case.live.model_config(), 0) for report in pair]
+        results = [model.process_report(report, 13, case.live, 0) for report in pair]
         if results[0][1] != results[1][1] and subband_fields(results[0][1])["i2"] != subband_fields(results[1][1])["i2"]:
             break
         seed += 1
-    case.write(REPORT_LENGTH, 15)
+    case.frame(15)
     case.send(pair[0] + pair[1])
     case.emit()
     case.finish()
@@ -817,8 +895,7 @@ def corners():
 def codebooks():
     rng = random.Random(707)
     case = Case("codebooks", watchdog(12 * 8, 20000))
-    case.write(REPORT_LENGTH, 7)
-    case.write(SUBBAND_COUNT, 4)
+    case.frame(7, 4)
 
     def expect_codeword(beats, hypothesis):
         header = header_fields(beats[0])
@@ -877,11 +954,16 @@ def counters():
     case.send_repeated(unframed_beats(rng, 1)[0], 65540)
     case.settle()
     case.read(UNFRAMED_BEATS, 0xFFFF, 0xFFFF)
-    case.write(REPORT_LENGTH, 255)
+    case.frame(255)
     case.send_repeated(word(gaussian_matrix(rng, 500), 4000, 15, True), 65540)
+
+    # The last of these reports stays open, so the commit waits for the first
+    # beat that discards it
     case.write(REPORT_LENGTH, 0)
+    case.commit(wait=False)
     case.send(random_report(rng, 1, 13))
     case.emit()
+    case.wait_commit()
     case.read_counters()
     check(case.ingress.discarded_reports == 0xFFFF and case.ingress.bad_subband_samples == 0xFFFF, "counters not saturated")
 
@@ -894,7 +976,7 @@ def counters():
     case.read_counters()
 
     # The sequence number wraps after 256 reports
-    case.write(SUBBAND_COUNT, 1)
+    case.frame(subbands=1)
     case.send([word(gaussian_matrix(rng, 400), rng.randint(500, 40000), int(index % 5 == 4), True) for index in range(258)])
     case.emit()
     case.read_counters()
@@ -940,7 +1022,7 @@ def probe_thresholds(samples, config):
 
 
 def send_probe(case, samples, rank=None):
-    thresholds, found = probe_thresholds(samples, case.shadow.model_config())
+    thresholds, found = probe_thresholds(samples, case.shadow)
     check(rank is None or found == rank, f"probe report has rank {found}")
     for index, value in enumerate(thresholds):
         case.write(CQI_THRESHOLD + index, value)
@@ -1011,7 +1093,7 @@ def probes():
     for _ in range(6):
         while True:
             samples = [word(gaussian_matrix(rng, 30), 256, index, index == 0) for index in range(2)]
-            config = case.shadow.model_config()
+            config = case.shadow
             if header_fields(model.process_report(samples, 2, config, 0)[0])["rank"] == 2:
                 break
         send_probe(case, samples, rank=2)
@@ -1019,7 +1101,7 @@ def probes():
     return case
 
 
-RUNS = [workload, reset_core, resets, backpressure, registers, framing, corners, codebooks, counters, probes]
+RUNS = [workload, reset_core, resets, backpressure, registers, commits, framing, corners, codebooks, counters, probes]
 
 
 def build(run):
