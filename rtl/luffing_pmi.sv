@@ -51,6 +51,9 @@ module luffing_pmi #(
     logic         cfg_eight_port;
     logic [543:0] cfg_restriction;
     logic [179:0] cfg_thresholds;
+    logic         commit_pending;
+    logic         commit_apply;
+    logic         old_reports;
 
     // Ingress to store and reducer
     logic         ce_ready_flop;
@@ -141,7 +144,10 @@ module luffing_pmi #(
         .count_bad_subband (count_bad_subband),
         .bank_full         (bank_full),
         .engine_busy       (search_active | cqi_active | passes_active),
-        .passes_active     (passes_active)
+        .passes_active     (passes_active),
+        .old_reports       (old_reports),
+        .commit_pending    (commit_pending),
+        .commit_apply      (commit_apply)
     );
 
     pmi_ingress u_ingress (
@@ -152,6 +158,9 @@ module luffing_pmi #(
         .bank_release          (bank_release),
         .cfg_report_length     (cfg_report_length),
         .cfg_subband_count     (cfg_subband_count),
+        .commit_pending        (commit_pending),
+        .commit_apply          (commit_apply),
+        .old_reports           (old_reports),
         .ce_ready_flop         (ce_ready_flop),
         .bank_write_enable     (bank_write_enable),
         .bank_write_select     (bank_write_select),

@@ -2,7 +2,9 @@
 // Every beat is captured with no logic in front of the west-edge flops and is
 // framed one cycle later. ce_ready is computed a cycle ahead from the state
 // after the captured beat, so a beat accepted while that beat is still being
-// framed always finds a bank that is free or filling.
+// framed always finds a bank that is free or filling. Each report is marked
+// with whether it opened under a pending commit, so that the commit waits only
+// for the reports opened before it.
 module pmi_ingress (
     input  logic         clk,
     input  logic         reset_n,
@@ -11,6 +13,9 @@ module pmi_ingress (
     input  logic [1:0]   bank_release,
     input  logic [7:0]   cfg_report_length,
     input  logic [3:0]   cfg_subband_count,
+    input  logic         commit_pending,
+    input  logic         commit_apply,
+    output logic         old_reports,
     output logic         ce_ready_flop,
     output logic         bank_write_enable,
     output logic         bank_write_select,
@@ -36,6 +41,7 @@ module pmi_ingress (
     logic [407:0] link_data;
     logic [7:0]   link_length;
     logic [3:0]   link_subbands;
+    logic         link_pending;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -47,12 +53,13 @@ module pmi_ingress (
         end
     end
 
-    // The configuration is sampled with the beat, so a register write in the
-    // same cycle as a first beat is seen by the next first beat only.
+    // The framing is sampled with the beat, together with whether it came from
+    // a pending commit, so that both always belong to the same set.
     always_ff @(posedge clk) begin
         link_data <= ce_data;
         link_length <= cfg_report_length;
         link_subbands <= cfg_subband_count;
+        link_pending <= commit_pending & !commit_apply;
     end
 
     assign bank_write_data = link_data;
@@ -199,6 +206,24 @@ module pmi_ingress (
             end
         end
     end
+
+    // Reports opened under a pending commit
+    // A commit applied in the same cycle as a first beat wins, since the beat
+    // was framed from the set that has just gone live.
+    logic [1:0] opened_pending;
+
+    for (genvar k = 0; k < 2; k++) begin : gen_opened
+        always_ff @(posedge clk) begin
+            if (!reset_n || commit_apply) begin
+                opened_pending[k] <= 1'b0;
+            end else if (framed_beat & first & (fill_bank == k)) begin
+                opened_pending[k] <= link_pending;
+            end
+        end
+    end
+
+    assign old_reports = |(bank_full & ~opened_pending) | (framed & !opened_pending[fill_bank])
+                       | (beat & first & !link_pending);
 
     assign bank_count_a = count[0];
     assign bank_count_b = count[1];

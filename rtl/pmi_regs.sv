@@ -1,9 +1,10 @@
 // Register port and configuration registers.
 // The port runs on ctrl_clk and the registers live on clk. An access crosses
 // with a four-phase request and acknowledge through synchronizers, and the
-// address and data are held on the ctrl_clk side while the request is up. The
-// shadow set goes live in the first cycle with no end-of-report work after a
-// commit request.
+// address and data are held on the ctrl_clk side while the request is up.
+// Reports that open while a commit is pending are framed from the shadow set,
+// and the whole set goes live once no report opened before the request is
+// left in the ingress, the banks or the end-of-report work.
 module pmi_regs #(
     parameter int LANES = 8
 ) (
@@ -27,7 +28,10 @@ module pmi_regs #(
     input  logic         count_bad_subband,
     input  logic [1:0]   bank_full,
     input  logic         engine_busy,
-    input  logic         passes_active
+    input  logic         passes_active,
+    input  logic         old_reports,
+    output logic         commit_pending,
+    output logic         commit_apply
 );
 
     localparam logic [31:0]  IDENTIFIER = 32'h504D_4931;
@@ -142,17 +146,19 @@ module pmi_regs #(
     assign hit_bad_subband = (access_address == 12'h00A);
     assign hit_restriction = (access_address[11:5] == 7'h01) & (access_address[4:0] <= 5'd16);
     assign hit_threshold = (access_address[11:5] == 7'h02) & (access_address[4:0] <= 5'd14);
-    assign hit_shadow = hit_codebook | hit_restriction | hit_threshold;
+    assign hit_shadow = hit_length | hit_subbands | hit_codebook | hit_restriction | hit_threshold;
     assign word = access_address[4:0];
 
-    // A shadow write that meets a pending commit waits in EXECUTE without
-    // acknowledge until the commit has been applied.
-    logic commit_pending;
+    // A shadow write that meets a pending commit is acknowledged and dropped,
+    // because the commit may wait for the report link for any time.
     logic perform;
     logic write_now;
+    logic shadow_write;
+    logic write_dropped;
 
-    assign perform = (state == EXECUTE) & !(access_write & hit_shadow & commit_pending);
+    assign perform = state == EXECUTE;
     assign write_now = perform & access_write;
+    assign shadow_write = write_now & !commit_pending;
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
@@ -184,33 +190,21 @@ module pmi_regs #(
         end
     end
 
-    // Live registers
-    always_ff @(posedge clk) begin
-        if (!core_reset_n) begin
-            cfg_report_length <= 8'd199;
-            cfg_subband_count <= 4'd13;
-        end else begin
-            if (write_now & hit_length) begin
-                cfg_report_length <= access_wdata[7:0];
-            end
-            if (write_now & hit_subbands) begin
-                cfg_subband_count <= access_wdata[3:0];
-            end
-        end
-    end
-
     // Shadow set and commit
+    logic [7:0]   shadow_report_length;
+    logic [3:0]   shadow_subband_count;
     logic         shadow_eight_port;
     logic [543:0] shadow_restriction;
     logic [179:0] shadow_thresholds;
-    logic         commit_now;
+    logic [7:0]   live_report_length;
+    logic [3:0]   live_subband_count;
 
-    assign commit_now = commit_pending & !passes_active;
+    assign commit_apply = commit_pending & !passes_active & !old_reports;
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
             commit_pending <= 1'b0;
-        end else if (commit_now) begin
+        end else if (commit_apply) begin
             commit_pending <= 1'b0;
         end else if (write_now & hit_control & access_wdata[0]) begin
             commit_pending <= 1'b1;
@@ -219,20 +213,38 @@ module pmi_regs #(
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
+            write_dropped <= 1'b0;
+        end else if (write_now & hit_shadow & commit_pending) begin
+            write_dropped <= 1'b1;
+        end else if (write_now & hit_control & access_wdata[1]) begin
+            write_dropped <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!core_reset_n) begin
+            shadow_report_length <= 8'd199;
+            shadow_subband_count <= 4'd13;
             shadow_eight_port <= 1'b1;
             shadow_restriction <= '1;
             shadow_thresholds <= DEFAULT_THRESHOLDS;
         end else begin
-            if (write_now & hit_codebook) begin
+            if (shadow_write & hit_length) begin
+                shadow_report_length <= access_wdata[7:0];
+            end
+            if (shadow_write & hit_subbands) begin
+                shadow_subband_count <= access_wdata[3:0];
+            end
+            if (shadow_write & hit_codebook) begin
                 shadow_eight_port <= access_wdata[0];
             end
             for (int k = 0; k < 17; k++) begin
-                if (write_now & hit_restriction & (word == 5'(k))) begin
+                if (shadow_write & hit_restriction & (word == 5'(k))) begin
                     shadow_restriction[32*k+:32] <= access_wdata;
                 end
             end
             for (int k = 0; k < 15; k++) begin
-                if (write_now & hit_threshold & (word == 5'(k))) begin
+                if (shadow_write & hit_threshold & (word == 5'(k))) begin
                     shadow_thresholds[12*k+:12] <= access_wdata[11:0];
                 end
             end
@@ -241,15 +253,23 @@ module pmi_regs #(
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
+            live_report_length <= 8'd199;
+            live_subband_count <= 4'd13;
             cfg_eight_port <= 1'b1;
             cfg_restriction <= '1;
             cfg_thresholds <= DEFAULT_THRESHOLDS;
-        end else if (commit_now) begin
+        end else if (commit_apply) begin
+            live_report_length <= shadow_report_length;
+            live_subband_count <= shadow_subband_count;
             cfg_eight_port <= shadow_eight_port;
             cfg_restriction <= shadow_restriction;
             cfg_thresholds <= shadow_thresholds;
         end
     end
+
+    // Framing of a report that opens now
+    assign cfg_report_length = commit_pending ? shadow_report_length : live_report_length;
+    assign cfg_subband_count = commit_pending ? shadow_subband_count : live_subband_count;
 
     // Error counters
     // A clear wins over an increment in the same cycle.
@@ -318,10 +338,10 @@ module pmi_regs #(
             case (access_address)
                 12'h000: other_word <= IDENTIFIER;
                 12'h001: other_word <= 32'(LANES);
-                12'h002: other_word <= {31'd0, commit_pending};
+                12'h002: other_word <= {30'd0, write_dropped, commit_pending};
                 12'h003: other_word <= {28'd0, engine_busy, bank_full, commit_pending};
-                12'h004: other_word <= {24'd0, cfg_report_length};
-                12'h005: other_word <= {28'd0, cfg_subband_count};
+                12'h004: other_word <= {24'd0, shadow_report_length};
+                12'h005: other_word <= {28'd0, shadow_subband_count};
                 12'h006: other_word <= {31'd0, shadow_eight_port};
                 12'h008: other_word <= {16'd0, unframed_beats};
                 12'h009: other_word <= {16'd0, discarded_reports};
