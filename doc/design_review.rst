@@ -8,7 +8,9 @@ faults with their failing cases. Each row gives the fault, its severity, the
 fix, and the test or run that covers it. Runs named ``test=...`` are runs of
 the top-level testbench. Rows R1 to R17 come from the review of the first plan,
 and rows from V1 on from the review of the block schedule that replaced the
-first plan's one-column-per-hypothesis lanes.
+first plan's one-column-per-hypothesis lanes. Rows from W1 on come from a
+second review of the register and commit logic, whose cases were each run as a
+directed test on the design before it was changed.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,13 @@ first plan's one-column-per-hypothesis lanes.
      - The inverse square root reaches 1028, not 1029, at index 127, and the model did not take a subband count of 0 as 1.
      - Range corrected. The model takes a subband count of 0 as 1.
      - ``test=framing``.
+   * - W1
+     - high
+     - Bank A holds a report that is being searched and the next report is half received when software commits a change from 8 to 4 ports with a new bitmap, new thresholds and 6 subbands. The set went live in the first cycle without end-of-report work, so the held report was reduced for 4 ports from samples and framing meant for 8 ports (``test=commits`` got a 4-port header for it), while the subband count, written live, switched at another report.
+     - Length and subband count join the shadow set. A report that opens while a commit is pending is framed from the shadow set and marked, and the set goes live at once when no report opened before the request is left. This replaces the commit rule of R11 and R13. Shadow writes under a pending commit are acknowledged and dropped with a flag, so that a commit held by a stalled report link never holds the register port.
+     - ``test=commits``: a commit with the estimator off and one more write after it, and the commit under traffic. ``test=registers``: a commit while a bank fills, and a dropped write behind a stalled report link. ``test=counters``: a commit that waits for a first beat to discard an open report.
+   * - W2
+     - low
+     - ``rst_n`` for 4 to 6 cycles of ``clk`` while a read's acknowledge crosses to ``ctrl_clk``: ``reg_ack`` rises after the release with the value from before the reset, and a write acknowledged after the release may or may not have survived. The read data never clears or changes, but the interface's rule, which depends on where the acknowledge was when ``rst_n`` asserted, could not be checked at the port.
+     - No change to the design. The interface states that this happens only when ``rst_n`` lasts less than two ``ctrl_clk`` cycles, and that software should read back what it needs after a core reset.
+     - ``test=resets``: resets of 4 and 6 cycles at four delays in a ``ctrl_clk`` cycle, each read returning the old or the reset value and nothing else.

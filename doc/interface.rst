@@ -151,9 +151,9 @@ cycle ahead of the beat it admits.
 
 Framing works on beats. After a reset, beats are dropped (and counted in
 ``UNFRAMED_BEATS``) until a beat with bit 407 set arrives. That beat opens a
-report and takes a copy of ``REPORT_LENGTH`` and ``SUBBAND_COUNT`` as they are
-at that moment. The report closes after exactly that many beats, counting the
-first. A beat whose subband is not below the report's subband count is counted
+report, which keeps the report length and subband count of the configuration
+it opens under (see "Shadow registers and commit" below). The report closes
+after exactly that many beats, counting the first. A beat whose subband is not below the report's subband count is counted
 in ``BAD_SUBBAND_SAMPLES`` and not stored, but it still counts towards the
 report length. A beat with bit 407 set that arrives inside an open report
 discards the partial report (``DISCARDED_REPORTS``) and opens a new one with
@@ -265,7 +265,8 @@ as 0 and ignore writes.
      - ``CONTROL``
      - RW
      - 0
-     - Bit 0 commit: writing 1 requests a commit of the shadow set; reads 1 while it is pending
+     - Bit 0 commit: writing 1 requests a commit of the shadow set; reads 1 while it is pending.
+       Bit 1 write dropped: reads 1 after a shadow write was dropped under a pending commit; writing 1 clears it
    * - 0x003
      - ``STATUS``
      - RO
@@ -273,12 +274,12 @@ as 0 and ignore writes.
      - Bit 0 commit pending, bit 1 bank A holds a report, bit 2 bank B holds a report, bit 3 search or end-of-report work running
    * - 0x004
      - ``REPORT_LENGTH``
-     - RW
+     - RW shadow
      - 199
      - Bits 7:0, report length in beats minus one
    * - 0x005
      - ``SUBBAND_COUNT``
-     - RW
+     - RW shadow
      - 13
      - Bits 3:0, subbands per report; 0 is taken as 1
    * - 0x006
@@ -319,31 +320,51 @@ The CQI thresholds reset to 10, 15, 24, 39, 56, 75, 95, 123, 154, 175, 213,
 Shadow registers and commit
 ---------------------------
 
-``CODEBOOK``, ``RESTRICTION_k`` and ``CQI_THRESHOLD_k`` are a shadow set. Reads
-return the shadow value. Writing 1 to ``CONTROL`` bit 0 sets the commit
-pending. The live set, which the end-of-report work uses, takes the shadow set
-in the first cycle in which no end-of-report work is running, and the pending
-bit then clears. So every report is reduced under one complete configuration,
-and a commit requested during the end-of-report work of a report applies from
-the next report on. A write to a shadow register while a commit is pending is
-held, without ``reg_ack``, until the commit has been applied, and is then
-performed. Such a write therefore waits for at most one commit, which is
-bounded by the end-of-report work of one report (about 2,000 cycles of
-``clk``). ``REPORT_LENGTH`` and ``SUBBAND_COUNT`` are live: a new value applies
-from the next first beat, since every report keeps the copy taken at its first
-beat.
+Every configuration register (``REPORT_LENGTH``, ``SUBBAND_COUNT``,
+``CODEBOOK``, ``RESTRICTION_k`` and ``CQI_THRESHOLD_k``) is a shadow register.
+Writes and reads reach the shadow set, and the block works from a live set.
+Writing 1 to ``CONTROL`` bit 0 requests a commit. Every report whose first
+beat arrives after the request is framed and reduced under the shadow set as
+it stood at the request. Reports opened before the request keep the old set,
+including one that is still being received. So every report is framed and
+reduced under one complete configuration, and software can change the
+codebook, the restriction, the thresholds and the framing together while
+reports keep arriving.
+
+For example, bank A holds a report that is being searched and the next report
+is half received. Software writes ``CODEBOOK`` = 0, a new restriction, new
+thresholds and ``SUBBAND_COUNT`` = 6, and commits. Both of these reports are
+still reduced for 8 ports with the old bitmap and thresholds and report 13
+subbands. The next report opens with 6 subbands and is reduced for 4 ports
+under the new bitmap and thresholds.
+
+The live set takes the whole shadow set at once when no report opened before
+the request is left, that is, none is being received, none is held in a bank
+and none is in its end-of-report work. The pending bit (``CONTROL`` bit 0 and
+``STATUS`` bit 0) then clears. With the block idle, as after a reset, this is
+the cycle after the request. Under traffic it is the end of the end-of-report
+work of the last report opened before the request, so the commit waits as
+long as the report link is stalled in front of that report. A report left
+half received keeps the commit pending until it closes or a first beat
+discards it. The channel-estimate link is never stalled for a commit.
+
+While a commit is pending, a write to a shadow register is acknowledged at
+once but leaves the shadow set unchanged, and it sets ``CONTROL`` bit 1. A
+write that waited for the commit instead could hang for as long as the report
+link is stalled. Software should wait for the pending bit to clear before it
+writes the next set, and can check bit 1 before it commits that set. Writing
+1 to ``CONTROL`` bit 1 clears it. Reads, and writes of the other registers,
+are served as usual while a commit is pending.
 
 Requests that meet
 ------------------
 
-- A write of ``REPORT_LENGTH`` or ``SUBBAND_COUNT`` in the same cycle as a first
-  beat: the beat takes the old value.
+- A commit request in the same cycle as a first beat: the report opens under
+  the old set.
 - A counter clear in the same cycle as an increment: the counter reads 0 after
   the clear and the increment is lost.
-- A commit request while the end-of-report work runs: the commit waits for the
-  work to end.
-- A write of ``CONTROL`` while a commit is pending: the pending bit stays set,
-  and there is still one commit.
+- A write of ``CONTROL`` bit 0 while a commit is pending: the pending bit stays
+  set, and there is still one commit.
 
 Resets
 ------
@@ -356,15 +377,24 @@ in reset.
 
 ``rst_n`` alone resets everything on ``clk``: both banks are emptied, any
 search and end-of-report work stops, a report being sent is cut off, the
-registers and the live set return to their reset values, and the counters
-clear. After release the ingress drops beats until a first beat. A register
-access that is in flight is not acknowledged during the reset and completes
-after it, against the reset values.
+shadow and live sets return to their reset values, a pending commit and the
+dropped-write flag clear, and the counters clear. After release the ingress
+drops beats until a first beat. A register access that is in flight is not
+acknowledged during the reset and completes after it, against the reset
+values.
 
 A register access whose acknowledge has already left the ``clk`` side when
-``rst_n`` asserts is still acknowledged on ``ctrl_clk``, with the read data
-captured on ``ctrl_clk`` before the reset. A write in that window is lost to
-the reset.
+``rst_n`` asserts is still acknowledged on ``ctrl_clk`` with its result from
+before the reset. A read returns the register's value before the reset,
+because the read data sits in flops that the reset does not clear, and a write
+is lost to the reset. Such an acknowledge reaches ``ctrl_clk`` within two of
+its cycles. Unless ``rst_n`` is held for longer than that (9 cycles of
+``clk``), it can reach the port after the release, and the ``clk`` side may
+then perform the same access once more against the reset values. Every access
+of this block gives the same result when repeated, but after a short reset
+software cannot tell from ``reg_ack`` alone whether a read returned the old or
+the reset value, or whether a write survived. It should read back what it
+needs.
 
 ``ctrl_rst_n`` alone resets the control side of the register port. ``reg_ack``
 drops at once. An access in flight is either performed once or not at all. The

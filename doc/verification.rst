@@ -5,8 +5,9 @@ The top-level testbench (``tb/luffing_pmi_tb.sv``) runs one script per run from
 ``tests/cases/NAME``. ``tests/generate_cases.py`` writes each script with its
 link stimulus and the expected report beats from the reference model
 (``model/pmi_model.py``). Every report beat is compared with the model in every
-run. The sign-off command builds the bench with Verilator and runs all ten
-runs; together they take about 11 seconds.
+run. The sign-off command builds the bench with Verilator and runs all eleven
+runs. Their simulations took about 10 seconds together in the sign-off bench
+check of this revision.
 
 .. list-table::
    :header-rows: 1
@@ -18,11 +19,13 @@ runs; together they take about 11 seconds.
    * - ``test=reset_core``
      - ``rst_n`` alone in mid-fill with the link sending and a read in flight, and alone in the end-of-report work, then a write in the first ``ctrl_clk`` cycle, cleared counters and status, a restarted sequence number and a correct report after each reset.
    * - ``test=resets``
-     - ``rst_n`` 1 ns after each of ``ctrl_clk`` edges 1 to 7 of a read and of a write; ``ctrl_rst_n`` during a write at three points, then a register access and a link beat in the first cycle after release.
+     - ``rst_n`` for 40 cycles 1 ns after each of ``ctrl_clk`` edges 1 to 7 of a read and of a write, and for 4 and 6 cycles at four delays after edges 2 to 6, where an acknowledge after the release may show either result; ``ctrl_rst_n`` during a write at three points, then a register access and a link beat in the first cycle after release.
    * - ``test=backpressure``
      - ``rpt_ready`` low for more than 11,000 cycles with samples arriving and register accesses during the stall, then every beat correct, then ``rpt_ready`` toggling.
    * - ``test=registers``
-     - Reset values, holes, read-only and read-write fields; length and subband count written while a bank fills; a restriction written over 17 writes while reports are reduced; a shadow write held by a pending commit; each counter cleared alone.
+     - Reset values, holes, read-only and read-write fields; length and subband count committed while a bank fills; a restriction written over 17 writes while reports are reduced; a commit behind a stalled report link, with shadow writes meanwhile acknowledged, dropped and flagged; each counter cleared alone.
+   * - ``test=commits``
+     - A commit with the estimator off followed at once by one more shadow write, then a first report under the committed set. A commit from 8 to 4 ports with a new bitmap, thresholds and framing while one report is held and the next half received: both keep the old set and the reports after them take the new one.
    * - ``test=framing``
      - Unframed beats, bad subbands 13, 15 and 255, discards, all tags 0, subband counts 4, 0 and 15, one-beat and empty reports, 200 samples in one subband.
    * - ``test=corners``
@@ -30,7 +33,7 @@ runs; together they take about 11 seconds.
    * - ``test=codebooks``
      - One-codeword channels giving that PMI and rank in both codebooks and ranks, restricted sets, and the no-hypothesis flag.
    * - ``test=counters``
-     - Counter saturation and clears, and the sequence number wrapping after 256 reports.
+     - Counter saturation and clears, a commit that waits for a first beat to discard an open report, and the sequence number wrapping after 256 reports.
    * - ``test=probes``
      - Short reports with one sample per subband whose CQI thresholds are programmed as a ladder around the model's exact layer scores, so that an error of one score step moves a CQI. Both codebooks and ranks, small and large exponents, every lane in both CQI roles.
 

@@ -151,13 +151,11 @@ module pmi_regs #(
 
     // A shadow write that meets a pending commit is acknowledged and dropped,
     // because the commit may wait for the report link for any time.
-    logic perform;
     logic write_now;
     logic shadow_write;
     logic write_dropped;
 
-    assign perform = state == EXECUTE;
-    assign write_now = perform & access_write;
+    assign write_now = (state == EXECUTE) & access_write;
     assign shadow_write = write_now & !commit_pending;
 
     always_ff @(posedge clk) begin
@@ -172,9 +170,7 @@ module pmi_regs #(
                     end
                 end
                 EXECUTE: begin
-                    if (perform) begin
-                        state <= RESPOND;
-                    end
+                    state <= RESPOND;
                 end
                 RESPOND: begin
                     state <= FINISH;
@@ -330,7 +326,7 @@ module pmi_regs #(
     end
 
     always_ff @(posedge clk) begin
-        if (perform) begin
+        if (state == EXECUTE) begin
             restriction_word <= restriction_select;
             threshold_word <= threshold_select;
             read_restriction <= hit_restriction;
