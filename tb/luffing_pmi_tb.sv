@@ -624,6 +624,7 @@ module luffing_pmi_tb;
         logic [31:0] c;
         logic [31:0] d;
         logic [31:0] value;
+        string       when;
         int          step;
         step = 0;
         forever begin
@@ -742,8 +743,9 @@ module luffing_pmi_tb;
                 OP_WRITE_ACROSS: begin
                     access_across_reset(1'b1, a[11:0], b, int'(c), int'(d), real'(a[23:12]) / 10.0);
                 end
-                // With a set, an access acknowledged after the release may show either outcome
+                // A nonzero a lets an access acknowledged after the release show either outcome
                 OP_EXPECT_ACROSS: begin
+                    when = across_early ? "before" : "after";
                     if (across_write) begin
                         reg_read(across_address, value);
                     end else begin
@@ -753,7 +755,7 @@ module luffing_pmi_tb;
                     if (across_early ? (value & d) !== (b & d)
                                      : (value & d) !== (c & d) && !(a != 0 && (value & d) === (b & d))) begin
                         fail($sformatf("%03h across rst_n, acknowledged %s the release: got %h", across_address,
-                                       across_early ? "before" : "after", value));
+                                       when, value));
                     end
                 end
                 default: begin
