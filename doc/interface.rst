@@ -151,14 +151,15 @@ cycle ahead of the beat it admits.
 
 Framing works on beats. After a reset, beats are dropped (and counted in
 ``UNFRAMED_BEATS``) until a beat with bit 407 set arrives. That beat opens a
-report, which keeps the report length and subband count of the configuration
-it opens under (see "Shadow registers and commit" below). The report closes
-after exactly that many beats, counting the first. A beat whose subband is not below the report's subband count is counted
-in ``BAD_SUBBAND_SAMPLES`` and not stored, but it still counts towards the
-report length. A beat with bit 407 set that arrives inside an open report
-discards the partial report (``DISCARDED_REPORTS``) and opens a new one with
-itself as the first beat. Beats without bit 407 after a report closes are
-dropped as unframed until the next first beat.
+report, which keeps the report length and subband count of the configuration it
+opens under (see "Shadow registers and commit" below). The report closes after
+exactly that many beats, counting the first. A beat whose subband is not below
+the report's subband count is counted in ``BAD_SUBBAND_SAMPLES`` and not
+stored, but it still counts towards the report length. A beat with bit 407 set
+that arrives inside an open report discards the partial report
+(``DISCARDED_REPORTS``) and opens a new one with itself as the first beat.
+Beats without bit 407 after a report closes are dropped as unframed until the
+next first beat.
 
 There are two banks. While one is searched and reduced, the other fills. When
 both hold reports, ``ce_ready`` stays low until the older report has been
