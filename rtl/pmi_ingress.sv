@@ -64,6 +64,23 @@ module pmi_ingress (
 
     assign bank_write_data = link_data;
 
+    // Framing copy of the header bits
+    // The data capture flops sit between the west pins and the SRAMs, so the
+    // framing logic behind ce_ready takes its own copy of the first flag and
+    // the subband. The reset keeps synthesis from merging the copies.
+    logic       link_first;
+    logic [3:0] link_subband;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            link_first <= 1'b0;
+            link_subband <= '0;
+        end else begin
+            link_first <= ce_data[407];
+            link_subband <= ce_data[403:400];
+        end
+    end
+
     // Framing state
     logic       framed;
     logic       fill_bank;
@@ -80,8 +97,8 @@ module pmi_ingress (
     logic       closing;
 
     assign beat = link_valid & link_ready;
-    assign first = link_data[407];
-    assign subband = link_data[403:400];
+    assign first = link_first;
+    assign subband = link_subband;
     assign open_subbands = (link_subbands == 4'd0) ? 4'd1 : link_subbands;
     assign limit = first ? open_subbands : frame_subbands;
     assign framed_beat = beat & (first | framed);
