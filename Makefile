@@ -6,7 +6,7 @@ PYTHON ?= python3
 # Six lanes come nearest the planned size (runs/synth-2.rst)
 LANES ?= 6
 
-.PHONY: all test test-function test-layout cases bench check-lock clean
+.PHONY: all test test-function test-layout cases bench check-lock signoff clean
 
 all: test
 
@@ -34,6 +34,15 @@ test-layout: floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/2_floorplan.odb --out build/signoff/early
 
 include flow/flow.mk
+include flow/checks.mk
+
+# Sign-off from a clean checkout: the whole flow to GDS, every signoff check
+# in both modes, then the project's own checks. Both parts always run.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -108,7 +108,7 @@ Pins
      - ``ctrl_clk``, ``ctrl_rst_n``, ``reg_*``, then ``rpt_ready``, ``rpt_valid``, ``rpt_data[63:0]``, within the middle band
    * - South
      - M5
-     - ``clk`` and ``rst_n`` at the mouth of the channel nearest the middle; ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]`` below the west strip
+     - ``clk`` and ``rst_n`` at the opening between the south macros nearest the middle; ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]`` below the west strip
 
 Each ``ce_data`` bit is written into one word of bank A and the same word of
 bank B, whose pins face the same channel. The bits run from north to south in

@@ -67,6 +67,11 @@ export ABC_AREA = 0
 # floorplan.tcl redoes the outline that ORFS draws from CORE_UTILIZATION and
 # places macros and pins. ORFS skips its own pin placement when FOOTPRINT_TCL is set.
 export CORE_UTILIZATION = 53
+
+# Repair buffers from placement, in percent of the synthesized and scan cell
+# area, as run place-1 measured them (7.8%). floorplan.tcl sizes the core for
+# them, so that the placed design sits at CORE_UTILIZATION.
+export REPAIR_AREA_GROWTH = 8
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -78,10 +83,14 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Hooks read the project's own scripts from here
+export LUFFING_FLOW_DIR = $(FLOW_DIR)
+
 # Scan swap and stitch; a scratch copy can stand in on the command line
 SCAN_SWAP_TCL   ?= $(FLOW_DIR)/scan_swap.tcl
 SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
-export POST_FLOORPLAN_TCL = $(SCAN_SWAP_TCL)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export SCAN_SWAP_TCL
 export SCAN_STITCH_TCL
 
 # Placement
@@ -94,7 +103,21 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# The hooks read the project's SDC again once the tree is built, so the port
+# budgets follow the tree, and repair there instead of the stock step.
+export LUFFING_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LUFFING_REPAIR_SETUP ?= 1
+export CTS_BUF_DISTANCE = 60
+
+# Routing
+export SKIP_INCREMENTAL_REPAIR ?= 0
+
 # Hooks must be present
-FLOW_HOOKS = $(FOOTPRINT_TCL) $(FLOW_DIR)/pins.tcl $(PDN_TCL) $(POST_FLOORPLAN_TCL) \
-             $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(POST_DETAIL_PLACE_TCL)
+FLOW_HOOKS = $(FOOTPRINT_TCL) $(FLOW_DIR)/pins.tcl $(PDN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_SWAP_TCL) \
+             $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(POST_DETAIL_PLACE_TCL) \
+             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/repair_targets.tcl
 $(foreach hook,$(FLOW_HOOKS),$(if $(wildcard $(hook)),,$(error flow hook $(hook) is missing)))

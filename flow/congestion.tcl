@@ -8,7 +8,7 @@ read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Global route
+# Global route, with the platform's layer adjustment
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 tee -file $out/global_route.log [list global_route -allow_congestion -verbose -congestion_iterations 5 \
@@ -26,8 +26,12 @@ foreach line [split $route_log \n] {
     puts $summary $line
     if {[string match "Total*" [string trim $line]]} {
       set in_table 0
+      set table_read 1
     }
   }
+}
+if {![info exists table_read]} {
+  utl::error FLW 924 "global_route printed no congestion table"
 }
 
 # Congestion by region

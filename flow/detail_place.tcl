@@ -4,8 +4,8 @@
 global_connect
 
 # Link reach
-# Each ce_* pin against the farthest flop that it meets before or after one
-# level of buffers and ingress logic.
+# Each ce_* pin against the farthest flop that it meets through repeaters and
+# one level of logic.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set worst 0
@@ -14,32 +14,43 @@ foreach bterm [$block getBTerms] {
   if {![string match ce_* [$bterm getName]]} {
     continue
   }
+  set input [expr {[$bterm getIoType] == "INPUT"}]
   set pin_box [$bterm getBBox]
   set nets [list [$bterm getNet]]
+  set logic_levels 1
   set flops {}
-  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
-    set next_nets {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set forward [expr {[$bterm getIoType] == "INPUT" && [$iterm isInputSignal]}]
-        set backward [expr {[$bterm getIoType] == "OUTPUT" && [$iterm isOutputSignal]}]
-        if {!$forward && !$backward} {
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {($input && ![$iterm isInputSignal]) || (!$input && ![$iterm isOutputSignal])} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend flops $inst
+        continue
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {$logic_levels == 0} {
           continue
         }
-        if {[[$inst getMaster] isSequential]} {
-          lappend flops $inst
+        set logic_levels 0
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next == "NULL" || [$next getSigType] != "SIGNAL"} {
           continue
         }
-        foreach other [$inst getITerms] {
-          if {[$other getNet] != "NULL" && [[$other getNet] getSigType] == "SIGNAL"
-              && (($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal]))} {
-            lappend next_nets [$other getNet]
-          }
+        if {$input && [$other isOutputSignal]} {
+          lappend nets $next
+        }
+        # Behind the ready flop's gate, the reset net with its many loads is not the link
+        if {!$input && [$other isInputSignal] && [llength [$next getITerms]] <= 9} {
+          lappend nets $next
         }
       }
     }
-    set nets $next_nets
   }
   foreach flop $flops {
     set box [$flop getBBox]

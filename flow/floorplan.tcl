@@ -31,25 +31,26 @@ foreach inst [$block getInsts] {
 }
 
 # The flow's first outline counts cells and macros only. We size the core
-# again with the scan flops that the swap after this step brings and with the
-# taps. Tapcell puts a tap at both ends of every row piece and one every 50 um
-# inside the rows of the middle band. Rows beside the macros come in five
-# pieces: the west strip, three channels and the stretch between the bank
-# and the sums.
+# again with the scan flops that the swap after this step brings, the repair
+# buffers that placement will add (REPAIR_AREA_GROWTH) and the taps. Tapcell
+# puts a tap at both ends of every row piece and one every 50 um inside the
+# rows of the middle band. Rows beside the macros come in five pieces: the
+# west strip, three channels and the stretch between the bank and the sums.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
+set repair_area [expr {($cell_area + $scan_growth) * $::env(REPAIR_AREA_GROWTH) / 100.0}]
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight]}]
 set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
 set matrix_height [[$db findMaster fakeram_256x128] getHeight]
 set macro_rows [expr {2.0 * ($matrix_height + $halo) / $row_height}]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
+set core_area [expr {($cell_area + $scan_growth + $repair_area + $macro_area) / $utilization}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set height [expr {sqrt($core_area * $aspect)}]
   set width [expr {$core_area / $height}]
   set band_rows [expr {$height / $row_height - $macro_rows}]
   set taps [expr {$macro_rows * 2 * 5 + $band_rows * (1 + $width / (50.0 * $dbu))}]
-  set core_area [expr {($cell_area + $scan_growth + $macro_area + $taps * $tap_area) / $utilization}]
+  set core_area [expr {($cell_area + $scan_growth + $repair_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
 set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
 set height [expr {$rows * $row_height}]
@@ -59,8 +60,8 @@ set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
 set die_x1 [expr {$width + 2 * $margin}]
 set die_y1 [expr {$height + 2 * $margin}]
 
-puts [format "Floorplan: cells %.1f um2, scan growth %.1f um2, taps about %.0f (%.1f um2), macros %.1f um2" \
-  [expr {$cell_area / $dbu / $dbu}] [expr {$scan_growth / $dbu / $dbu}] $taps \
+puts [format "Floorplan: cells %.1f um2, scan growth %.1f um2, repair %.1f um2, taps about %.0f (%.1f um2), macros %.1f um2" \
+  [expr {$cell_area / $dbu / $dbu}] [expr {$scan_growth / $dbu / $dbu}] [expr {$repair_area / $dbu / $dbu}] $taps \
   [expr {$taps * $tap_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
 puts [format "Floorplan: core %.3f x %.3f um at %.0f%% utilization" \
   [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] $::env(CORE_UTILIZATION)]
@@ -153,7 +154,8 @@ proc pin_on_track { inst } {
   return [expr {($center - $m4_origin) % $m4_pitch == 0}]
 }
 
-# Place one row; macros step towards the middle until their pins sit on tracks
+# Macro placement
+# A macro steps towards the middle by whole rows until its pins sit on M4 tracks.
 proc place_macro { inst orient x y_edge side } {
   global core_y0 row_height
   set master [$inst getMaster]

@@ -18,6 +18,10 @@ FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SCAN_SWAP   ?= $(FLOW_ROOT)/flow/scan_swap.tcl
 FLOW_SCAN_STITCH ?= $(FLOW_ROOT)/flow/scan_stitch.tcl
 
+# Settings for one run from the clock tree on (SKIP_INCREMENTAL_REPAIR=1, say).
+# They enter the hashes of the clock tree and routing stages only.
+FLOW_SETTINGS ?=
+
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -25,7 +29,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_NUM_CORES) \
   LANES=$(LANES) DONT_USE_CELLS='$(FLOW_DONT_USE)' SDC_FILE=$(FLOW_SDC) \
-  VERILOG_FILES='$(FLOW_RTL)' SCAN_SWAP_TCL=$(FLOW_SCAN_SWAP) SCAN_STITCH_TCL=$(FLOW_SCAN_STITCH)
+  VERILOG_FILES='$(FLOW_RTL)' SCAN_SWAP_TCL=$(FLOW_SCAN_SWAP) SCAN_STITCH_TCL=$(FLOW_SCAN_STITCH) \
+  $(FLOW_SETTINGS)
 OPENROAD_RUN = openroad -exit -no_init -threads $(FLOW_NUM_CORES)
 
 # Content hashes
@@ -36,17 +41,24 @@ config_all = $(shell sha256sum < $(FLOW_CONFIG) | cut -c1-16)
 SYNTH_HASH      = $(call flow_hash,$(LANES) $(FLOW_DONT_USE) $(call config_until,Floorplan),\
                     $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/cell_count.tcl)
 FLOORPLAN_HASH  = $(call flow_hash,$(SYNTH_HASH) $(call config_until,Placement),\
-                    $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl pdn.tcl) $(FLOW_SCAN_SWAP))
-PLACE_HASH      = $(call flow_hash,$(FLOORPLAN_HASH) $(config_all),\
+                    $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl floorplan_post.tcl repair_targets.tcl pins.tcl pdn.tcl) \
+                    $(FLOW_SCAN_SWAP))
+PLACE_HASH      = $(call flow_hash,$(FLOORPLAN_HASH) $(call config_until,Clock tree),\
                     $(addprefix $(FLOW_ROOT)/flow/,place.tcl detail_place.tcl) $(FLOW_SCAN_STITCH))
+CTS_HASH        = $(call flow_hash,$(PLACE_HASH) $(call config_until,Routing) $(FLOW_SETTINGS),\
+                    $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl repair_targets.tcl))
+ROUTE_HASH      = $(call flow_hash,$(CTS_HASH) $(config_all) $(FLOW_SETTINGS),$(FLOW_CONFIG))
 CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tcl)
 
-.PHONY: synth floorplan place congestion flow-ci
+.PHONY: synth floorplan place congestion cts route final flow-ci
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
 congestion: $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH)
+cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
+route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+final: $(FLOW_STAMPS)/final.$(ROUTE_HASH)
 
 $(FLOW_STAMPS)/synth.$(SYNTH_HASH):
 	rm -f $(FLOW_STAMPS)/synth.*
@@ -67,6 +79,25 @@ $(FLOW_STAMPS)/place.$(PLACE_HASH): $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	rm -f $(FLOW_STAMPS)/place.*
 	$(ORFS) clean_place
 	$(ORFS) do-place
+	touch $@
+
+$(FLOW_STAMPS)/cts.$(CTS_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
+	rm -f $(FLOW_STAMPS)/cts.*
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+$(FLOW_STAMPS)/route.$(ROUTE_HASH): $(FLOW_STAMPS)/cts.$(CTS_HASH)
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
+	$(ORFS) clean_route
+	$(ORFS) do-route
+	touch $@
+
+$(FLOW_STAMPS)/final.$(ROUTE_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(FLOW_STAMPS)/final.*
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	touch $@
 
 $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)

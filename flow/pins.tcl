@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Spread pins evenly over a span of one edge, each on a track of its layer
@@ -96,9 +95,9 @@ place_along [concat $register_pins $report_pins] M4 east \
   [expr {$north_bottom - $band_margin}] [expr {$south_top + $band_margin}]
 
 # Clock, reset and test, south edge
-# clk and rst_n enter at the mouth of the channel nearest the middle of the
-# edge. The test pins take the south end of the west strip, where no macro
-# covers the edge.
+# clk and rst_n enter at the opening between the south macros that lies
+# nearest the middle of the edge. The test pins take the south end of the
+# west strip. No macro covers the edge at either place.
 set south_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < [$core yMin] + [$core dy] / 2} {

@@ -1,17 +1,51 @@
 # After global placement: link flops to the west pins, then scan stitching
 
 # Link capture and ready flops
-# The channel-estimate link leaves 289 ps inside the block, so each link
-# port's buffer and the ingress cells between it and its flop move next to
-# the pin. Detailed placement legalizes them later.
+# The channel-estimate link leaves 289 ps inside the block, so the cells
+# between each link pin and its flop move next to the pin: the port buffer,
+# repeaters, one level of ingress logic and the capture or ready flop. The
+# repeaters that timing-driven placement put on those nets go first, since
+# they were sized for the old distances, and repair_design rebuilds the
+# trees. Nets with more than eight loads (the reset, the valid) stay where
+# they are. Detailed placement legalizes the moved cells later.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set link_depth [expr {round(3.0 * $dbu)}]
 
-# Cells on the way from a net to the next flops, in the direction of the data
-proc link_cells { net direction depth } {
+proc is_repeater { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc load_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc signal_nets { inst output } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Cells from a link net to its flops, in the direction of the data
+proc link_cells { net direction logic_levels } {
+  set local_loads 8
   set cells {}
+  set local [expr {[load_count $net] <= $local_loads}]
   foreach iterm [$net getITerms] {
     if {$direction == "forward" && ![$iterm isInputSignal]} {
       continue
@@ -20,45 +54,70 @@ proc link_cells { net direction depth } {
       continue
     }
     set inst [$iterm getInst]
-    lappend cells $inst
-    if {[[$inst getMaster] isSequential] || $depth == 0} {
+    if {[[$inst getMaster] isSequential]} {
+      lappend cells $inst
       continue
     }
-    foreach next [$inst getITerms] {
-      set next_net [$next getNet]
-      if {$next_net == "NULL" || [$next_net getSigType] != "SIGNAL"} {
+    if {![is_repeater $inst]} {
+      if {!$local || $logic_levels == 0} {
         continue
       }
-      if {($direction == "forward" && [$next isOutputSignal]) ||
-          ($direction == "backward" && [$next isInputSignal])} {
-        lappend cells {*}[link_cells $next_net $direction [expr {$depth - 1}]]
+      set next_levels [expr {$logic_levels - 1}]
+    } else {
+      set next_levels $logic_levels
+    }
+    lappend cells $inst
+    foreach next [signal_nets $inst [expr {$direction == "forward"}]] {
+      if {$direction == "backward" && [load_count $next] > $local_loads} {
+        continue
       }
+      lappend cells {*}[link_cells $next $direction $next_levels]
     }
   }
-  return $cells
+  return [lsort -unique $cells]
+}
+
+set link_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match ce_* [$bterm getName]]} {
+    lappend link_ports $bterm
+  }
+}
+
+proc direction_of { bterm } {
+  return [expr {[$bterm getIoType] == "INPUT" ? "forward" : "backward"}]
+}
+
+set old_repeaters {}
+foreach bterm $link_ports {
+  foreach inst [link_cells [$bterm getNet] [direction_of $bterm] 1] {
+    set on_port_net [expr {[lsearch [signal_nets $inst 0] [$bterm getNet]] >= 0
+                           || [lsearch [signal_nets $inst 1] [$bterm getNet]] >= 0}]
+    if {!$on_port_net && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend old_repeaters [$inst getName]
+    }
+  }
+}
+# remove_buffers with several instances, or none, strips every buffer of the
+# design, so they go one at a time.
+set old_repeaters [lsort -unique $old_repeaters]
+foreach name $old_repeaters {
+  set cell [get_cells $name]
+  if {[llength $cell] != 1} {
+    utl::error FLW 911 "Repeater $name is not one cell"
+  }
+  remove_buffers $cell
 }
 
 set moved 0
-foreach bterm [$block getBTerms] {
-  if {![string match ce_* [$bterm getName]]} {
-    continue
-  }
+foreach bterm $link_ports {
   set pin_box [$bterm getBBox]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set direction [expr {[$bterm getIoType] == "INPUT" ? "forward" : "backward"}]
-  foreach inst [lsort -unique [link_cells [$bterm getNet] $direction 4]] {
-    set on_port_net 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] == [$bterm getNet]} {
-        set on_port_net 1
-      }
-    }
-    if {$on_port_net || [string match u_ingress/* [$inst getName]]} {
-      $inst setLocation [expr {[$core xMin] + $link_depth}] $y
-      incr moved
-    }
+  foreach inst [link_cells [$bterm getNet] [direction_of $bterm] 1] {
+    $inst setLocation [expr {[$core xMin] + $link_depth}] $y
+    incr moved
   }
 }
-utl::info FLW 910 "Moved $moved link cells next to the west pins."
+utl::info FLW 910 "Removed [llength $old_repeaters] repeaters and moved $moved link cells next to the west pins."
 
 source $::env(SCAN_STITCH_TCL)

@@ -6,9 +6,13 @@ design = "design.json"
 # A flat 50,000-instance block with twelve SRAMs runs past the default time-outs
 patience = 3
 
+# The flow's work folder; a trial run can point elsewhere with -D work=...
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/luffing_pmi/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/luffing_pmi/base/6_final.odb"
+synth = "$work/results/asap7/luffing_pmi/base/1_2_yosys.v"
+odb = "$work/results/asap7/luffing_pmi/base/6_final.odb"
 
 [[mode]]
 name = "func"
@@ -21,13 +25,15 @@ sdc = ["constraints/luffing_pmi_shift.sdc"]
 [timing]
 max_slew_ns = 0.120
 
-# Scan ports, in both modes, against the clock of their chain
+# Scan ports against the clock of their chain. The outputs carry a chain only
+# in shift mode; the functional constraints leave them out.
 [[timing.port]]
 name = "scan_in*"
 input_pct = [0, 40]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_pct = [0, 40]
 
 # Functional ports in scan shift keep their functional shares of the period

@@ -1,0 +1,60 @@
+# Before the clock tree: wire estimate, and the clock split into branches
+
+# The platform estimates clock wires at 51 ohm/um; the tree runs on M5 and
+# above, which has about 19.
+set_wire_rc -clock -layer M5
+
+# Branches
+# The tree builder hangs the two clock gates at the bottom of an H-tree and
+# then pads every other branch to match, which gave 750 ps of insertion at SS.
+# Instead the gates stay on the clock pin's own net, and the ungated flops and
+# the SRAMs get a root buffer and net of their own. cts_post.tcl then balances
+# the branches and moves the SRAMs up their branch.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core yMin] + 2 * [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getHeight]}]
+
+proc clock_branch {block name sinks x y} {
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_root]
+  [$buffer findITerm A] connect [[$block findBTerm clk] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set gate_pins {}
+set sram_pins {}
+set flop_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend sram_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend flop_pins $iterm
+  }
+}
+if {[llength $sram_pins] != 12 || [llength $gate_pins] != 2} {
+  utl::error FLW 950 "clk reaches [llength $sram_pins] SRAMs and [llength $gate_pins] clock gates, expected 12 and 2"
+}
+set free_net [clock_branch $block clk_free [concat $flop_pins $sram_pins] $root_x $root_y]
+utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops and [llength $sram_pins] SRAMs on clk_free."
+
+# One tree under each branch and each gate
+set branch_nets [list clk_free [[[$block findBTerm ctrl_clk] getNet] getName]]
+foreach iterm $gate_pins {
+  lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 -clk_nets $branch_nets]
