@@ -98,6 +98,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export PLACE_DENSITY = 0.60
 
+# Global routing of a timing-driven placement without the routability mode
+# had no overflow at 20.5% use (run place-2), and the mode doubled the time.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Repair
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
@@ -112,6 +116,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LUFFING_REPAIR_SETUP ?= 1
 export CTS_BUF_DISTANCE = 60
+export FETCH_CLOCK_DELAY = 8
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR ?= 0

@@ -8,8 +8,10 @@ set_wire_rc -clock -layer M5
 # The tree builder hangs the two clock gates at the bottom of an H-tree and
 # then pads every other branch to match, which gave 750 ps of insertion at SS.
 # Instead the gates stay on the clock pin's own net, and the ungated flops and
-# the SRAMs get a root buffer and net of their own. cts_post.tcl then balances
-# the branches and moves the SRAMs up their branch.
+# the SRAMs get a root buffer and net of their own. The SRAMs then arrive
+# about 45 ps before the flops at SS, short of the 45 ps at FF that the plan
+# asks for: moving them up the branch by two buffers made them later, through
+# the longer wire.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set pin_box [[$block findBTerm clk] getBBox]
@@ -51,6 +53,30 @@ if {[llength $sram_pins] != 12 || [llength $gate_pins] != 2} {
 }
 set free_net [clock_branch $block clk_free [concat $flop_pins $sram_pins] $root_x $root_y]
 utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops and [llength $sram_pins] SRAMs on clk_free."
+
+# Fetch gate delay
+# The fetch gate's subtree is three buffers deep against seven for the lanes
+# and the ungated flops, so its flops came 190 ps early at SS in the trial
+# tree. A chain of buffers in front of the gate makes up most of that.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach iterm $gate_pins {
+  set inst [$iterm getInst]
+  if {![string match *fetch* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set k 0} {$k < $::env(FETCH_CLOCK_DELAY)} {incr k} {
+    set net [odb::dbNet_create $block fetch_clock_delay_${k}_net]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $delay_master fetch_clock_delay_$k]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
 
 # One tree under each branch and each gate
 set branch_nets [list clk_free [[[$block findBTerm ctrl_clk] getNet] getName]]
