@@ -21,17 +21,16 @@ bench:
 check-lock:
 	signoff lock
 
-# CI: function checks and the flow through the floorplan side by side.
-# The placement hooks are being reworked after run place-1, so CI stops at
-# the floorplan for now; make flow-ci runs on through placement.
+# CI: function checks, and the flow through placement with the floorplan and
+# scan check and the early sign-off of the placed database, side by side
 test:
 	$(MAKE) -j2 test-function test-layout
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-test-layout: floorplan
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/2_floorplan.odb --out build/signoff/early
+test-layout: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 include flow/flow.mk
 include flow/checks.mk
