@@ -21,10 +21,11 @@ bench:
 check-lock:
 	signoff lock
 
-# CI: function checks, and the flow through placement with the floorplan and
-# scan check and the early sign-off of the placed database, side by side
+# CI: function checks, the own checks on their bad inputs, and the flow
+# through placement with the floorplan and scan check and the early sign-off
+# of the placed database, side by side
 test:
-	$(MAKE) -j2 test-function test-layout
+	$(MAKE) -j3 test-function own-checks-selftest test-layout
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

@@ -99,7 +99,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export PLACE_DENSITY = 0.60
 
 # Global routing of a timing-driven placement without the routability mode
-# had no overflow at 20.5% use (run place-2), and the mode doubled the time.
+# had no overflow at 20.5% use (run place-3), and the mode doubled the time.
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Repair
