@@ -156,12 +156,35 @@ the rule deck wants 45 nm.
 Placement and congestion
 ------------------------
 
-PLACEMENT_SECTION
+Global placement runs timing-driven at a target density of 0.60, without the
+routability mode. In run place-3 the routability mode doubled the placement
+time and gained nothing: the placement without it routed globally with no
+overflow on any layer at 20.5% use, the busiest layers being M3 (42%) and M2
+(31%). The heat map shows vertical bands of higher use in line with the SRAM
+columns, where the SRAM pins meet the middle band. The broadcast bus (393
+nets with their repeaters, 80,370 um of route guides) reaches at most a 97%
+full routing cell and crosses no overflowed one. Every standard-cell and
+macro pin has an access point. ``flow/congestion.tcl`` writes these figures
+and the map for any placed database (``make congestion``).
+
+The core reset synchronizer is left where the placer puts it, near the middle
+of its fanout. Moved next to ``ce_ready``, as run place-2 did, its tree
+reached ``rpt_valid`` on the east edge and the register shadow set up to
+228 ps late.
+
+Clock tree
+----------
+
+The clock gates hang on the clock pin's net, and the ungated flops and the
+SRAMs get a root buffer beside the pin and a tree of their own. The fetch gate
+takes eight delay buffers in front of its clock pin, because its tree is four
+buffers shallower than the lanes'. Run cts-1 gives the trials behind this.
+Clock wires are estimated on M5.
 
 Checks
 ------
 
-``scripts/check_floorplan.py`` reads the placed database and
+``scripts/check_floorplan.py`` reads the placed or the final database and
 ``flow/config.mk`` and fails on any miss, a missing file or a value it cannot
 read: utilization within 1.5 points of the target, the aspect within 0.02, the
 macro set and paths, halos of at least 2 um with no cell inside, macros FIRM

@@ -422,9 +422,20 @@ the synchronous resets reach every flop, and its test enable is ``scan_en``.
 The ingress, the bank writes, the SRAM clocks, the reducer and the registers
 are never gated.
 
-The SRAMs' clock pins are on a branch of the clock tree of their own that
-arrives about 45 ps before the flops' mean at the fast corner. This covers the
-SRAMs' hold requirement without hold buffers on their 1,464 inputs.
+The SRAMs' clock pins should arrive about 45 ps before the flops' mean at the
+fast corner, which covers the SRAMs' hold requirement without hold buffers on
+their 1,464 inputs.
+
+The tree is built in branches. The two clock gates hang on the clock pin's own
+net, and the ungated flops and the SRAMs share a root buffer and a tree of
+their own (``clk_free``). Each gate gets its own tree, and the fetch gate,
+whose tree is four buffers shallower than the lanes', takes eight delay
+buffers in front of its clock pin. The tree builder's stock structure put the
+gates at the bottom of an H-tree and padded every other branch to match, for
+750 ps of insertion delay at SS (run cts-1). In this structure the SRAMs come
+out of the ungated tree's macro branch only about 45 ps before the flops at
+SS, which is short of the target at the fast corner; hold repair covers the
+difference, and the measured offset stands in the sign-off's open items.
 
 Scan
 ----
