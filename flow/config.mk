@@ -118,6 +118,10 @@ export LUFFING_REPAIR_SETUP ?= 1
 export CTS_BUF_DISTANCE = 60
 export FETCH_CLOCK_DELAY = 8
 
+# The tree builder picked BUFx24 for every level, and leaf nets with ten of
+# its inputs on 100 um of wire reached 180 ps of transition in run route-1.
+export LUFFING_CTS_BUFFERS = BUFx12f_ASAP7_75t_L
+
 # Routing
 export SKIP_INCREMENTAL_REPAIR ?= 0
 

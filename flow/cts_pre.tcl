@@ -83,4 +83,5 @@ set branch_nets [list clk_free [[[$block findBTerm ctrl_clk] getNet] getName]]
 foreach iterm $gate_pins {
   lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 -clk_nets $branch_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(LUFFING_CTS_BUFFERS) -clk_nets $branch_nets]
