@@ -1,4 +1,9 @@
-# After the clock tree: port budgets on the built tree, then repair
+# After the clock tree: long clock wires, port budgets on the built tree, then repair
+
+# The tree's last level drove up to ten leaf buffers over 120 um of wire, at
+# 180 ps of transition. Repeaters every 50 um brought every clock pin under
+# 85 ps in run cts-1.
+repair_clock_nets -max_wire_length 50
 
 # The port budgets count from the registers' mean clock arrival, so the SDC is
 # read again now that the tree exists.

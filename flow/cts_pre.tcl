@@ -83,5 +83,7 @@ set branch_nets [list clk_free [[[$block findBTerm ctrl_clk] getNet] getName]]
 foreach iterm $gate_pins {
   lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
+# Clustered four to a leaf across 110 um, the SRAM clock pins saw 229 ps of
+# transition, so their clusters are kept to 40 um.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(LUFFING_CTS_BUFFERS) -clk_nets $branch_nets]
+  -macro_clustering_max_diameter 40 -buf_list $::env(LUFFING_CTS_BUFFERS) -clk_nets $branch_nets]
