@@ -72,3 +72,26 @@ earlier, through the longer wire, so the SRAMs arrive only about 45 ps before
 the flops at SS, which is short of the plan's 45 ps at FF. The figures above
 are from estimated wires with the slow corner alone; the fast corner was not
 measured in these trials.
+
+The own clock check (scripts/check_clock.py) on the routed-flow tree of run
+route-1, which used this structure with BUFx24 buffers throughout:
+
+.. code-block:: text
+
+   FAIL SS clock transition: worst 403.1 ps at clkbuf_leaf_364_clk_free_regs/A, 248 of 31142 pins over 60 ps
+   PASS SS insertion delay: min 504.2, mean 576.5, max 720.9 ps at 26297 flops of clk
+   FAIL SS skew: 216.7 ps over 26297 flops, limit 50 ps
+   PASS SS SRAM offset: SRAMs arrive 78.9 ps before the flops
+   FAIL FF skew: 227.9 ps over 26297 flops, limit 50 ps
+   FAIL FF SRAM offset: SRAMs arrive 36.3 ps before the flops, limit at least 45 ps
+
+Two kinds of leaf net carried the worst transitions: one leaf buffer drove
+four SRAMs spread over 110 um of the south row (229 ps), and the last H-tree
+level of the ungated tree drove ten leaf buffers over about 120 um (180 ps).
+A buffer list of BUFx12f alone, or 20 and 30 um between buffers, did not
+change either. A macro cluster size of one crashed the tree builder. Keeping
+macro clusters to 40 um and repeating clock wires every 50 um afterwards
+(repair_clock_nets) left no clock pin over 85 ps at SS (estimated wires),
+with lane, ungated and fetch flops at means of 604, 535 and 563 ps and the
+SRAMs at 487 to 540 ps. The flow now does both. The 60 ps clock limit was
+not measured on that trial.
