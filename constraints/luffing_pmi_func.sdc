@@ -71,13 +71,13 @@ set_output_delay {*}$ctrl_outside -min 0 $register_outputs
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$clk_outside -max [expr {0.40 * $clk_period}] $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
 set_input_delay {*}$ctrl_outside -max [expr {0.40 * $ctrl_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$ctrl_outside -min 0 [get_ports {scan_in[8]}]
-
-# Each scan_out shows the last flop of its chain, which can lie anywhere in the
-# chain's stripe, and nothing outside samples it while scan_en is 0. Its timing
-# is checked in the shift mode, where it carries the chain.
-set_false_path -to [get_ports {scan_out[*]}]
+set_output_delay {*}$ctrl_outside -max [expr {0.40 * $ctrl_period}] [get_ports {scan_out[8]}]
+set_output_delay {*}$ctrl_outside -min 0 [get_ports {scan_out[8]}]
 
 # Clock crossings
 # clk and ctrl_clk are asynchronous. Every path between them ends on a synchronizer's first stage or carries

@@ -53,3 +53,58 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Lane column former spread out; link paths miss by 100 ps
+   * - place-2
+     - detailed placement
+     - 6
+     - 214,838
+     - 30,763 (placed)
+     - -556.0
+     - -42,882
+     -
+     -
+     -
+     - Ingress first flag, scan_out and reset synchronizer paths; no lane path
+   * - place-3
+     - global routing estimate
+     - 6
+     - 223,200
+     - 27,825 (synthesis)
+     - -463.4
+     - -20,820
+     -
+     - 0
+     -
+     - Routability mode dropped; bus read on the congestion map
+   * - cts-1
+     - clock tree trials
+     - 6
+     - 214,838
+     -
+     -
+     -
+     -
+     -
+     -
+     - Stock tree 750 ps of insertion; tree built in branches
+   * - route-1
+     - detailed routing, stopped
+     - 6
+     - 214,838
+     -
+     - -602.9
+     - -79,733
+     - -41.7
+     - 0
+     -
+     - Out of memory in detailed routing at 8 threads
+   * - place-4
+     - detailed placement, clock tree
+     - 6
+     - 222,563
+     - 27,835 (synthesis)
+     - -143.9
+     - -37,072
+     -
+     -
+     -
+     - Reset synchronizer to ce_ready and link valid fanout

@@ -25,15 +25,13 @@ sdc = ["constraints/luffing_pmi_shift.sdc"]
 [timing]
 max_slew_ns = 0.120
 
-# Scan ports against the clock of their chain. The outputs carry a chain only
-# in shift mode; the functional constraints leave them out.
+# Scan ports, in both modes, against the clock of their chain
 [[timing.port]]
 name = "scan_in*"
 input_pct = [0, 40]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
 output_pct = [0, 40]
 
 # Functional ports in scan shift keep their functional shares of the period

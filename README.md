@@ -9,27 +9,37 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Floorplan at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row](doc/images/layout.png)
+![Placement density of run place-4 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
 
-**Status: not signed off.** This revision is the trial netlist: the full RTL,
-its testbench, constraints and the flow through placement. The design is four
-times the planned size and misses timing after placement by 1.2 ns; clock
-tree, routing, GDS and the full sign-off run have not been run. Open items
-stand in `signoff/pending` with their figures.
+The picture is written by `flow/picture.tcl` from the placed database of run
+place-4, and the global-routing congestion map of run place-3
+(`doc/images/congestion.png`) by `flow/congestion.tcl`. No routed picture
+exists yet.
+
+**Status: not signed off.** The RTL, its testbench, constraints and the flow
+through placement, clock tree and global routing are in place at six lanes.
+The design is over four times the planned size; after placement it misses
+setup by 144 ps, and its detailed routing ran out of the machine's memory
+(run route-1), so no GDS, DRC, LVS, power or IR-drop figure exists yet. Open
+items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check (bench6b) |
-| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 217,150 cells at synthesis (four times the plan) | runs/synth-2.rst |
-| Synthesized cells at most 1.5 x 100,000 | 217,150, missed | runs/synth-2.rst, signoff/pending |
-| Core clock 1105.92 MHz at SS, 5% OCV, 27 ps setup uncertainty | worst setup slack -1,242 ps after placement at eight lanes, missed | runs/place-1.rst |
-| Utilization 53%, aspect 1.5:1 | 55.9% after placement, aspect 1.5 (core 247.6 x 371.3 um) | runs/place-1.rst |
-| Channel-estimate link on the west edge, report and register ports on the east | passed scripts/check_floorplan.py; link inputs miss their budget by 100 ps | runs/place-1.rst |
-| Coverage 90% of lines and branches | passed | sign-off coverage check at six lanes |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 | sign-off mutant check at six lanes |
-| Max transition 120 ps data, 60 ps clock; hold at FF; SLVT at most 35%; hold buffers under 8%; IR drop 2.5% | not measured yet (needs the clock tree and routing) | |
+| Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit a5346fe |
+| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 222,563 cells at synthesis (four times the plan) | place-4 (synthesis of commit 545d9de) |
+| Synthesized cells at most 1.5 x 100,000 | 222,563, missed | signoff/pending |
+| Core clock 1105.92 MHz at SS, 5% OCV, 27 ps setup uncertainty, worst slack after placement no worse than -45 ps | -143.9 ps after placement (TNS -37.1 ns), missed: link valid to the store's enables and the register commit, reset synchronizer to `ce_ready` | runs/place-4.rst |
+| Utilization 53%, aspect 1.5:1 | 52.74% after placement, aspect 1.500 (core 240.8 x 361.3 um) | place-4, scripts/check_floorplan.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | place-4, scripts/check_floorplan.py |
+| Link paths meeting their budgets at placement | inputs met (worst +38.6 ps, the framing copy of the first flag 238 um from its pin); `ce_ready` missed by 143.9 ps, from the core reset synchronizer | runs/place-4.rst |
+| Global routing without overflow, broadcast bus read on the congestion map | no overflow, 20.5% use, bus at most 97% of a routing cell | runs/place-3.rst |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 403 ps worst and 36 ps in route-1; tree reworked since (cts-1), not yet measured on place-4 | runs/cts-1.rst, runs/route-1.rst |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 17.1% SLVT at placement (place-2); hold buffers not yet measured on a routed database | runs/place-2.rst |
+| Coverage 90% of lines and branches | 100% | sign-off coverage check, commit fc9ffab |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 | sign-off mutant check, commit fc9ffab |
+| Max transition 120 ps, hold at FF, IR drop 2.5%, DRC, LVS | not measured: no routed database | route-1 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -40,15 +50,23 @@ make test
 ```
 
 runs, side by side, the sign-off command's function checks
-(`signoff run signoff/luffing_pmi.toml --only lock,design,bench,coverage,mutants`)
-and the flow through the floorplan at six lanes (synthesis, floorplan with
-macros, pins, power grid, taps and the scan swap), followed by
-`signoff run --early` on the floorplan database. CI calls it from `.ci/run`.
-The flow through placement (`make flow-ci`, which also runs
-`scripts/check_floorplan.py` on the placed database) is left out of CI for
-now, because its placement hooks are being reworked after run place-1 and one
-placement of this design takes over an hour. The whole test takes well over
-the 20 minutes aimed at, because synthesis alone handles about 217,000 cells.
+(`signoff run signoff/luffing_pmi.toml --only lock,design,bench,coverage,mutants`),
+the project's own sign-off checks on their bad inputs (each must fail), and the
+flow through placement at six lanes (synthesis, floorplan with macros, pins,
+power grid, taps and the scan swap, global placement, scan stitching, repair
+and detailed placement). On the placed database it then runs
+`scripts/check_floorplan.py` and `signoff run --early`. CI calls it from
+`.ci/run`. It takes about an hour, well over the 20 minutes aimed at, because
+synthesis and placement handle about 222,000 cells.
+
+`make signoff` rebuilds the whole flow to GDS, runs the full
+`signoff run` in both modes and then the project's own checks
+(`flow/checks.mk`): cell mix (SLVT share, hold-buffer area, areas and
+outlines), clock tree (transition, insertion delay, skew at the flops and at
+the port registers, SRAM branch offset, each at SS and FF), a four-state reset
+simulation, the floorplan and scan check on the final database and the scan
+shift simulation. It has not yet run to the end, because detailed routing
+does not fit this machine's memory at eight threads.
 
 ## Required tools
 
@@ -65,8 +83,8 @@ the 20 minutes aimed at, because synthesis alone handles about 217,000 cells.
 | `tests/` | `generate_cases.py` and the cases it writes (`tests/cases/`) |
 | `model/` | bit-exact Python reference model |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | ORFS configuration and hooks: floorplan, pins, power grid, scan swap and stitch, placement |
-| `scripts/` | floorplan and scan check, scan shift simulation |
+| `flow/` | ORFS configuration and hooks: floorplan, pins, power grid, scan swap and stitch, placement, clock tree, repair targets; `checks.mk` for the own checks |
+| `scripts/` | own checks: floorplan and scan, cell mix, clock tree, reset X, scan shift simulation |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, design review |
 | `runs/` | run table and records |
@@ -78,4 +96,6 @@ the 20 minutes aimed at, because synthesis alone handles about 217,000 cells.
 | `make test` | CI checks (above) |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make congestion` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count |
+| `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make route`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count |
+| `make signoff` | the flow to GDS, the full sign-off run and the own checks |
+| `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and on their bad inputs |
