@@ -30,9 +30,43 @@ aspect 1.500, macros, keep-outs, pin sides, nine scan chains of 3,452 to 3,453
 flops and 81) and the early sign-off's lock and placement checks.
 
 After the clock tree (branch structure of cts-1, SRAM clusters of 40 um,
-clock repeaters every 50 um) and the flow's setup and hold repair at both
-corners, the worst setup slack read -35.4 ps (TNS -2.4 ns) with propagated
-clocks and estimated wires, the worst endpoint in a SINR unit.
+clock repeaters every 50 um) the flow read the SDC again and repaired setup
+and hold at both corners (1,126 s, 9,075 hold buffers):
+
+.. code-block:: text
+
+   worst slack max -1.4
+   worst slack min -35.8
+   tns max -1.4
+
+The remaining hold misses are on the link capture flops from the ``ce_data``
+inputs (about -147 ps before repair): those flops sit at the far west of the
+ungated tree, whose clock reaches them up to about 150 ps after the mean
+arrival that the port budgets count from, and their setup budget leaves no
+room for that much delay.
+
+The own checks on this database (estimated wires):
+
+.. code-block:: text
+
+   FAIL SS clock transition: worst 103.9 ps at clkbuf_leaf_692_lane_clk/A, 415 of 32767 pins over 60 ps
+   PASS SS insertion delay: min 464.1, mean 549.2, max 695.5 ps at 27619 flops of clk
+   FAIL SS skew: 231.4 ps over 27619 flops, limit 50 ps
+   PASS SS SRAM offset: SRAMs arrive 51.4 ps before the flops
+   FAIL FF clock transition: worst 106.3 ps, 133 of 32767 pins over 60 ps
+   PASS FF insertion delay: min 285.5, mean 346.4, max 462.4 ps
+   FAIL FF skew: 177.0 ps over 27619 flops, limit 50 ps
+   FAIL FF port register skew: 160.9 ps over 493 port registers
+   FAIL FF SRAM offset: SRAMs arrive 33.3 ps before the flops, limit at least 45 ps
+   PASS SLVT share: 38792 of 252800 standard cells, 15.34%, limit 35%
+   PASS hold buffers: 2161 cells, 157.5 um2, 0.47% of the standard-cell area, limit 8%
+
+The skew limit of 50 ps is the project's own; the specification gives none.
+The hold-buffer line counts cells named ``hold*`` and so finds 2,161 of the
+9,075 buffers that the repair reports; at about 0.07 um2 each, all of them
+would still be near 2% of the cell area. Global routing of this database was
+running when the session's work was landed, and no figure from it is
+recorded.
 
 Left for the next run: the ready gate and the link valid fanout (a reset copy
 for the ready gate, and the link valid flop kept out of the move like the

@@ -19,7 +19,9 @@ exists yet.
 **Status: not signed off.** The RTL, its testbench, constraints and the flow
 through placement, clock tree and global routing are in place at six lanes.
 The design is over four times the planned size; after placement it misses
-setup by 144 ps, and its detailed routing ran out of the machine's memory
+setup by 144 ps and after the clock tree and repair by 1.4 ps, the clock tree
+misses its transition, skew and SRAM offset targets, and detailed routing ran
+out of the machine's memory
 (run route-1), so no GDS, DRC, LVS, power or IR-drop figure exists yet. Open
 items stand in `signoff/pending` with their figures.
 
@@ -35,8 +37,9 @@ items stand in `signoff/pending` with their figures.
 | Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | place-4, scripts/check_floorplan.py |
 | Link paths meeting their budgets at placement | inputs met (worst +38.6 ps, the framing copy of the first flag 238 um from its pin); `ce_ready` missed by 143.9 ps, from the core reset synchronizer | runs/place-4.rst |
 | Global routing without overflow, broadcast bus read on the congestion map | no overflow, 20.5% use, bus at most 97% of a routing cell | runs/place-3.rst |
-| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 403 ps worst and 36 ps in route-1; tree reworked since (cts-1), not yet measured on place-4 | runs/cts-1.rst, runs/route-1.rst |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 17.1% SLVT at placement (place-2); hold buffers not yet measured on a routed database | runs/place-2.rst |
+| Worst setup slack after the clock tree and repair | -1.4 ps (TNS -1.4 ps), hold -35.8 ps at the link inputs, estimated wires | runs/place-4.rst |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 106 ps worst, skew 177 ps at FF, SRAMs 33.3 ps early at FF: missed | runs/place-4.rst (own clock check after the tree) |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 15.3% SLVT; 9,075 hold buffers, about 2% of the cell area (the own check counts only those named hold*) | runs/place-4.rst, after the tree |
 | Coverage 90% of lines and branches | 100% | sign-off coverage check, commit fc9ffab |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 | sign-off mutant check, commit fc9ffab |
 | Max transition 120 ps, hold at FF, IR drop 2.5%, DRC, LVS | not measured: no routed database | route-1 |
