@@ -33,6 +33,9 @@ The clock tree of this pass is the one measured in cts-1 (insertion 504 to
 721 ps at SS, skew 217 ps at SS and 228 ps at FF, SRAMs 36 ps early at FF),
 and its leaf-net transitions led to the changes recorded there.
 
-Fixes: detailed routing again at 4 threads under a 30 GB address-space limit
-(below); over the longer term, fewer cells (the block is over four times its
-planned size) or routing it as partitions.
+Detailed routing was started again at 4 threads under a 30 GB address-space
+limit. It was stopped by hand after 30 minutes, still in pin access (100,000
+groups), to leave the machine to the global routing of place-4, so it gave no
+figure either. Routing this block on this machine needs fewer threads and far
+more time, fewer cells (the block is over four times its planned size), or
+partitions routed one at a time.
