@@ -74,7 +74,7 @@ directed test on the design before it was changed.
    * - R11
      - high
      - A report length written while a bank holds 150 samples never closes the bank or closes it at 151. A pass between two of the 17 restriction writes applies a bitmap that software never wrote.
-     - Length and subband count are copied per bank at the first beat. Restriction, CQI table and codebook are a shadow set that a commit applies when no end-of-report work runs.
+     - Length and subband count are copied per bank at the first beat. Restriction, CQI table and codebook are a shadow set that a commit applies when no end-of-report work runs. Superseded by W1, under which length and subband count also belong to the shadow set.
      - ``test=registers``: a length write in mid-fill, and a restriction change with a pass between its writes.
    * - R12
      - medium
@@ -84,7 +84,7 @@ directed test on the design before it was changed.
    * - R13
      - medium
      - ``rpt_ready`` held low for a whole report period: the next pass would overwrite unsent results, or register writes held behind the pass would hang for the whole stall.
-     - Results go to a buffer, the next results wait for the last beat, and the stall backs up into the banks and ``ce_ready``. Shadow writes wait for at most one commit, and a commit waits only for end-of-report work, never for the report link.
+     - Results go to a buffer, the next results wait for the last beat, and the stall backs up into the banks and ``ce_ready``. Shadow writes wait for at most one commit, and a commit waits only for end-of-report work, never for the report link. Superseded by W1: a commit may now wait while a report is open, and a shadow write under a pending commit is acknowledged at once and dropped, with a flag.
      - ``test=backpressure``: ``rpt_ready`` low across a report with samples arriving and a register access during the stall.
    * - R14
      - high
