@@ -64,9 +64,19 @@ The own checks on this database (estimated wires):
 The skew limit of 50 ps is the project's own; the specification gives none.
 The hold-buffer line counts cells named ``hold*`` and so finds 2,161 of the
 9,075 buffers that the repair reports; at about 0.07 um2 each, all of them
-would still be near 2% of the cell area. Global routing of this database was
-running when the session's work was landed, and no figure from it is
-recorded.
+would still be near 2% of the cell area. Global routing of the database after the tree (pin access 1,067 s, routing
+84 s) had no overflow:
+
+.. code-block:: text
+
+   M2  32.55%   M3  41.76%   M4  11.48%   M5  19.53%   M6  1.69%   M7  4.21%
+   Total  11587060  2443586  21.09%  0 / 0 / 0
+   [INFO RSZ-0034] Found 102 slew violations.
+   [INFO RSZ-0038] Inserted 172 buffers in 102 nets.
+
+The flow's timing repair on global-route parasitics was still running when
+the session's work was landed, so no slack after global routing is recorded,
+and detailed routing of this database was not started.
 
 Left for the next run: the ready gate and the link valid fanout (a reset copy
 for the ready gate, and the link valid flop kept out of the move like the

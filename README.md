@@ -36,7 +36,7 @@ items stand in `signoff/pending` with their figures.
 | Utilization 53%, aspect 1.5:1 | 52.74% after placement, aspect 1.500 (core 240.8 x 361.3 um) | place-4, scripts/check_floorplan.py |
 | Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | place-4, scripts/check_floorplan.py |
 | Link paths meeting their budgets at placement | inputs met (worst +38.6 ps, the framing copy of the first flag 238 um from its pin); `ce_ready` missed by 143.9 ps, from the core reset synchronizer | runs/place-4.rst |
-| Global routing without overflow, broadcast bus read on the congestion map | no overflow, 20.5% use, bus at most 97% of a routing cell | runs/place-3.rst |
+| Global routing without overflow, broadcast bus read on the congestion map | no overflow, 20.5% use, bus at most 97% of a routing cell (place-3); no overflow at 21.1% use after the clock tree (place-4) | runs/place-3.rst, runs/place-4.rst |
 | Worst setup slack after the clock tree and repair | -1.4 ps (TNS -1.4 ps), hold -35.8 ps at the link inputs, estimated wires | runs/place-4.rst |
 | Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 106 ps worst, skew 177 ps at FF, SRAMs 33.3 ps early at FF: missed | runs/place-4.rst (own clock check after the tree) |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 15.3% SLVT; 9,075 hold buffers, about 2% of the cell area (the own check counts only those named hold*) | runs/place-4.rst, after the tree |
