@@ -26,7 +26,9 @@ FLOW_SETTINGS ?=
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's stage targets run their steps in order only in a serial make, so the
+# job server of a parallel caller (make -j3 test) stops here
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_NUM_CORES) \
   LANES=$(LANES) DONT_USE_CELLS='$(FLOW_DONT_USE)' SDC_FILE=$(FLOW_SDC) \
   VERILOG_FILES='$(FLOW_RTL)' SCAN_SWAP_TCL=$(FLOW_SCAN_SWAP) SCAN_STITCH_TCL=$(FLOW_SCAN_STITCH) \
@@ -50,13 +52,14 @@ CTS_HASH        = $(call flow_hash,$(PLACE_HASH) $(call config_until,Routing) $(
 ROUTE_HASH      = $(call flow_hash,$(CTS_HASH) $(config_all) $(FLOW_SETTINGS),$(FLOW_CONFIG))
 CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tcl)
 
-.PHONY: synth floorplan place congestion cts route final flow-ci
+.PHONY: synth floorplan place congestion cts grt route final flow-ci
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
 congestion: $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH)
 cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
+grt: $(FLOW_STAMPS)/grt.$(ROUTE_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 final: $(FLOW_STAMPS)/final.$(ROUTE_HASH)
 
@@ -87,10 +90,18 @@ $(FLOW_STAMPS)/cts.$(CTS_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
 	$(ORFS) do-cts
 	touch $@
 
-$(FLOW_STAMPS)/route.$(ROUTE_HASH): $(FLOW_STAMPS)/cts.$(CTS_HASH)
-	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
+# Global routing keeps a database of its own, so detailed routing can start
+# again from it alone
+$(FLOW_STAMPS)/grt.$(ROUTE_HASH): $(FLOW_STAMPS)/cts.$(CTS_HASH)
+	rm -f $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(FLOW_STAMPS)/route.$(ROUTE_HASH): $(FLOW_STAMPS)/grt.$(ROUTE_HASH)
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
+	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(FLOW_STAMPS)/final.$(ROUTE_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)

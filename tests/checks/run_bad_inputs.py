@@ -14,9 +14,16 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 GCD_CONFIG = FLOW_HOME / "designs/asap7/gcd/config.mk"
 
 
+# ORFS's own targets are not safe under a parallel make, so a make that calls
+# this script (make -j3 test, say) must not hand its job server down
+MAKE_ENVIRONMENT = {name: value for name, value in os.environ.items()
+                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+
+
 def run(command, log, timeout):
     try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=timeout)
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=timeout,
+                                env=MAKE_ENVIRONMENT)
     except subprocess.TimeoutExpired:
         return None, f"timed out after {timeout} s"
     log.write_text(result.stdout)
@@ -27,7 +34,7 @@ def platform_libraries(variable, work):
     # The platform's own list, as the flow would read it for gcd
     command = ["make", "--no-print-directory", "-C", str(FLOW_HOME), f"DESIGN_CONFIG={GCD_CONFIG}",
                f"WORK_HOME={work}", f"print-{variable}"]
-    output = subprocess.run(command, stdout=subprocess.PIPE, text=True, check=True).stdout
+    output = subprocess.run(command, stdout=subprocess.PIPE, text=True, check=True, env=MAKE_ENVIRONMENT).stdout
     for line in output.splitlines():
         if line.startswith(f"{variable}: "):
             return line.split(": ", 1)[1]
