@@ -15,11 +15,12 @@ CHECKS_GCD ?=
 # The platform's library list of one corner, as the flow reads it
 orfs_libraries = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: own-checks own-checks-selftest check-cells check-clock check-reset-x check-floorplan-final check-scan-shift
+.PHONY: own-checks own-checks-selftest check-cells check-clock check-eco-budget check-reset-x check-floorplan-final check-scan-shift
 
 # Every check runs, and the target fails if any of them does
 own-checks:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-cells check-clock check-reset-x check-floorplan-final check-scan-shift
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k check-cells check-clock check-eco-budget check-reset-x check-floorplan-final \
+	  check-scan-shift
 
 check-cells:
 	python3 $(FLOW_ROOT)/scripts/check_cells.py --odb $(CHECKS_ODB)
@@ -31,6 +32,14 @@ check-clock:
 	python3 $(FLOW_ROOT)/scripts/check_clock.py --odb $(CHECKS_ODB) --sdc $(FLOW_SDC) \
 	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --ss-libs "$$ss_libs" --ff-libs "$$ff_libs" \
 	  --skew-limit $(CHECK_SKEW_PS) --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/clock
+
+check-eco-budget:
+	mkdir -p $(CHECKS_WORK)/eco_budget
+	ss_libs="$(call orfs_libraries,WC_NLDM_LIB_FILES)"; \
+	ff_libs="$(call orfs_libraries,BC_NLDM_LIB_FILES)"; \
+	python3 $(FLOW_ROOT)/scripts/check_eco_budget.py --odb $(CHECKS_ODB) --sdc $(FLOW_SDC) \
+	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --ss-libs "$$ss_libs" --ff-libs "$$ff_libs" \
+	  --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/eco_budget
 
 check-reset-x:
 	python3 $(FLOW_ROOT)/scripts/check_reset_x.py --lanes $(LANES) --work $(CHECKS_WORK)/reset_x

@@ -64,6 +64,8 @@ def cases(work, gcd, threads):
                   "--clock", "core_clock", "--port-inputs", "req_* resp_*", "--threads", str(threads)]
     clock = clock_base + ["--odb", final, "--sdc", str(gcd / "6_final.sdc"), "--spef", str(gcd / "6_final.spef")]
     reset_x = [python, str(SCRIPTS / "check_reset_x.py")]
+    eco = [python, str(SCRIPTS / "check_eco_budget.py"), "--ss-libs", ss_libs, "--ff-libs", ff_libs, "--odb", final,
+           "--sdc", str(gcd / "6_final.sdc"), "--threads", str(threads)]
     return [
         ("cells, SLVT and hold-buffer mix",
          [["openroad", "-python", "-exit", str(HERE / "cells/make_bad_mix.py"), final, str(bad_mix)],
@@ -87,6 +89,18 @@ def cases(work, gcd, threads):
         ("clock, missing SDC",
          [clock + ["--skew-limit", "50", "--sdc", str(work / "missing.sdc"), "--work", str(work / "clock_sdc")]],
          ["FAIL inputs"]),
+        ("ECO budget, gcd over a zero budget",
+         [eco + ["--spef", str(gcd / "6_final.spef"), "--budget", "0", "--srams", "0", "--work", str(work / "eco_gcd")]],
+         ["FAIL SS broadcast bus", "FAIL ECO budget"]),
+        ("ECO budget, gcd without SRAMs",
+         [eco + ["--spef", str(gcd / "6_final.spef"), "--no-bus", "--work", str(work / "eco_srams")]],
+         ["FAIL SS SRAMs: no SRAM input pins", "FAIL FF SRAMs: no SRAM input pins"]),
+        ("ECO budget, missing SPEF",
+         [eco + ["--spef", str(work / "missing.spef"), "--work", str(work / "eco_spef")]],
+         ["FAIL inputs", "FAIL ECO budget: cannot be counted"]),
+        ("ECO budget, openroad time-out",
+         [eco + ["--spef", str(gcd / "6_final.spef"), "--timeout", "1", "--work", str(work / "eco_timeout")]],
+         ["FAIL SS corner: openroad timed out", "FAIL FF corner: openroad timed out"]),
         ("reset X, ready flop without reset",
          [reset_x + ["--design", str(HERE / "reset_x/design.json"), "--work", str(work / "reset_unreset")]],
          ["FAIL reset X", "MISS ce_ready"]),
