@@ -1,0 +1,320 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+if { ![env_var_exists_and_non_empty ECO_MAX_INSTANCES] } {
+  utl::error FLW 949 "ECO_MAX_INSTANCES is not set"
+}
+set budget $::env(ECO_MAX_INSTANCES)
+
+# Targets
+if { [env_var_exists_and_non_empty ECO_TARGETS_TCL] } {
+  set targets $::env(ECO_TARGETS_TCL)
+} else {
+  set targets $::env(LUFFING_FLOW_DIR)/repair_targets.tcl
+}
+log_cmd source $targets
+
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+file delete $report
+
+proc report_line { text } {
+  set channel [open $::report a]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
+proc report_violations { title } {
+  report_line "\n$title"
+  foreach command {
+    {report_worst_slack -max -digits 1}
+    {report_worst_slack -min -digits 1}
+    {report_tns -max -digits 1}
+    {report_tns -min -digits 1}
+    {report_check_types -max_slew -max_capacitance -violators -digits 1}
+  } {
+    tee -append -file $::report $command
+  }
+  report_line "setup violations [sta::endpoint_violation_count max]"
+  report_line "hold violations [sta::endpoint_violation_count min]"
+  report_line "max slew violations [sta::max_slew_violation_count]"
+  report_line "max capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# A hash over every entry of a net's wire tells whether routing changed it
+proc wire_signatures { } {
+  set signatures [dict create]
+  foreach net [$::block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    set signature {}
+    if { $wire != "NULL" } {
+      set length [$wire length]
+      set hash 0
+      for {set i 0} {$i < $length} {incr i} {
+        set hash [expr { ($hash * 31 + [$wire getOpcode $i] * 65599 + [$wire getData $i]) & 0xFFFFFFFFFFFF }]
+      }
+      set signature "$length $hash"
+    }
+    dict set signatures [$net getName] $signature
+  }
+  return $signatures
+}
+
+proc net_terminals { } {
+  set terminals [dict create]
+  foreach net [$::block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [$iterm getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set terminals [$net getName] [lsort $names]
+  }
+  return $terminals
+}
+
+proc instance_states { } {
+  set states [dict create]
+  foreach inst [$::block getInsts] {
+    dict set states [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc instance_changes { before after } {
+  set changes [dict create added {} resized {} moved {} removed {}]
+  dict for {name state} $after {
+    if { ![dict exists $before $name] } {
+      dict lappend changes added $name
+    } elseif { [lindex [dict get $before $name] 0] != [lindex $state 0] } {
+      dict lappend changes resized $name
+    } elseif { [dict get $before $name] != $state } {
+      dict lappend changes moved $name
+    }
+  }
+  dict for {name state} $before {
+    if { ![dict exists $after $name] } {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}
+
+proc touched_count { changes } {
+  set count 0
+  foreach category {added resized removed} {
+    incr count [llength [dict get $changes $category]]
+  }
+  return $count
+}
+
+# Before
+# extract_parasitics rewrites the wires it reads in an order of its own, and
+# detailed routing then finds shorts and min-area errors all over them. The
+# extraction before repair therefore runs in a separate process on the routed
+# database, and the one after only once 5_4_eco.odb is written.
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+set channel [open $script w]
+puts $channel "source \$::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file \$::env(RCX_RULES)
+write_spef $spef"
+close $channel
+log_cmd exec {*}$::env(OPENROAD_CMD) $script >@ stdout 2>@ stderr
+
+estimate_parasitics -placement
+log_cmd read_spef $spef
+report_violations "Before repair"
+
+# Repair
+# Fillers go first, so that they enter neither the instance counts nor the
+# space the resizer sees.
+log_cmd global_route -start_incremental
+log_cmd remove_fillers
+set wires_before [wire_signatures]
+set terminals_before [net_terminals]
+set instances_before [instance_states]
+
+# Rebuffering and buffer removal build their trees from the global routes
+# that the router derives from the detailed wires, and these miss pins on
+# some nets (RSZ-0074), so setup repair keeps to the other moves.
+if { ![env_var_exists_and_non_empty SETUP_MOVE_SEQUENCE] } {
+  set ::env(SETUP_MOVE_SEQUENCE) sizeup,swap,clone,split
+}
+repair_design_helper
+repair_timing_helper -setup
+
+# Only hold repair takes a cap, as a share of all instances. It stops with
+# RSZ-0060 a few buffers past the cap (three on gcd), and the cap is never
+# below 100 buffers, so ten are held back and the budget check still applies.
+set touched [touched_count [instance_changes $instances_before [instance_states]]]
+set hold_share [expr { 100.0 * max($budget - $touched - 10, 0) / [llength [$block getInsts]] }]
+set hold_args [list -hold -max_buffer_percent [expr { min($hold_share, 100.0) }]]
+if { [catch { repair_timing_helper {*}$hold_args } message] && $message != "RSZ-0060" } {
+  error $message
+}
+
+# Budget
+set changes [instance_changes $instances_before [instance_states]]
+set touched [touched_count $changes]
+report_line "\nRepair"
+foreach category {added resized removed} {
+  report_line "instances $category [llength [dict get $changes $category]]"
+}
+report_line "instances touched $touched of $budget allowed"
+if { $touched > $budget } {
+  utl::error FLW 950 "The ECO touched $touched instances, more than ECO_MAX_INSTANCES ($budget)"
+}
+
+# Legalize
+# The incremental mode moves only the new and resized cells, and fails
+# (DPL-0036) where one of them finds no room nearby. The full legalizer then
+# starts from that placement, which moves few other cells, and if it fails
+# too, from the placement that repair left.
+set repaired [instance_states]
+if { [catch { log_cmd detailed_placement -incremental }] && [catch { log_cmd detailed_placement }] } {
+  dict for {name state} $repaired {
+    set inst [$block findInst $name]
+    $inst setLocation [lindex $state 1] [lindex $state 2]
+    $inst setOrient [lindex $state 3]
+  }
+  log_cmd detailed_placement
+}
+check_placement -verbose
+set changes [instance_changes $instances_before [instance_states]]
+report_line "instances moved by legalization [llength [dict get $changes moved]]"
+
+# Nets to route again
+# Detailed routing keeps the wire a net already has, even where it no longer
+# reaches the pins, so every net whose terminals changed or that reaches a
+# changed instance loses its wire here.
+set changed_nets [dict create]
+dict for {name terminals} [net_terminals] {
+  if { ![dict exists $terminals_before $name] || [dict get $terminals_before $name] != $terminals } {
+    dict set changed_nets $name 1
+  }
+}
+foreach name [concat {*}[dict values [dict remove $changes removed]]] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Repair also drops the wires of some nets whose terminals it leaves as they were
+set unrouted_before 0
+dict for {name signature} $wires_before {
+  if { $signature == {} } {
+    incr unrouted_before
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL" } {
+    incr unrouted
+  }
+}
+report_line "nets changed or new [dict size $changed_nets]"
+report_line "nets without wires $unrouted, $unrouted_before before repair"
+
+# Fillers
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# Global route
+log_cmd global_route -end_incremental -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed route
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The peak memory mark of the process is reset first (Linux clear_refs), so
+# that VmHWM afterwards is the peak during routing.
+set channel [open /proc/self/clear_refs w]
+puts $channel 5
+close $channel
+set start [clock milliseconds]
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 {*}$route_args
+set seconds [expr { ([clock milliseconds] - $start) / 1000.0 }]
+set channel [open /proc/self/status]
+regexp {VmHWM:\s+(\d+)} [read $channel] -> peak_kb
+close $channel
+set drc_count [drt::detailed_route_num_drvs]
+
+# Nets rerouted
+set rerouted 0
+set kept 0
+dict for {name signature} [wire_signatures] {
+  if { [dict exists $changed_nets $name] } {
+    continue
+  }
+  if { [dict exists $wires_before $name] && [dict get $wires_before $name] == $signature } {
+    incr kept
+  } else {
+    incr rerouted
+    dict set changed_nets $name 1
+  }
+}
+set channel [open $::env(REPORTS_DIR)/5_4_eco_nets.txt w]
+puts $channel [join [lsort [dict keys $changed_nets]] \n]
+close $channel
+
+report_line "\nRouting"
+report_line "detailed route [format %.1f $seconds] s, peak memory [expr { $peak_kb / 1024 }] MB"
+report_line "other nets routed again $rerouted"
+report_line "nets with their wires kept $kept"
+report_line "routing violations $drc_count"
+set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+report_line "antenna violations $antenna_count"
+if { ![design_is_routed -verbose] } {
+  utl::error FLW 951 "Nets left unrouted after the ECO"
+}
+if { $drc_count > 0 } {
+  write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  utl::error FLW 952 "ECO routing left $drc_count violations"
+}
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# After
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+report_violations "After repair"
