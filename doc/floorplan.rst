@@ -196,3 +196,135 @@ nine scan chains traced from ``scan_in`` to ``scan_out`` (eight on clk of
 equal length within 2%, one on ctrl_clk, every scan flop on one chain, none
 ending on a synchronizer's first stage), routing layers M2 to M7 and nothing
 above, and every supply pin on VDD or VSS with the supply pins on M7.
+
+Post-route repair
+-----------------
+
+The post-route repair stage fixes the last transition, setup and hold
+violations on the routed design without a second full detailed route. It
+reads ``5_route.odb`` and ``5_route.sdc`` (routed, fillers placed), writes
+``5_4_eco.odb`` and ``5_4_eco.sdc``, and copies them over ``5_route.odb`` and
+``5_route.sdc``, which the finishing stage reads. Every run first copies the
+routed base back from ORFS's ``5_3_fillcell.odb`` and ``5_1_grt.sdc``, so a
+second run never starts from its own result. ``flow/eco.tcl`` is the stage
+and ``flow/eco.mk`` its make target ``eco``, to be included after
+``flow/flow.mk``.
+
+The targets are those of ``flow/repair_targets.tcl``, or of the file named
+by ``ECO_TARGETS_TCL``. The stage runs in this order:
+
+#. Parasitics are extracted with the platform's OpenRCX rules and read as
+   SPEF at both corners, and the violations are reported.
+#. Fillers are removed, then ``repair_design``, setup repair and hold repair
+   run with the flow's margins. Instances added, resized or removed count
+   against ``ECO_MAX_INSTANCES`` (1,500 by default, the budget of the
+   specification's section ECO margins), and the stage fails above it before
+   any routing.
+#. Detailed placement legalizes the new cells, and the fillers go back.
+#. Every net whose terminals changed, or that reaches a new, resized or moved
+   instance, loses its wire. Global routing reroutes those nets
+   incrementally, and detailed routing runs on the partly routed design.
+#. Antennas, routing violations and timing are reported again. The stage
+   fails if a net is left open or a routing violation remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``reports/.../5_4_eco.rpt``
+     - Violations before and after, instance counts, routing time, memory and net counts
+   * - ``reports/.../5_4_eco_nets.txt``
+     - Nets routed again or new
+   * - ``reports/.../5_4_eco_drc.rpt``, ``5_4_eco_antennas.log``
+     - Routing and antenna violations
+   * - ``results/.../5_4_eco_before.spef``, ``5_4_eco.spef``
+     - Parasitics before and after
+
+OpenROAD 26Q2 needs some care here:
+
+* Detailed routing keeps the wire that a net already has, even where it no
+  longer reaches a moved or new pin, and then stops on a connectivity error
+  (DRT-0206). The stage therefore removes the wires of changed nets itself.
+* ``extract_parasitics`` rewrites every wire it reads, and detailed routing
+  then finds hundreds of shorts and min-area errors in the old routing. The
+  extraction before repair runs in a separate OpenROAD process, and the one
+  after only once ``5_4_eco.odb`` is written.
+* The global router takes the routes of routed nets from their wires, and
+  rebuffering and buffer removal fail on some nets with RSZ-0074 when they
+  build trees from these routes. Setup repair uses the moves
+  ``sizeup,swap,clone,split`` unless ``SETUP_MOVE_SEQUENCE`` is set.
+* Hold repair takes a cap (``-max_buffer_percent``), but never below 100
+  buffers, and stops with RSZ-0060 a few buffers past it. Setup repair and
+  ``repair_design`` have no cap on instances, so the count is checked after
+  repair.
+* Incremental detailed placement moves only the new cells but fails where one
+  finds no room nearby. The stage then runs the full legalizer.
+* Detailed routing still accesses the pins of every instance and visits every
+  part of the die in each of its iterations, so its time and memory follow
+  the size of the die more than the size of the change.
+
+The stage was tried on ORFS's gcd (ASAP7, 441 nets) with a 520 ps clock,
+45 ps of hold uncertainty and a 40 ps transition limit, at the fast corner
+alone, with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Worst setup slack (ps)
+     - -32.1
+     - -32.8
+   * - Worst hold slack (ps)
+     - -16.4
+     - 1.4
+   * - Setup, hold violations (endpoints)
+     - 2, 19
+     - 2, 0
+   * - Transition violations (pins)
+     - 84
+     - 0
+
+Repair added 32 buffers and resized one cell, and legalization moved five
+more. The two remaining setup violations are output paths that no sizing
+repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed routing
+     - First (ORFS)
+     - Second (repair)
+   * - Nets routed
+     - 441
+     - 92 (68 changed or new, 24 rerouted by the router)
+   * - Nets keeping their wires
+     - 0
+     - 381
+   * - Time (s)
+     - 71
+     - 50
+   * - Peak memory (MB)
+     - 1,037
+     - 1,074
+   * - Iterations, violations after the first
+     - 4, 63
+     - 4, 36
+   * - Violations at the end, antenna violations
+     - 0, 0
+     - 0, 0
+
+A comparison of the DEF nets of ``5_route.odb`` and ``5_4_eco.odb`` found
+exactly the 381 nets of the report unchanged. Detailed routing of the
+unchanged routed gcd took 50 s as well, so most of the second route's time
+is the fixed cost of the design, not the change. The block's first route ran
+out of memory in its first iteration (Luffing-PMI runs, route-1), and the
+stage has not been run on the block.
+
+Legalization disturbs the paths around the new cells. With both corners and
+an 80 ps transition limit, repair added 63 buffers, the full legalizer moved
+111 cells along the carry chain of gcd, and the worst setup slack at SS fell
+from -15.6 ps to -50.6 ps. Hold was repaired there, and the transition
+violations fell from 101 to 6.
