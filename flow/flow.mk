@@ -52,6 +52,13 @@ CTS_HASH        = $(call flow_hash,$(PLACE_HASH) $(call config_until,Routing) $(
 ROUTE_HASH      = $(call flow_hash,$(CTS_HASH) $(config_all) $(FLOW_SETTINGS),$(FLOW_CONFIG))
 CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tcl)
 
+# Post-route repair (flow/eco.mk) runs ahead of final only with FLOW_ECO = 1,
+# since it fails above its instance budget.
+FLOW_ECO ?= 0
+include $(FLOW_ROOT)/flow/eco.mk
+FINAL_HASH = $(if $(filter 1,$(FLOW_ECO)),$(ECO_HASH),$(ROUTE_HASH))
+FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco.$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH))
+
 .PHONY: synth floorplan place congestion cts grt route final flow-ci
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
@@ -61,7 +68,7 @@ congestion: $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH)
 cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
 grt: $(FLOW_STAMPS)/grt.$(ROUTE_HASH)
 route: $(FLOW_STAMPS)/route.$(ROUTE_HASH)
-final: $(FLOW_STAMPS)/final.$(ROUTE_HASH)
+final: $(FLOW_STAMPS)/final.$(FINAL_HASH)
 
 $(FLOW_STAMPS)/synth.$(SYNTH_HASH):
 	rm -f $(FLOW_STAMPS)/synth.*
@@ -93,18 +100,18 @@ $(FLOW_STAMPS)/cts.$(CTS_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
 # Global routing keeps a database of its own, so detailed routing can start
 # again from it alone
 $(FLOW_STAMPS)/grt.$(ROUTE_HASH): $(FLOW_STAMPS)/cts.$(CTS_HASH)
-	rm -f $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
+	rm -f $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.*
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	touch $@
 
 $(FLOW_STAMPS)/route.$(ROUTE_HASH): $(FLOW_STAMPS)/grt.$(ROUTE_HASH)
-	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/final.*
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.*
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(FLOW_STAMPS)/final.$(ROUTE_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
+$(FLOW_STAMPS)/final.$(FINAL_HASH): $(FINAL_INPUT)
 	rm -f $(FLOW_STAMPS)/final.*
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
