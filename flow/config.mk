@@ -50,17 +50,35 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# slang names each instance's module after its path, so the lanes are listed one by one
+# Only the modules listed below keep their hierarchy, because the floorplan,
+# scan, clock tree and cell-count scripts find them by name. The arithmetic and
+# control modules inside a unit are flattened into it, which saved 10% of the
+# cells in run synth-3. A kept boundary stops constants and unused bits, and ABC
+# maps each kept module on its own with an assumed load on every output. The
+# minimum size lies beyond the whole design, so that ORFS keeps nothing else.
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+
+# slang names each instance's module after its path, so every instance is listed
 LANE_INDICES = $(shell seq 0 $$(($(LANES) - 1)))
-export SYNTH_KEEP_MODULES = $(foreach k,$(LANE_INDICES),pmi_lane$$luffing_pmi.gen_lane[$(k)].u_lane \
-                              pmi_sinr$$luffing_pmi.gen_lane[$(k)].u_lane.u_sinr)
+KEEP_UNITS = pmi_channel_store$$luffing_pmi.u_store pmi_codeword$$luffing_pmi.u_codeword \
+             pmi_ingress$$luffing_pmi.u_ingress pmi_reducer$$luffing_pmi.u_reducer pmi_regs$$luffing_pmi.u_regs \
+             pmi_reset_sync$$luffing_pmi.u_rst_sync pmi_reset_sync$$luffing_pmi.u_ctrl_rst_sync \
+             pmi_clock_gate$$luffing_pmi.u_lane_clock_gate pmi_clock_gate$$luffing_pmi.u_store.u_fetch_clock_gate \
+             pmi_sync$$luffing_pmi.u_regs.u_request_sync pmi_sync$$luffing_pmi.u_regs.u_acknowledge_sync
+KEEP_SRAMS = $(foreach k,0 1 2 3,pmi_sram_256x128$$luffing_pmi.u_reducer.u_sums_$(k)) \
+             $(foreach bank,a b,$(foreach k,0 1 2,pmi_sram_256x128$$luffing_pmi.u_store.u_bank_$(bank)_matrix_$(k)) \
+               pmi_sram_256x32$$luffing_pmi.u_store.u_bank_$(bank)_noise)
+KEEP_LANES = $(foreach k,$(LANE_INDICES),pmi_lane$$luffing_pmi.gen_lane[$(k)].u_lane \
+               pmi_sinr$$luffing_pmi.gen_lane[$(k)].u_lane.u_sinr)
+export SYNTH_KEEP_MODULES = $(KEEP_UNITS) $(KEEP_SRAMS) $(KEEP_LANES)
 
 # The stock adder map (FAx1, HAxp5) and the second ABC pass inside synth
 # give slow arithmetic at this clock, so we leave both out.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# The area script gave 18% more cells than the speed script (run synth-3)
 export ABC_AREA = 0
 
 # Floorplan
