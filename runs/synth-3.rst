@@ -20,7 +20,8 @@ of the cells:
   has no Q output, and 3,429 of those lie between two flops with no logic.
 - 15,644 buffers. The speed script's ``buffer -c`` limits every node to ten
   loads whatever its slack. In the committed netlist 11,954 of the 14,004
-  buffers drive exactly ten loads.
+  buffers drive exactly ten loads. The sign-off's size check leaves buffers
+  out of its count.
 - ``SYNTH_INSBUF`` adds 115 buffers on feedthroughs.
 
 The SOP balancing of the speed script is not what makes the count, because
@@ -112,8 +113,8 @@ logic depth and the sizes that ABC chose:
    trial 5  worst slack max  -67.7  tns max  -67.7
    trial 6  worst slack max  -92.0  tns max  -92.0
 
-In every netlist the only failing endpoint is ``ce_ready`` from the core reset
-synchronizer, the path that place-4 also found. The internal paths (between
+Trial 3 was not timed. In every other netlist the only failing endpoint is
+``ce_ready`` from the core reset synchronizer, the path that place-4 also found. The internal paths (between
 flops and SRAMs, with the reset synchronizer left out) all meet:
 
 .. list-table::
@@ -175,18 +176,29 @@ From the flow's cell-count step, commit 2a97995:
    u_store                             9314     1213.3
    standard cells                     199364    25268.6
 
-The size limit of 150,000 synthesized cells is not met. The count is 1.33
-times the limit, and the six lanes with their SINR units alone come to
-154,113 cells. What the mapping adds around the flops remains in the
-committed netlist (14,004 buffers and 10,007 inverters on QN outputs), and no
-ORFS setting reaches the buffering limit of the speed script. Clock gating of
-the enabled registers would remove their multiplexers, but the flow leaves the
-ICG cells out of synthesis and its clock tree step expects exactly two gates.
+The size limit of 150,000 synthesized cells is not met. The sign-off's size
+check, run alone on each netlist, leaves buffers and ties out of the count:
+
+.. code-block:: text
+
+   settings of 2cb204c  fail cells: 2.0687e+05 cells (at most 1.5e+05), buffers and ties aside
+   commit 2a97995       fail cells: 1.8535e+05 cells (at most 1.5e+05), buffers and ties aside
+
+By that count the committed netlist is 1.24 times the limit. The six lanes
+with their SINR units come to 143,602 cells without buffers, and the rest of
+the block to 41,747, so with the lanes as they are the other units would have
+to fit in about 6,400 cells.
+The 10,007 inverters on QN outputs and the multiplexers of the 14,387 enabled
+flops remain, and no ORFS setting removes them. Clock gating of the enabled
+registers would remove the multiplexers, but the flow leaves the ICG cells out
+of synthesis and its clock tree step expects exactly two gates.
 
 The synthesized instance names that the floorplan, pin, scan, clock tree and
 floorplan-check scripts look for (the twelve SRAMs, the reset synchronizer
 flops, the framing copy, both clock gates and the synchronizer first stages)
-were found unchanged in the committed ``1_synth.odb``. The flow was not run
+were found unchanged in the committed ``1_synth.odb``, and the early sign-off
+on its netlist passed the lock, exceptions, constrained and sdc checks. The
+flow was not run
 past synthesis, so the placement timing of this netlist, the size of the core
 that the floorplan draws from its smaller area, and the repair buffers of
 placement are not known. The testbench was not run, since no RTL changed.
@@ -203,6 +215,9 @@ placement are not known. The testbench was not run, since no RTL changed.
    * - Standard-cell area (um2)
      - 27,835.0
      - 25,268.6
+   * - Cells by the sign-off size check (buffers and ties aside)
+     - about 206,870
+     - about 185,350
    * - Flops
      - 27,704
      - 27,531
