@@ -108,3 +108,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Reset synchronizer to ce_ready and link valid fanout
+   * - synth-3
+     - synthesis
+     - 6
+     - 199,364
+     - 25,269
+     -
+     -
+     -
+     -
+     -
+     - Flattening inside the units saves 10%; size limit still missed
