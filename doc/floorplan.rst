@@ -207,8 +207,9 @@ reads ``5_route.odb`` and ``5_route.sdc`` (routed, fillers placed), writes
 ``5_route.sdc``, which the finishing stage reads. Every run first copies the
 routed base back from ORFS's ``5_3_fillcell.odb`` and ``5_1_grt.sdc``, so a
 second run never starts from its own result. ``flow/eco.tcl`` is the stage
-and ``flow/eco.mk`` its make target ``eco``, to be included after
-``flow/flow.mk``.
+and ``flow/eco.mk`` its make target ``eco``. The finishing stage reads its
+result only when the flow runs with ``FLOW_ECO=1``, since the stage fails
+above its instance budget and has not yet run on the block.
 
 The targets are those of ``flow/repair_targets.tcl``, or of the file named
 by ``ECO_TARGETS_TCL``. The stage runs in this order:
