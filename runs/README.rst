@@ -119,3 +119,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Flattening inside the units saves 10%; size limit still missed
+   * - route-2
+     - detailed routing, first iteration
+     - 6
+     - 222,563
+     -
+     - -12.8
+     - -81.0
+     - -38.2
+     - 0
+     - 59,274 (first iteration)
+     - Global route repaired; detailed routing 75 min an iteration, stopped
