@@ -18,31 +18,34 @@ exists yet.
 
 **Status: not signed off.** The RTL, its testbench, constraints and the flow
 through placement, clock tree and global routing are in place at six lanes.
-The design is over four times the planned size; after placement it misses
-setup by 144 ps and after the clock tree and repair by 1.4 ps, the clock tree
-misses its transition, skew and SRAM offset targets, and detailed routing ran
-out of the machine's memory
-(run route-1), so no GDS, DRC, LVS, power or IR-drop figure exists yet. Open
-items stand in `signoff/pending` with their figures.
+The design is still about three times the planned size (199,364 cells after
+synthesis, run synth-3). After the clock tree and the repair at global
+routing, setup misses by 12.8 ps and hold by 38.2 ps (run route-2, estimated
+wires), and the clock tree misses its transition, skew and SRAM offset
+targets. Detailed routing needs more than the machine's memory (52 GB with a
+swap file) and about 75 minutes an iteration at eight threads, and has not yet
+finished (runs route-1, route-2), so no GDS, DRC, LVS, power or IR-drop figure
+exists yet. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit a5346fe |
-| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 222,563 cells at synthesis (four times the plan) | place-4 (synthesis of commit 545d9de) |
-| Synthesized cells at most 1.5 x 100,000 | 222,563, missed | signoff/pending |
+| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 199,364 cells at synthesis (about four times the plan) | synth-3 (RTL of commit 2cb204c) |
+| Synthesized cells at most 1.5 x 100,000 | 199,364 (185,350 as the size check counts), missed | runs/synth-3.rst, signoff/pending |
 | Core clock 1105.92 MHz at SS, 5% OCV, 27 ps setup uncertainty, worst slack after placement no worse than -45 ps | -143.9 ps after placement (TNS -37.1 ns), missed: link valid to the store's enables and the register commit, reset synchronizer to `ce_ready` | runs/place-4.rst |
 | Utilization 53%, aspect 1.5:1 | 52.74% after placement, aspect 1.500 (core 240.8 x 361.3 um) | place-4, scripts/check_floorplan.py |
 | Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | place-4, scripts/check_floorplan.py |
 | Link paths meeting their budgets at placement | inputs met (worst +38.6 ps, the framing copy of the first flag 238 um from its pin); `ce_ready` missed by 143.9 ps, from the core reset synchronizer | runs/place-4.rst |
-| Global routing without overflow, broadcast bus read on the congestion map | no overflow, 20.5% use, bus at most 97% of a routing cell (place-3); no overflow at 21.1% use after the clock tree (place-4) | runs/place-3.rst, runs/place-4.rst |
-| Worst setup slack after the clock tree and repair | -1.4 ps (TNS -1.4 ps), hold -35.8 ps at the link inputs, estimated wires | runs/place-4.rst |
+| Global routing without overflow, broadcast bus read on the congestion map | no overflow, 20.5% use, bus at most 97% of a routing cell (place-3); no overflow at 21.1% use after the clock tree (place-4, route-2) | runs/place-3.rst, runs/route-2.rst |
+| Worst setup slack after the clock tree and repair | -12.8 ps after the repair at global routing, hold -38.2 ps (both corners loaded) and -73.5 ps at FF alone, at the link inputs and the broadcast bus, estimated wires | runs/route-2.rst |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 1,847 after the tree of place-4 (estimated wires), missed | scripts/check_eco_budget.py, design review R16 |
 | Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 106 ps worst, skew 177 ps at FF, SRAMs 33.3 ps early at FF: missed | runs/place-4.rst (own clock check after the tree) |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 15.3% SLVT; 9,075 hold buffers, about 2% of the cell area (the own check counts only those named hold*) | runs/place-4.rst, after the tree |
 | Coverage 90% of lines and branches | 100% | sign-off coverage check, commit fc9ffab |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 | sign-off mutant check, commit fc9ffab |
-| Max transition 120 ps, hold at FF, IR drop 2.5%, DRC, LVS | not measured: no routed database | route-1 |
+| Max transition 120 ps, hold at FF, IR drop 2.5%, DRC, LVS | not measured: no routed database | route-1, route-2 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -68,8 +71,16 @@ synthesis and placement handle about 222,000 cells.
 outlines), clock tree (transition, insertion delay, skew at the flops and at
 the port registers, SRAM branch offset, each at SS and FF), a four-state reset
 simulation, the floorplan and scan check on the final database and the scan
-shift simulation. It has not yet run to the end, because detailed routing
-does not fit this machine's memory at eight threads.
+shift simulation, and the ECO-budget count (nets over 90 ps and hold misses
+at FF with 10 ps, against 1,500 instances). It has not yet run to the end.
+Detailed routing of the block at eight threads held 44 GB resident and 8.5 GB
+in swap in run route-2, so the machine needs a swap file of about 40 GB
+before `make route` (`fallocate -l 40G FILE`, `mkswap FILE`, `swapon FILE`),
+and each of its iterations took about 75 minutes.
+
+`make eco` runs the post-route repair (`flow/eco.tcl`) on the routed
+database, and `make final FLOW_ECO=1` finishes from its result. It has run
+only on ORFS's gcd so far (doc/floorplan.rst, Post-route repair).
 
 ## Required tools
 
@@ -87,7 +98,7 @@ does not fit this machine's memory at eight threads.
 | `model/` | bit-exact Python reference model |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and hooks: floorplan, pins, power grid, scan swap and stitch, placement, clock tree, repair targets; `checks.mk` for the own checks |
-| `scripts/` | own checks: floorplan and scan, cell mix, clock tree, reset X, scan shift simulation |
+| `scripts/` | own checks: floorplan and scan, cell mix, clock tree, reset X, scan shift simulation, ECO budget |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, design review |
 | `runs/` | run table and records |
@@ -99,6 +110,6 @@ does not fit this machine's memory at eight threads.
 | `make test` | CI checks (above) |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make route`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count |
+| `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count |
 | `make signoff` | the flow to GDS, the full sign-off run and the own checks |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and on their bad inputs |
