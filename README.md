@@ -80,7 +80,7 @@ and each of its iterations took about 75 minutes.
 
 `make eco` runs the post-route repair (`flow/eco.tcl`) on the routed
 database, and `make final FLOW_ECO=1` finishes from its result. It has run
-only on ORFS's gcd so far (doc/floorplan.rst, Post-route repair).
+only on ORFS's gcd so far (floorplan document, section Post-route repair).
 
 ## Required tools
 
