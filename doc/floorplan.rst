@@ -121,8 +121,9 @@ to the band.
 After global placement, ``place.tcl`` moves every link port's buffer and the
 ingress cells between it and its flop (the capture flops, and the ready flop
 with its reset gate) next to the pin, and detailed placement legalizes them.
-The framing copy of the first flag and subband stays where the placer put
-it, because its logic reaches the store's bank enables and the registers.
+The framing copy of the first flag and subband and the link valid flop stay
+where the placer put them, because their logic reaches the store's bank
+enables and the registers.
 The link leaves 289 ps inside the block (904 ps less the 588 ps budget and
 27 ps of uncertainty), so the capture flops and the ready flop must stay
 within reach of the west pins.

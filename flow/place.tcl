@@ -109,16 +109,18 @@ foreach name $old_repeaters {
   remove_buffers $cell
 }
 
-# The framing copy of the header bits feeds logic that reaches the store and
-# the registers, so it stays where the placer put it, between the pins and
-# that logic. Moved to the pins it cost 374 ps in the first placement of it.
-set framing_copy {^u_ingress/(first|link_subband)(\$|\\\[)}
+# The framing copy of the header bits and the link valid flop feed logic that
+# reaches the store and the registers, so they stay where the placer put them,
+# between the pins and that logic. Moved to the pins, the framing copy cost
+# 374 ps in the first placement of it, and the valid flop 339 ps in place-5,
+# through 20 repeaters to the bank enables and some 750 register enables.
+set kept_in_place {^u_ingress/(first|link_subband|link_valid)(\$|\\\[)}
 set moved 0
 foreach bterm $link_ports {
   set pin_box [$bterm getBBox]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   foreach inst [link_cells [$bterm getNet] [direction_of $bterm] 1] {
-    if {[regexp $framing_copy [$inst getName]]} {
+    if {[regexp $kept_in_place [$inst getName]]} {
       continue
     }
     $inst setLocation [expr {[$core xMin] + $link_depth}] $y
