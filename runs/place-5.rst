@@ -39,5 +39,9 @@ store logic on that path denser and farther away. The fix, like the framing
 copy's before it, leaves the valid flop where global placement puts it
 (flow/place.tcl), and the run was stopped after placement. The chain ends
 that feed ``scan_out`` at the 40% budget and the reset synchronizer to
-``ce_ready`` remain from place-4. No clock tree, floorplan check or early
-sign-off was run on this database.
+``ce_ready`` remain from place-4. No clock tree was built on this database. A clean
+checkout of the same commit, run through ``make test`` with an empty HOME,
+placed the same netlist and passed scripts/check_floorplan.py (utilization
+53.12%, core 236.682 x 354.780 um, aspect 1.499, nine chains of 3,431 to
+3,432 flops and 81) and the early sign-off's placement, exceptions,
+constrained and sdc checks.
