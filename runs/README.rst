@@ -130,3 +130,25 @@ the diagnosis and the fix, is the file of the same name.
      - 0
      - 59,274 (first iteration)
      - Global route repaired; detailed routing 75 min an iteration, stopped
+   * - place-5
+     - detailed placement
+     - 6
+     - 199,364
+     - 25,269 (synthesis)
+     - -338.8
+     - -178,705
+     -
+     -
+     -
+     - Link valid flop at the west pins; left to the placer after this
+   * - place-6
+     - detailed placement, clock tree started
+     - 6
+     - 199,364
+     - 25,269 (synthesis)
+     - -243.6
+     - -4,203
+     -
+     -
+     -
+     - Chain ends to scan_out, ready loop, reset synchronizer to ce_ready
