@@ -9,10 +9,10 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Placement density of run place-4 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
+![Placement density of run place-6 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
 
 The picture is written by `flow/picture.tcl` from the placed database of run
-place-4, and the global-routing congestion map of run place-3
+place-6, and the global-routing congestion map of run place-3
 (`doc/images/congestion.png`) by `flow/congestion.tcl`. No routed picture
 exists yet.
 
