@@ -34,10 +34,10 @@ exists yet. Open items stand in `signoff/pending` with their figures.
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit a5346fe |
 | Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 199,364 cells at synthesis (about four times the plan) | synth-3 (RTL of commit 2cb204c) |
 | Synthesized cells at most 1.5 x 100,000 | 199,364 (185,350 as the size check counts), missed | runs/synth-3.rst, signoff/pending |
-| Core clock 1105.92 MHz at SS, 5% OCV, 27 ps setup uncertainty, worst slack after placement no worse than -45 ps | -143.9 ps after placement (TNS -37.1 ns), missed: link valid to the store's enables and the register commit, reset synchronizer to `ce_ready` | runs/place-4.rst |
-| Utilization 53%, aspect 1.5:1 | 52.74% after placement, aspect 1.500 (core 240.8 x 361.3 um) | place-4, scripts/check_floorplan.py |
-| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | place-4, scripts/check_floorplan.py |
-| Link paths meeting their budgets at placement | inputs met (worst +38.6 ps, the framing copy of the first flag 238 um from its pin); `ce_ready` missed by 143.9 ps, from the core reset synchronizer | runs/place-4.rst |
+| Core clock 1105.92 MHz at SS, 5% OCV, 27 ps setup uncertainty, worst slack after placement no worse than -45 ps | -243.6 ps after placement (TNS -4.2 ns), missed: two scan chain ends to `scan_out`, the ready flop's loop, the reset synchronizer to `ce_ready` | runs/place-6.rst |
+| Utilization 53%, aspect 1.5:1 | 53.12% after placement, aspect 1.499 (core 236.682 x 354.780 um) | place-6, scripts/check_floorplan.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | place-6, scripts/check_floorplan.py |
+| Link paths meeting their budgets at placement | inputs met (worst +5.9 ps, the framing copy of a subband bit 284 um from its pin); `ce_ready` missed by 191.4 ps, from the core reset synchronizer | runs/place-6.rst |
 | Global routing without overflow, broadcast bus read on the congestion map | no overflow, 20.5% use, bus at most 97% of a routing cell (place-3); no overflow at 21.1% use after the clock tree (place-4, route-2) | runs/place-3.rst, runs/route-2.rst |
 | Worst setup slack after the clock tree and repair | -12.8 ps after the repair at global routing, hold -38.2 ps (both corners loaded) and -73.5 ps at FF alone, at the link inputs and the broadcast bus, estimated wires | runs/route-2.rst |
 | ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 1,847 after the tree of place-4 (estimated wires), missed | scripts/check_eco_budget.py, design review R16 |
