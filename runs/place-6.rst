@@ -42,3 +42,20 @@ state that decides the next ready now lies nearer the middle), the core
 reset synchronizer to the ``ce_ready`` gate and to some register enables,
 and one SRAM read into the reducer's sum register. These are left to the
 repair after the clock tree.
+
+The clock tree of the committed settings was then built on this placement,
+and its repair was still running when the work was landed:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 592 endpoints with setup violations.
+       final |  56 | 1360 |  6 | 0 | 30 | -0.0% | -84.386 | -524.0 | -1819.9 | 96 | ce_ready
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 3862 endpoints with hold violations.
+        1610 |   9 | 2382 |  0 | +0.4% | -172.641 | -41910.758 | u_ingress/bank_write_data[401]
+
+Setup after the tree misses by 84 ps at ``ce_ready`` and on 96 endpoints,
+and hold by 173 ps at the ingress capture flops, 35 ps worse than on
+place-4's placement: the same tree reaches the west edge later still. So the
+tree, not repair, must bring those flops to the mean arrival before this
+database is worth routing.
