@@ -19,10 +19,12 @@ exists yet.
 **Status: not signed off.** The RTL, its testbench, constraints and the flow
 through placement, clock tree and global routing are in place at six lanes.
 The design is still about three times the planned size (199,364 cells after
-synthesis, run synth-3). After the clock tree and the repair at global
-routing, setup misses by 12.8 ps and hold by 38.2 ps (run route-2, estimated
-wires), and the clock tree misses its transition, skew and SRAM offset
-targets. Detailed routing needs more than the machine's memory (52 GB with a
+synthesis, run synth-3). Its placement (run place-6) misses setup by
+243.6 ps at a few endpoints (TNS -4.2 ns). On the older netlist, after the
+clock tree and the repair at global routing, setup missed by 12.8 ps and hold
+by 38.2 ps (run route-2, estimated wires). The clock tree misses its
+transition, skew and SRAM offset targets, and its skew is what leaves hold
+short at the link inputs and the broadcast bus. Detailed routing needs more than the machine's memory (52 GB with a
 swap file) and about 75 minutes an iteration at eight threads, and has not yet
 finished (runs route-1, route-2), so no GDS, DRC, LVS, power or IR-drop figure
 exists yet. Open items stand in `signoff/pending` with their figures.
