@@ -142,13 +142,13 @@ the diagnosis and the fix, is the file of the same name.
      -
      - Link valid flop at the west pins; left to the placer after this
    * - place-6
-     - detailed placement, clock tree started
+     - clock tree and repair
      - 6
      - 199,364
      - 25,269 (synthesis)
-     - -243.6
-     - -4,203
-     -
+     - -243.6 placed, -84.6 after the tree
+     - -4,203 placed, -1,816 after the tree
+     - -28.5
      -
      -
      - Chain ends to scan_out, ready loop, reset synchronizer to ce_ready

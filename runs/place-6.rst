@@ -44,7 +44,7 @@ and one SRAM read into the reducer's sum register. These are left to the
 repair after the clock tree.
 
 The clock tree of the committed settings was then built on this placement,
-and its repair was still running when the work was landed:
+and the flow repaired setup and hold at both corners after it (2,251 s):
 
 .. code-block:: text
 
@@ -52,10 +52,16 @@ and its repair was still running when the work was landed:
        final |  56 | 1360 |  6 | 0 | 30 | -0.0% | -84.386 | -524.0 | -1819.9 | 96 | ce_ready
    [WARNING RSZ-0062] Unable to repair all setup violations.
    [INFO RSZ-0046] Found 3862 endpoints with hold violations.
-        1610 |   9 | 2382 |  0 | +0.4% | -172.641 | -41910.758 | u_ingress/bank_write_data[401]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 9275 hold buffers.
+   worst slack max -84.6
+   worst slack min -28.5
+   tns max -1815.8
 
-Setup after the tree misses by 84 ps at ``ce_ready`` and on 96 endpoints,
-and hold by 173 ps at the ingress capture flops, 35 ps worse than on
-place-4's placement: the same tree reaches the west edge later still. So the
-tree, not repair, must bring those flops to the mean arrival before this
-database is worth routing.
+Before the hold repair the worst hold miss was -172.6 ps at the ingress
+capture flops, 35 ps worse than on place-4's placement: the same tree
+reaches the west edge later still, and 9,275 hold buffers only bring it to
+-28.5 ps. Setup misses by 85 ps at ``ce_ready`` and on 96 endpoints. The
+tree, not repair, must bring the west-edge flops to the mean arrival before
+this database is worth routing. Global routing of this database had started
+when the work was landed and gives no figure.
