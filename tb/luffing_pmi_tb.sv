@@ -614,6 +614,12 @@ module luffing_pmi_tb;
             $display("BENCH FAIL %0d errors", errors);
         end
         $finish;
+
+        // The simulator may end the run only after this time step, so the script
+        // must not go on reading past its last line.
+        forever begin
+            @(posedge clk);
+        end
     endtask
 
     // Each script line is {opcode[7:0], a[23:0], b[31:0], c[31:0], d[31:0]}
