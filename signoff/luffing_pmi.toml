@@ -13,6 +13,7 @@ work = "build/flow"
 [files]
 synth = "$work/results/asap7/luffing_pmi/base/1_2_yosys.v"
 odb = "$work/results/asap7/luffing_pmi/base/6_final.odb"
+gds = "$work/results/asap7/luffing_pmi/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -83,6 +84,11 @@ reason = "the access fields are held on ctrl_clk while the request is up, and th
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 reason = "rst_n and ctrl_rst_n are asynchronous inputs, and each reaches only its own two-flop reset synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[3]", "rpt_data[4]", "rpt_data[5]", "rpt_data[6]", "rpt_data[7]"]
+reason = "bits 7 to 0 are 0 in both the header and the subband beats (interface document, report link), so synthesis ties them low"
 
 [[inserted]]
 hold = { scan_en = 0 }
