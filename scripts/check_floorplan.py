@@ -370,11 +370,25 @@ def check_scan(report, block):
                   + (f", first missing {sorted(missing)[:3]}" if missing else ""))
 
 
-def check_layers(report, block, settings):
+def wire_layers(wire):
+    decoder = odb.dbWireDecoder()
+    kinds = {decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE, decoder.POINT, decoder.POINT_EXT}
+    layers = set()
+    decoder.begin(wire)
+    operation = decoder.next()
+    while operation != decoder.END_DECODE:
+        if operation in kinds:
+            layers.add(decoder.getLayer().getName())
+        operation = decoder.next()
+    return layers
+
+
+def check_layers(report, block, settings, top_layer):
     top = layer_number(settings["MAX_ROUTING_LAYER"])
     bottom = layer_number(settings["MIN_ROUTING_LAYER"])
-    report.result(top == layer_number(TOP_LAYER) and bottom >= 1, "routing layers",
+    report.result(top == layer_number(top_layer) and bottom >= 1, "routing layers",
                   f"MIN_ROUTING_LAYER {settings['MIN_ROUTING_LAYER']}, MAX_ROUTING_LAYER {settings['MAX_ROUTING_LAYER']}")
+    top = layer_number(top_layer)
 
     high = set()
     for bterm in block.getBTerms():
@@ -389,9 +403,9 @@ def check_layers(report, block, settings):
                 if layer is not None and layer_number(layer.getName()) > top:
                     high.add(net.getName())
         wire = net.getWire()
-        if wire is not None:
+        if wire is not None and any(layer_number(layer) > top for layer in wire_layers(wire)):
             high.add(net.getName())
-    report.result(not high, "nothing above M7",
+    report.result(not high, f"nothing above {top_layer}",
                   "no pin, supply wire or signal wire above the top layer" if not high
                   else f"above the top layer: {sorted(high)[:5]}")
 
@@ -423,6 +437,7 @@ def main():
     parser.add_argument("--work", required=True, help="the flow's work folder (build/flow)")
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--odb", help="placed database; default: the flow's 3_place.odb")
+    parser.add_argument("--top-layer", default=TOP_LAYER, help="top routing layer of the block")
     args = parser.parse_args()
 
     if odb is None:
@@ -447,7 +462,7 @@ def main():
     check_macros(report, block, settings, dbu)
     check_pins(report, block, dbu)
     check_scan(report, block)
-    check_layers(report, block, settings)
+    check_layers(report, block, settings, args.top_layer)
     check_supply(report, block)
     report.finish()
     print(f"check_floorplan: {report.failures} failed" if report.failures else "check_floorplan: all passed")
