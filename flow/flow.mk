@@ -59,7 +59,7 @@ include $(FLOW_ROOT)/flow/eco.mk
 FINAL_HASH = $(if $(filter 1,$(FLOW_ECO)),$(ECO_HASH),$(ROUTE_HASH))
 FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco.$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH))
 
-.PHONY: synth floorplan place congestion cts grt route final flow-ci
+.PHONY: synth floorplan place congestion cts grt route final flow-ci picture
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -128,3 +128,8 @@ $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
 # Continuous integration: the flow through placement, then the floorplan check
 flow-ci: place
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG)
+
+# Layout picture of the routed block for the README
+picture: final
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_ROOT)/doc/images/layout.png PICTURE_NETS=0 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init -threads $(FLOW_NUM_CORES) $(FLOW_ROOT)/flow/picture.tcl

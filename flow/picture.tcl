@@ -13,7 +13,12 @@ gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible true
+# Routed wires are too dense to draw at this scale
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) eq "0"} {
+  gui::set_display_controls "Nets/*" visible false
+} else {
+  gui::set_display_controls "Nets/*" visible true
+}
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/*" visible true

@@ -152,3 +152,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Chain ends to scan_out, ready loop, reset synchronizer to ce_ready
+   * - route-3
+     - GDS and sign-off in groups
+     - 6
+     - 199,364
+     - 30,893 (routed)
+     - -29.3 sign-off SS
+     - -381 sign-off SS
+     - -14.5 sign-off FF
+     - 0
+     - 0 (router); sign-off DRC passed
+     - Routes clean in 3 h 16 min; SRAM reads to the reducer sums and ce_data hold miss

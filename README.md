@@ -9,45 +9,52 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Placement density of run place-6 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
+![Placement density of the routed design of run route-3 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
 
-The picture is written by `flow/picture.tcl` from the placed database of run
-place-6, and the global-routing congestion map of run place-3
-(`doc/images/congestion.png`) by `flow/congestion.tcl`. No routed picture
-exists yet.
+The picture is written by `make picture` (`flow/picture.tcl`) from the final
+database of run route-3, as a placement density map, since the routed wires
+are too dense to draw at this scale. The global-routing congestion map of run
+place-3 (`doc/images/congestion.png`) comes from `flow/congestion.tcl`.
 
-**Status: not signed off.** The RTL, its testbench, constraints and the flow
-through placement, clock tree and global routing are in place at six lanes.
-The design is still about three times the planned size (199,364 cells after
-synthesis, run synth-3). Its placement (run place-6) misses setup by
-243.6 ps at a few endpoints (TNS -4.2 ns). On the older netlist, after the
-clock tree and the repair at global routing, setup missed by 12.8 ps and hold
-by 38.2 ps (run route-2, estimated wires). The clock tree misses its
-transition, skew and SRAM offset targets, and its skew is what leaves hold
-short at the link inputs and the broadcast bus. Detailed routing needs more than the machine's memory (52 GB with a
-swap file) and about 75 minutes an iteration at eight threads, and has not yet
-finished (runs route-1, route-2), so no GDS, DRC, LVS, power or IR-drop figure
-exists yet. Open items stand in `signoff/pending` with their figures.
+**Status: routed, not signed off.** The RTL, its testbench, constraints and
+the whole flow to GDS run at six lanes. Run route-3 took the placement of
+place-6 through the clock tree, global routing (no overflow) and detailed
+routing (0 violations) to a GDS, and the sign-off command then ran on it
+group by group. The design is still about three times the planned size
+(199,364 cells after synthesis, run synth-3). Sign-off timing of the routed
+design misses setup by 29.3 ps at SS (SRAM reads into the reducer's sums)
+and hold by 14.5 ps at FF (the `ce_data` capture flops), the scan enable and
+`test_mode` nets break the transition limit in the shift mode, and the clock
+tree misses its transition, skew and SRAM offset targets. Open items stand in
+`signoff/pending` with their figures.
 
 ## Targets and results
+
+Figures of run route-3 come from the flow of commit 798f757 (RTL of synth-3)
+and from the sign-off command run on its final database in groups, with
+`--only`, with the configuration of commit 65bb1d0 (runs/route-3.rst).
 
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit a5346fe |
-| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 199,364 cells at synthesis (about four times the plan) | synth-3 (RTL of commit 2cb204c) |
+| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 199,364 cells at synthesis, 231,627 standard cells routed (about four times the plan) | synth-3, route-3 |
 | Synthesized cells at most 1.5 x 100,000 | 199,364 (185,350 as the size check counts), missed | runs/synth-3.rst, signoff/pending |
-| Core clock 1105.92 MHz at SS, 5% OCV, 27 ps setup uncertainty, worst slack after placement no worse than -45 ps | -243.6 ps after placement (TNS -4.2 ns), missed: two scan chain ends to `scan_out`, the ready flop's loop, the reset synchronizer to `ce_ready` | runs/place-6.rst |
-| Utilization 53%, aspect 1.5:1 | 53.12% after placement, aspect 1.499 (core 236.682 x 354.780 um) | place-6, scripts/check_floorplan.py |
-| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | place-6, scripts/check_floorplan.py |
-| Link paths meeting their budgets at placement | inputs met (worst +5.9 ps, the framing copy of a subband bit 284 um from its pin); `ce_ready` missed by 191.4 ps, from the core reset synchronizer | runs/place-6.rst |
-| Global routing without overflow, broadcast bus read on the congestion map | no overflow, 20.5% use, bus at most 97% of a routing cell (place-3); no overflow at 21.1% use after the clock tree (place-4, route-2) | runs/place-3.rst, runs/route-2.rst |
-| Worst setup slack after the clock tree and repair | -12.8 ps after the repair at global routing, hold -38.2 ps (both corners loaded) and -73.5 ps at FF alone, at the link inputs and the broadcast bus, estimated wires | runs/route-2.rst |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 1,847 after the tree of place-4 (estimated wires), missed | scripts/check_eco_budget.py, design review R16 |
-| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 106 ps worst, skew 177 ps at FF, SRAMs 33.3 ps early at FF: missed | runs/place-4.rst (own clock check after the tree) |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 15.3% SLVT; 9,075 hold buffers, about 2% of the cell area (the own check counts only those named hold*) | runs/place-4.rst, after the tree |
+| Worst setup slack after placement no worse than -45 ps | -243.6 ps after placement (TNS -4.2 ns), missed: two scan chain ends to `scan_out`, the ready flop's loop, the reset synchronizer to `ce_ready` | runs/place-6.rst |
+| Setup and hold slack of the routed design, both modes, SS and FF | setup -29.3 ps at SS (53 endpoints, TNS -0.381 ns, SRAM reads into `write_sum`, an estimate), `ce_ready` -10.9 ps; hold -14.5 ps at FF (90 endpoints at the `ce_data` capture flops) | route-3, sign-off slack check |
+| Utilization 53%, aspect 1.5:1 | 53.12% after placement, 54.73% routed (missed by 0.23 points), aspect 1.499 | place-6, route-3, scripts/check_floorplan.py |
+| Die and core outline of the routed design | die 238.842 x 356.940 um, core 236.682 x 354.780 um | route-3, scripts/check_cells.py |
+| Areas of the routed design | standard cells 30,892.5 um2 (231,627), taps 320.3 um2 (10,985), macros 14,747.0 um2 (12), fill 33,908.5 um2 | route-3, scripts/check_cells.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-3, scripts/check_floorplan.py |
+| Global routing without overflow | no overflow, 21.49% use | route-3 |
+| Detailed routing, DRC, LVS | 0 violations in the router after eight iterations (3 h 16 min at 8 threads), the sign-off routing check not finished at landing; sign-off DRC and LVS passed (DRC on 173 of 864 windows, LVS by tracing the metal to the cells' pins, SRAMs as black boxes) | route-3 |
+| Max transition 120 ps | 175 pins over at SS, worst 1.461 ns on the scan enable tree | route-3, sign-off electrical check |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 87.8 ps worst at SS, skew 168.4 ps at SS and 110.0 ps at FF, SRAMs 29.7 ps early at FF: missed | route-3, scripts/check_clock.py |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 12.42% SLVT; 2,833 hold buffers, 0.67% of the standard-cell area (the own check counts only those named hold*) | route-3, scripts/check_cells.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 120 + 102 = 222, within; FF hold at the SRAM inputs with 10 ps met (worst +13.2 ps); 36 SRAM input and 4 bus nets over 90 ps at SS, missed | route-3, scripts/check_eco_budget.py |
+| Power on the sustained workload, IR drop 2.5% | 143.9 mW on the sustained workload at TT (internal 105.3, switching 36.5, leakage 2.0; summed from the power check's instance table, an estimate since SRAM power is what their Liberty states); static drop 0.92% on VDD and 0.82% on VSS, fed at the M7 pins | route-3, sign-off power and ir checks |
+| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,431 to 3,432 flops and 81; 1,383 cycles after reset) | route-3, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
 | Coverage 90% of lines and branches | 100% | sign-off coverage check, commit fc9ffab |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 | sign-off mutant check, commit fc9ffab |
-| Max transition 120 ps, hold at FF, IR drop 2.5%, DRC, LVS | not measured: no routed database | route-1, route-2 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -74,11 +81,14 @@ outlines), clock tree (transition, insertion delay, skew at the flops and at
 the port registers, SRAM branch offset, each at SS and FF), a four-state reset
 simulation, the floorplan and scan check on the final database and the scan
 shift simulation, and the ECO-budget count (nets over 90 ps and hold misses
-at FF with 10 ps, against 1,500 instances). It has not yet run to the end.
-Detailed routing of the block at eight threads held 44 GB resident and 8.5 GB
-in swap in run route-2, so the machine needs a swap file of about 40 GB
-before `make route` (`fallocate -l 40G FILE`, `mkswap FILE`, `swapon FILE`),
-and each of its iterations took about 75 minutes.
+at FF with 10 ps, against 1,500 instances). It has not yet run from a clean
+checkout to the end: the flow takes about eight hours on this machine, so
+run route-3 was built stage by stage and its sign-off run in groups
+(`--only timing`, `layout`, `decks`, `logic`, `gatesim`) on the same final
+database. Detailed routing held up to 48.9 GB resident at eight threads in
+run route-3, with up to 19 GB more in swap, so the machine needs a swap file
+of about 40 GB before `make route` (`fallocate -l 40G FILE`, `mkswap FILE`,
+`swapon FILE`). It then routes clean in about 3 h 15 min.
 
 `make eco` runs the post-route repair (`flow/eco.tcl`) on the routed
 database, and `make final FLOW_ECO=1` finishes from its result. It has run
@@ -114,4 +124,5 @@ only on ORFS's gcd so far (floorplan document, section Post-route repair).
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count |
 | `make signoff` | the flow to GDS, the full sign-off run and the own checks |
+| `make picture` | the layout picture of the final database |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and on their bad inputs |
