@@ -119,16 +119,15 @@ fixes below). A whole ``signoff run`` in one call was not made.
    FAIL  ir           2 of 3 items passed   (only: the pending row had to go)
    PASS  gatesim      22 of 22 items passed (after the testbench fix below)
 
-The sign-off routing check and the timing group's clocks, sdc, constrained
-and exceptions checks were still running when the work landed (routing had
-worked through its tiles for over 90 minutes), so they give no verdict here.
+The sign-off routing check passed after 103 minutes (5 of 6 items, the
+sixth being its stale pending row). The timing group's clocks, sdc,
+constrained and exceptions checks were still running when the work landed,
+so they give no verdict here.
 
-The DRC, LVS, antenna, power, IR and parasitics checks failed only because their
+The routing, DRC, LVS, antenna, power, IR and parasitics checks failed only because their
 pending rows still said that no routed database existed, and the rows were
-removed. Power on the sustained workload was 143.9 mW at TT (internal
-105.3, switching 36.5, leakage 2.0 mW, summed from the power check's
-instance table; an estimate, since the SRAMs' power is what their Liberty
-states). Static drop was 0.92% on VDD and 0.82% on VSS (fed at the M7 pins),
+removed. Power on the sustained workload was 179.87 mW at TT (the sign-off
+figure; an estimate, since the SRAMs' power is what their Liberty states). Static drop was 0.92% on VDD and 0.82% on VSS (fed at the M7 pins),
 against 2.5%.
 
 Setup misses at the same SRAM read into the reducer's sums that repair at

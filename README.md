@@ -46,12 +46,12 @@ and from the sign-off command run on its final database in groups, with
 | Areas of the routed design | standard cells 30,892.5 um2 (231,627), taps 320.3 um2 (10,985), macros 14,747.0 um2 (12), fill 33,908.5 um2 | route-3, scripts/check_cells.py |
 | Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-3, scripts/check_floorplan.py |
 | Global routing without overflow | no overflow, 21.49% use | route-3 |
-| Detailed routing, DRC, LVS | 0 violations in the router after eight iterations (3 h 16 min at 8 threads), the sign-off routing check not finished at landing; sign-off DRC and LVS passed (DRC on 173 of 864 windows, LVS by tracing the metal to the cells' pins, SRAMs as black boxes) | route-3 |
+| Detailed routing, DRC, LVS | 0 violations in the router after eight iterations (3 h 16 min at 8 threads), sign-off routing, DRC and LVS passed (DRC on 173 of 864 windows, LVS by tracing the metal to the cells' pins, SRAMs as black boxes) | route-3 |
 | Max transition 120 ps | 175 pins over at SS, worst 1.461 ns on the scan enable tree | route-3, sign-off electrical check |
 | Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 87.8 ps worst at SS, skew 168.4 ps at SS and 110.0 ps at FF, SRAMs 29.7 ps early at FF: missed | route-3, scripts/check_clock.py |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 12.42% SLVT; 2,833 hold buffers, 0.67% of the standard-cell area (the own check counts only those named hold*) | route-3, scripts/check_cells.py |
 | ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 120 + 102 = 222, within; FF hold at the SRAM inputs with 10 ps met (worst +13.2 ps); 36 SRAM input and 4 bus nets over 90 ps at SS, missed | route-3, scripts/check_eco_budget.py |
-| Power on the sustained workload, IR drop 2.5% | 143.9 mW on the sustained workload at TT (internal 105.3, switching 36.5, leakage 2.0; summed from the power check's instance table, an estimate since SRAM power is what their Liberty states); static drop 0.92% on VDD and 0.82% on VSS, fed at the M7 pins | route-3, sign-off power and ir checks |
+| Power on the sustained workload, IR drop 2.5% | 179.87 mW on the sustained workload at TT (sign-off power figure; an estimate, since SRAM power is what their Liberty states); static drop 0.92% on VDD and 0.82% on VSS, fed at the M7 pins | route-3, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,431 to 3,432 flops and 81; 1,383 cycles after reset) | route-3, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
 | Coverage 90% of lines and branches | 100% | sign-off coverage check, commit fc9ffab |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 | sign-off mutant check, commit fc9ffab |
