@@ -33,9 +33,13 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # Mode
-# Scan shift and the reset bypass are off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan shift and the reset bypass are off in functional mode. The flow's own
+# constraints (luffing_pmi_flow.sdc) read this file with both left free, so
+# that repair buffers their trees and fixes hold on the shift paths too.
+if {![info exists ::luffing_test_ports_free] || !$::luffing_test_ports_free} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -1,5 +1,5 @@
 # Own checks on the routed block, for the targets that signoff does not measure.
-# Needs FLOW_WORK, FLOW_RESULTS, FLOW_CONFIG, FLOW_SDC and ORFS from flow/flow.mk.
+# Needs FLOW_WORK, FLOW_RESULTS, FLOW_CONFIG, FUNC_SDC and ORFS from flow/flow.mk.
 
 CHECKS_WORK    = $(FLOW_WORK)/checks
 CHECKS_THREADS = 4
@@ -29,7 +29,7 @@ check-clock:
 	mkdir -p $(CHECKS_WORK)/clock
 	ss_libs="$(call orfs_libraries,WC_NLDM_LIB_FILES)"; \
 	ff_libs="$(call orfs_libraries,BC_NLDM_LIB_FILES)"; \
-	python3 $(FLOW_ROOT)/scripts/check_clock.py --odb $(CHECKS_ODB) --sdc $(FLOW_SDC) \
+	python3 $(FLOW_ROOT)/scripts/check_clock.py --odb $(CHECKS_ODB) --sdc $(FUNC_SDC) \
 	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --ss-libs "$$ss_libs" --ff-libs "$$ff_libs" \
 	  --skew-limit $(CHECK_SKEW_PS) --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/clock
 
@@ -37,7 +37,7 @@ check-eco-budget:
 	mkdir -p $(CHECKS_WORK)/eco_budget
 	ss_libs="$(call orfs_libraries,WC_NLDM_LIB_FILES)"; \
 	ff_libs="$(call orfs_libraries,BC_NLDM_LIB_FILES)"; \
-	python3 $(FLOW_ROOT)/scripts/check_eco_budget.py --odb $(CHECKS_ODB) --sdc $(FLOW_SDC) \
+	python3 $(FLOW_ROOT)/scripts/check_eco_budget.py --odb $(CHECKS_ODB) --sdc $(FUNC_SDC) \
 	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --ss-libs "$$ss_libs" --ff-libs "$$ff_libs" \
 	  --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/eco_budget
 

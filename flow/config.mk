@@ -28,7 +28,8 @@ LANES ?= 6
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE ?= $(PROJECT_DIR)/constraints/luffing_pmi_func.sdc
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/luffing_pmi_flow.sdc
+export LUFFING_CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
 
 ifeq ($(wildcard $(SDC_FILE)),)
   $(error SDC_FILE $(SDC_FILE) does not exist)
@@ -146,5 +147,5 @@ export SKIP_INCREMENTAL_REPAIR ?= 0
 # Hooks must be present
 FLOW_HOOKS = $(FOOTPRINT_TCL) $(FLOW_DIR)/pins.tcl $(PDN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_SWAP_TCL) \
              $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(POST_DETAIL_PLACE_TCL) \
-             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/repair_targets.tcl
+             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/cts_balance.tcl $(FLOW_DIR)/repair_targets.tcl
 $(foreach hook,$(FLOW_HOOKS),$(if $(wildcard $(hook)),,$(error flow hook $(hook) is missing)))

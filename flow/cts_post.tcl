@@ -2,14 +2,20 @@
 
 # The tree's last level drove up to ten leaf buffers over 120 um of wire, at
 # 180 ps of transition. Repeaters every 50 um brought every clock pin under
-# 85 ps in run cts-1.
-repair_clock_nets -max_wire_length 50
+# 85 ps in run cts-1, and the routed tree of run route-3 still reached 87.8 ps
+# against the 60 ps limit, so they now stand every 35 um.
+repair_clock_nets -max_wire_length 35
 
 # The port budgets count from the registers' mean clock arrival, so the SDC is
 # read again now that the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(LUFFING_SDC)
 source $::env(LUFFING_FLOW_DIR)/repair_targets.tcl
+estimate_parasitics -placement
+
+# Branch balance and the SRAM offset, then legal places for the new buffers
+source $::env(LUFFING_FLOW_DIR)/cts_balance.tcl
+detailed_placement
 estimate_parasitics -placement
 
 # Tree as built

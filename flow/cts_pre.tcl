@@ -51,8 +51,31 @@ foreach iterm [$clock_net getITerms] {
 if {[llength $sram_pins] != 12 || [llength $gate_pins] != 2} {
   utl::error FLW 950 "clk reaches [llength $sram_pins] SRAMs and [llength $gate_pins] clock gates, expected 12 and 2"
 }
-set free_net [clock_branch $block clk_free [concat $flop_pins $sram_pins] $root_x $root_y]
-utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops and [llength $sram_pins] SRAMs on clk_free."
+# The SRAMs get a branch of their own, so that flow/cts_balance.tcl can set
+# their offset from the flops once the trees are built.
+set free_net [clock_branch $block clk_free $flop_pins $root_x $root_y]
+set sram_net [clock_branch $block clk_sram $sram_pins $root_x $root_y]
+utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops on clk_free, [llength $sram_pins] SRAMs on clk_sram."
+
+# Sinks and roots of each branch, for the balancing after the tree
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+set ::luffing_branches [dict create]
+dict set ::luffing_branches free [dict create kind flops root clk_free_root/A sinks [lmap iterm $flop_pins {pin_name $iterm}]]
+dict set ::luffing_branches sram [dict create kind srams root clk_sram_root/A sinks [lmap iterm $sram_pins {pin_name $iterm}]]
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set sinks {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] || [[$load getMTerm] getSigType] == "CLOCK"} {
+      if {[$load getInst] != $gate} {
+        lappend sinks [pin_name $load]
+      }
+    }
+  }
+  dict set ::luffing_branches [$gate getName] [dict create kind flops root [pin_name $iterm] sinks $sinks]
+}
 
 # Fetch gate delay
 # The fetch gate's subtree is three buffers deep against seven for the lanes
@@ -79,7 +102,7 @@ foreach iterm $gate_pins {
 }
 
 # One tree under each branch and each gate
-set branch_nets [list clk_free [[[$block findBTerm ctrl_clk] getNet] getName]]
+set branch_nets [list clk_free clk_sram [[[$block findBTerm ctrl_clk] getNet] getName]]
 foreach iterm $gate_pins {
   lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }

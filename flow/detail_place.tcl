@@ -1,7 +1,19 @@
-# After detailed placement: supplies of the new cells, and the link cells' reach
+# After detailed placement: setup repair, supplies of the new cells, and the link cells' reach
+
+# Setup repair
+# Placement alone left the chain ends, the ready loop and the reset fanout up
+# to 244 ps short (run place-6), which only the repair after the tree took up.
+# Repaired here, on wires estimated from placement and ideal clocks, the
+# placed figure counts those paths as they will be built, and the tree stage
+# starts nearer closure. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+utl::info FLW 931 "Placement violations after setup repair: [check_placement -verbose]."
 
 # Buffers from the resizer and the scan stitch join the grid
 global_connect
+estimate_parasitics -placement
 
 # Link reach
 # Each ce_* pin against the farthest flop that it meets through repeaters and

@@ -13,7 +13,10 @@ FLOW_CONFIG   = $(FLOW_ROOT)/flow/config.mk
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/luffing_pmi/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/luffing_pmi/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
-FLOW_SDC     ?= $(FLOW_ROOT)/constraints/luffing_pmi_func.sdc
+# The flow reads the functional constraints with the test ports left free,
+# and the own checks read the functional mode as sign-off does
+FLOW_SDC     ?= $(FLOW_ROOT)/constraints/luffing_pmi_flow.sdc
+FUNC_SDC     ?= $(FLOW_ROOT)/constraints/luffing_pmi_func.sdc
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SCAN_SWAP   ?= $(FLOW_ROOT)/flow/scan_swap.tcl
 FLOW_SCAN_STITCH ?= $(FLOW_ROOT)/flow/scan_stitch.tcl
@@ -41,14 +44,14 @@ flow_hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 config_until = $(shell sed '/^. $(1)$$/,$$d' $(FLOW_CONFIG) | sha256sum | cut -c1-16)
 config_all = $(shell sha256sum < $(FLOW_CONFIG) | cut -c1-16)
 SYNTH_HASH      = $(call flow_hash,$(LANES) $(FLOW_DONT_USE) $(call config_until,Floorplan),\
-                    $(FLOW_RTL) $(FLOW_SDC) $(FLOW_ROOT)/flow/cell_count.tcl)
+                    $(FLOW_RTL) $(FLOW_SDC) $(FUNC_SDC) $(FLOW_ROOT)/flow/cell_count.tcl)
 FLOORPLAN_HASH  = $(call flow_hash,$(SYNTH_HASH) $(call config_until,Placement),\
                     $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl floorplan_post.tcl repair_targets.tcl pins.tcl pdn.tcl) \
                     $(FLOW_SCAN_SWAP))
 PLACE_HASH      = $(call flow_hash,$(FLOORPLAN_HASH) $(call config_until,Clock tree),\
                     $(addprefix $(FLOW_ROOT)/flow/,place.tcl detail_place.tcl) $(FLOW_SCAN_STITCH))
 CTS_HASH        = $(call flow_hash,$(PLACE_HASH) $(call config_until,Routing) $(FLOW_SETTINGS),\
-                    $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl repair_targets.tcl))
+                    $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl cts_balance.tcl repair_targets.tcl))
 ROUTE_HASH      = $(call flow_hash,$(CTS_HASH) $(config_all) $(FLOW_SETTINGS),$(FLOW_CONFIG))
 CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tcl)
 

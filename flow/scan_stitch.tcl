@@ -279,12 +279,45 @@ foreach item $pin_order group_units [dict values $groups] {
 # One ctrl_clk chain
 dict set chains 8 [serpentine [units_of [dict get $domain_flops ctrl_clk] $second_stage]]
 
-# Stitch
+# Chain ends
+# Every scan_out pin sits below the west strip, so a serpentine that ends in
+# an eastern group left its last flop up to 200 um from its pin, and that
+# path missed the 40% output budget by 244 ps after placement (run place-6).
+# The single flop of the chain nearest its scan_out pin moves to the end; the
+# one longer step that this makes inside the chain is a shift path, timed only
+# in the shift mode.
+proc nearest_to_end {flops second_stage pin_box} {
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set seconds [dict values $second_stage]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach flop $flops {
+        if {![dict exists $second_stage $flop] && $flop ni $seconds} {
+            lassign [center $flop] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} {
+        utl::error FLW 9422 "No flop outside a synchronizer can end the chain."
+    }
+    return [concat [lreplace $flops $best $best] [list [lindex $flops $best]]]
+}
+
 dict for {k flops} $chains {
     if {![llength $flops]} {
         utl::error FLW 9420 "Chain $k has no flops."
     }
+    dict set chains $k [nearest_to_end $flops $second_stage [[$block findBTerm "scan_out\[$k\]"] getBBox]]
 }
+
+# Stitch
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour]
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $chain_file "chain\torder\tinstance\tparity"
@@ -316,8 +349,8 @@ foreach k [lsort -integer [dict keys $chains]] {
 close $chain_file
 
 # Scan enable tree
-# The resizer leaves scan_en alone, because case analysis holds it in both modes, so we buffer its
-# loads here by placement, at most 16 to a buffer, up to one buffer beside the pin.
+# Its loads are buffered here by placement, at most 16 to a buffer, up to one buffer beside the pin.
+# The flow's constraints leave scan_en free, so the resizer then repairs the tree's transitions.
 set tree_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$flavour]
 set scan_en [$block findBTerm scan_en]
 set port_net [$scan_en getNet]

@@ -56,7 +56,7 @@ module luffing_pmi #(
     logic         old_reports;
 
     // Ingress to store and reducer
-    logic         ce_ready_flop;
+    logic         ce_ready_port;
     logic         bank_write_enable;
     logic         bank_write_select;
     logic [7:0]   bank_write_address;
@@ -114,10 +114,12 @@ module luffing_pmi #(
     logic [1:0]  bank_release;
     logic        passes_active;
 
-    // Port flops forced low by their domain's reset
+    // Port flops forced low by their domain's reset: rpt_valid and reg_ack
+    // through a gate here, ce_ready by the asynchronous clear of its flop in
+    // the ingress, which sits next to the west pins
     logic reg_ack_flop;
 
-    assign ce_ready = ce_ready_flop & core_reset_n;
+    assign ce_ready = ce_ready_port;
     assign rpt_valid = rpt_valid_flop & core_reset_n;
     assign reg_ack = reg_ack_flop & control_reset_n;
 
@@ -161,7 +163,7 @@ module luffing_pmi #(
         .commit_pending        (commit_pending),
         .commit_apply          (commit_apply),
         .old_reports           (old_reports),
-        .ce_ready_flop         (ce_ready_flop),
+        .ce_ready_port         (ce_ready_port),
         .bank_write_enable     (bank_write_enable),
         .bank_write_select     (bank_write_select),
         .bank_write_address    (bank_write_address),

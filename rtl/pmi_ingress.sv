@@ -16,7 +16,7 @@ module pmi_ingress (
     input  logic         commit_pending,
     input  logic         commit_apply,
     output logic         old_reports,
-    output logic         ce_ready_flop,
+    output logic         ce_ready_port,
     output logic         bank_write_enable,
     output logic         bank_write_select,
     output logic [7:0]   bank_write_address,
@@ -49,7 +49,7 @@ module pmi_ingress (
             link_ready <= 1'b0;
         end else begin
             link_valid <= ce_valid;
-            link_ready <= ce_ready_flop;
+            link_ready <= ready_state;
         end
     end
 
@@ -149,21 +149,34 @@ module pmi_ingress (
     // report, and the beat after it then needs the other bank free. While the
     // ready flop is low no beat comes at that edge, so only the next-to-fill
     // bank matters.
+    // The ready flop is kept twice. ready_state feeds the logic here and sits
+    // among it, while ce_ready_port drives the port from next to its pin. The
+    // domain's reset clears the port copy at once, so that ce_ready falls as
+    // soon as the reset asserts with no gate between the flop and the pin.
     logic next_bank_open;
     logic other_bank_free;
     logic may_close;
     logic ready_next;
+    logic ready_state;
 
     assign next_bank_open = !bank_full_next[fill_bank_next];
     assign other_bank_free = !bank_full_next[!fill_bank_next];
     assign may_close = (cfg_report_length == 8'd0) | (framed_next & (beats_left_next == 8'd1));
-    assign ready_next = next_bank_open & (!ce_ready_flop | other_bank_free | !may_close);
+    assign ready_next = next_bank_open & (!ready_state | other_bank_free | !may_close);
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            ce_ready_flop <= 1'b0;
+            ready_state <= 1'b0;
         end else begin
-            ce_ready_flop <= ready_next;
+            ready_state <= ready_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            ce_ready_port <= 1'b0;
+        end else begin
+            ce_ready_port <= ready_next;
         end
     end
 

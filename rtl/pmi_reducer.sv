@@ -67,11 +67,13 @@ module pmi_reducer #(
     logic [95:0] second_scores;
 
     logic [127:0] second_old;
-    logic [135:0] second_sum;
 
     logic         write_valid;
+    logic         write_first;
     logic [1:0]   write_macro;
     logic [7:0]   write_address;
+    logic [95:0]  write_scores;
+    logic [127:0] write_old;
     logic [135:0] write_sum;
     logic [127:0] write_data;
 
@@ -189,24 +191,27 @@ module pmi_reducer #(
         for (int field = 0; field < 8; field++) begin
             second_scores[12*field +: 12] <= issue_scores[12*field +: 12] >> score_shift;
         end
+        write_first <= second_first;
         write_macro <= second_macro;
         write_address <= second_address;
-        write_sum <= second_sum;
+        write_scores <= second_scores;
+        write_old <= second_old;
     end
 
     // New sums
-    // We add straight from the SRAM output, whose early clock leaves time for
-    // it, and register the sums with their carries, so that only the
-    // saturation lies before the write pins.
+    // The old sums are registered straight from the SRAM output, and the
+    // addition and saturation lie between that register and the write pins.
+    // The read data arrives late in its cycle, since the SRAM's clock-to-output
+    // is long, while the write stage has a whole cycle for the adder.
     assign second_old = sram_read_data[128*second_macro +: 128];
 
     // The first word of a subband in a report replaces the old sums.
     always_comb begin
         for (int field = 0; field < 8; field++) begin
-            if (second_first) begin
-                second_sum[17*field +: 17] = {5'd0, second_scores[12*field +: 12]};
+            if (write_first) begin
+                write_sum[17*field +: 17] = {5'd0, write_scores[12*field +: 12]};
             end else begin
-                second_sum[17*field +: 17] = {1'b0, second_old[16*field +: 16]} + {5'd0, second_scores[12*field +: 12]};
+                write_sum[17*field +: 17] = {1'b0, write_old[16*field +: 16]} + {5'd0, write_scores[12*field +: 12]};
             end
             write_data[16*field +: 16] = write_sum[17*field +: 16] | {16{write_sum[17*field + 16]}};
         end

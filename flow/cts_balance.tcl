@@ -1,0 +1,154 @@
+# After the clock tree: balance the branches of clk by delay buffers at their roots
+#
+# flow/cts_pre.tcl splits clk into the free flops (clk_free), the SRAMs
+# (clk_sram) and the two clock gates, and the tree builder balances each
+# branch alone. Here the mean clock arrival of each branch is measured on the
+# built tree, and buffers go in front of each early branch root until the
+# flop branches arrive together and the SRAMs arrive SRAM_EARLY_PS before the
+# flops at FF. Needs ::luffing_branches from flow/cts_pre.tcl, the SDC read
+# with the built tree, and estimated parasitics.
+
+if {![info exists ::luffing_branches]} {
+  utl::error FLW 960 "No clock branches recorded before the tree (flow/cts_pre.tcl)."
+}
+
+# Offset of the SRAMs at FF, inside this window (ps). The plan asks for at least
+# 45 ps; the window keeps 10 ps of margin and stops the SRAMs from coming so
+# early that the paths into their pins lose time.
+set sram_early_low 55.0
+set sram_early_high 75.0
+# Flop branches are balanced to within this of the latest one (ps, SS)
+set flop_tolerance 10.0
+set delay_master_name BUFx4_ASAP7_75t_L
+set sample_limit 2000
+
+# Mean arrival of a branch's sinks, rising edge, at SS (late paths) and at FF
+# (early paths), with the derates taken out. A large branch is sampled evenly.
+proc branch_arrival {sinks} {
+  set step [expr {max(1, [llength $sinks] / $::luffing_sample_limit)}]
+  set late {}
+  set early {}
+  for {set k 0} {$k < [llength $sinks]} {incr k $step} {
+    set name [lindex $sinks $k]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 961 "Clock sink $name is not in the timing graph."
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {max min} list {late early} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+      if {$path eq "NULL" || $path eq ""} {
+        utl::error FLW 962 "Clock sink $name has no $side clock arrival."
+      }
+      lappend $list [expr {[$path arrival] * 1e12}]
+    }
+  }
+  set count [llength $late]
+  return [list [expr {[tcl::mathop::+ {*}$late] / $count / 1.05}] [expr {[tcl::mathop::+ {*}$early] / $count / 0.95}]]
+}
+set ::luffing_sample_limit $sample_limit
+
+# Buffers in front of a root pin, placed on its cell; detailed placement legalizes them later
+proc pad_root {block root count master} {
+  set cut [string last / $root]
+  set inst_name [string range $root 0 [expr {$cut - 1}]]
+  set pin_name [string range $root [expr {$cut + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 963 "Branch root $root is not in the design."
+  }
+  set iterm [$inst findITerm $pin_name]
+  set box [$inst getBBox]
+  for {set k 0} {$k < $count} {incr k} {
+    set index [incr ::luffing_pad_count]
+    set net [odb::dbNet_create $block clock_balance_${index}_net]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clock_balance_$index]
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
+set ::luffing_pad_count 0
+
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster $delay_master_name]
+# First guess of one buffer's delay at SS and FF (ps); each round measures it again
+set step_late 22.0
+set step_early 13.0
+set report $::env(REPORTS_DIR)/4_cts_balance.rpt
+set out [open $report w]
+
+for {set round 1} {$round <= 4} {incr round} {
+  set means [dict create]
+  dict for {name branch} $::luffing_branches {
+    dict set means $name [branch_arrival [dict get $branch sinks]]
+    lassign [dict get $means $name] late early
+    puts $out [format "round %d %-40s %6d sinks  SS %7.1f ps  FF %7.1f ps  padded %d" $round $name \
+      [llength [dict get $branch sinks]] $late $early [dict get [dict merge {padded 0} $branch] padded]]
+  }
+  # Flop branches
+  set flop_late {}
+  set flop_early_sum 0.0
+  set flop_sinks 0
+  dict for {name branch} $::luffing_branches {
+    if {[dict get $branch kind] eq "flops"} {
+      lassign [dict get $means $name] late early
+      lappend flop_late $late
+      set weight [llength [dict get $branch sinks]]
+      set flop_early_sum [expr {$flop_early_sum + $early * $weight}]
+      incr flop_sinks $weight
+    }
+  }
+  set target_late [tcl::mathfunc::max {*}$flop_late]
+  set flop_early [expr {$flop_early_sum / $flop_sinks}]
+  lassign [dict get $means sram] sram_late sram_early
+  set sram_offset [expr {$flop_early - $sram_early}]
+  puts $out [format "round %d flops latest SS %.1f ps, mean FF %.1f ps; SRAMs %.1f ps early at FF" $round $target_late \
+    $flop_early $sram_offset]
+
+  # Pads for this round
+  set pads [dict create]
+  dict for {name branch} $::luffing_branches {
+    if {[dict get $branch kind] ne "flops"} {
+      continue
+    }
+    lassign [dict get $means $name] late early
+    set short [expr {$target_late - $late}]
+    if {$short > $flop_tolerance} {
+      dict set pads $name [expr {max(1, int(round($short / $step_late)))}]
+    }
+  }
+  if {$sram_offset > $sram_early_high} {
+    set excess [expr {$sram_offset - ($sram_early_low + $sram_early_high) / 2.0}]
+    dict set pads sram [expr {max(1, int(round($excess / $step_early)))}]
+  } elseif {$sram_offset < $sram_early_low} {
+    # The SRAMs come too late: every flop branch waits for them
+    set lack [expr {($sram_early_low + $sram_early_high) / 2.0 - $sram_offset}]
+    dict for {name branch} $::luffing_branches {
+      if {[dict get $branch kind] eq "flops"} {
+        dict set pads $name [expr {[dict get [dict merge [list $name 0] $pads] $name] + max(1, int(round($lack / $step_early)))}]
+      }
+    }
+  }
+  if {![dict size $pads]} {
+    puts $out "round $round balanced"
+    break
+  }
+  if {$round == 4} {
+    puts $out "round $round not balanced, left as it is"
+    utl::warn FLW 964 "Clock branches not balanced after three rounds, see $report."
+    break
+  }
+  dict for {name count} $pads {
+    pad_root $block [dict get $::luffing_branches $name root] $count $delay_master
+    dict set ::luffing_branches $name padded [expr {[dict get [dict merge {padded 0} [dict get $::luffing_branches $name]] padded] + $count}]
+    puts $out "round $round pad $name with $count buffers"
+  }
+  estimate_parasitics -placement
+}
+close $out
+utl::info FLW 965 "Clock balance: $::luffing_pad_count delay buffers, see $report."
