@@ -395,7 +395,11 @@ Memories
      - eight 16-bit sums, hypothesis 8g + i in bits 16i+15 to 16i
      - 17 s + g div 4 in SRAM g mod 4
 
-The sums read-modify-write loop reads in cycle t and writes in cycle t + 2. A
+The sums read-modify-write loop reads in cycle t and writes in cycle t + 2.
+The read data is registered as it leaves the SRAM in cycle t + 1, and the
+addition and saturation lie between that register and the write pins in
+cycle t + 2, because the SRAM's clock-to-output leaves no time for an adder
+in the cycle of the read (run route-3 missed setup there by 29 ps). A
 group word is never issued to the SRAM that the word issued two cycles earlier
 is writing, so no sums SRAM is read and written in the same cycle, and an
 assertion checks it. The first sample of a subband in a report writes its
@@ -411,9 +415,12 @@ four-phase request and acknowledge through two-flop synchronizers, and the
 address, data and read data are held stable while the request is up. Each
 reset asserts asynchronously and releases through a two-flop reset
 synchronizer. Every other flop takes the synchronized reset synchronously,
-because the ASAP7 scan flops have no reset pin. ``ce_ready``, ``rpt_valid`` and
-``reg_ack`` are ANDed with the synchronized reset, which drops as soon as the
-reset asserts.
+because the ASAP7 scan flops have no reset pin. ``rpt_valid`` and ``reg_ack``
+are ANDed with the synchronized reset, which drops as soon as the reset
+asserts. ``ce_ready`` comes from a port copy of the ready flop next to its pin,
+which the synchronized reset clears asynchronously, so that no gate and no
+reset fanout stand in its 289 ps; that flop is left out of the scan chains,
+as are the four reset synchronizer flops.
 
 Two integrated clock gates save power between reports. One clocks the lanes
 and their SINR units, and the other the store's fetch, normalization and

@@ -25,6 +25,8 @@ set sample_limit 2000
 # Mean arrival of a branch's sinks, rising edge, at SS (late paths) and at FF
 # (early paths), with the derates taken out. A large branch is sampled evenly.
 proc branch_arrival {sinks} {
+  # Arrivals are searched on demand only after a full timing update
+  sta::find_timing_cmd 1
   set step [expr {max(1, [llength $sinks] / $::luffing_sample_limit)}]
   set late {}
   set early {}
@@ -76,19 +78,41 @@ set ::luffing_pad_count 0
 
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $delay_master_name]
-# First guess of one buffer's delay at SS and FF (ps); each round measures it again
-set step_late 22.0
-set step_early 13.0
+# First guess of one buffer's delay at SS and FF (ps); a branch padded in one
+# round gets its own figure measured for the next
+set first_step_late 22.0
+set first_step_early 13.0
+# At most this many buffers a branch in one round, and in all
+set round_limit 12
+set branch_limit 30
 set report $::env(REPORTS_DIR)/4_cts_balance.rpt
 set out [open $report w]
 
-for {set round 1} {$round <= 4} {incr round} {
+proc branch_value {name key default} {
+  set branch [dict get $::luffing_branches $name]
+  if {[dict exists $branch $key]} {
+    return [dict get $branch $key]
+  }
+  return $default
+}
+
+set last_means [dict create]
+set last_pads [dict create]
+set balanced 0
+for {set round 1} {$round <= 6} {incr round} {
   set means [dict create]
   dict for {name branch} $::luffing_branches {
     dict set means $name [branch_arrival [dict get $branch sinks]]
     lassign [dict get $means $name] late early
+    # Delay of one buffer on this branch, from the last round's pads
+    if {[dict exists $last_pads $name]} {
+      lassign [dict get $last_means $name] old_late old_early
+      set count [dict get $last_pads $name]
+      dict set ::luffing_branches $name step_late [expr {min(60.0, max(5.0, ($late - $old_late) / $count))}]
+      dict set ::luffing_branches $name step_early [expr {min(40.0, max(3.0, ($early - $old_early) / $count))}]
+    }
     puts $out [format "round %d %-40s %6d sinks  SS %7.1f ps  FF %7.1f ps  padded %d" $round $name \
-      [llength [dict get $branch sinks]] $late $early [dict get [dict merge {padded 0} $branch] padded]]
+      [llength [dict get $branch sinks]] $late $early [branch_value $name padded 0]]
   }
   # Flop branches
   set flop_late {}
@@ -110,7 +134,7 @@ for {set round 1} {$round <= 4} {incr round} {
   puts $out [format "round %d flops latest SS %.1f ps, mean FF %.1f ps; SRAMs %.1f ps early at FF" $round $target_late \
     $flop_early $sram_offset]
 
-  # Pads for this round
+  # Flop branches first; the SRAMs only once the flops stand together
   set pads [dict create]
   dict for {name branch} $::luffing_branches {
     if {[dict get $branch kind] ne "flops"} {
@@ -119,36 +143,53 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign [dict get $means $name] late early
     set short [expr {$target_late - $late}]
     if {$short > $flop_tolerance} {
-      dict set pads $name [expr {max(1, int(round($short / $step_late)))}]
+      dict set pads $name [expr {max(1, int(round($short / [branch_value $name step_late $first_step_late])))}]
     }
   }
-  if {$sram_offset > $sram_early_high} {
-    set excess [expr {$sram_offset - ($sram_early_low + $sram_early_high) / 2.0}]
-    dict set pads sram [expr {max(1, int(round($excess / $step_early)))}]
-  } elseif {$sram_offset < $sram_early_low} {
-    # The SRAMs come too late: every flop branch waits for them
-    set lack [expr {($sram_early_low + $sram_early_high) / 2.0 - $sram_offset}]
-    dict for {name branch} $::luffing_branches {
-      if {[dict get $branch kind] eq "flops"} {
-        dict set pads $name [expr {[dict get [dict merge [list $name 0] $pads] $name] + max(1, int(round($lack / $step_early)))}]
+  if {![dict size $pads]} {
+    if {$sram_offset > $sram_early_high} {
+      set excess [expr {$sram_offset - ($sram_early_low + $sram_early_high) / 2.0}]
+      dict set pads sram [expr {max(1, int(round($excess / [branch_value sram step_early $first_step_early])))}]
+    } elseif {$sram_offset < $sram_early_low} {
+      # The SRAMs come too late: every flop branch waits for them
+      set lack [expr {($sram_early_low + $sram_early_high) / 2.0 - $sram_offset}]
+      dict for {name branch} $::luffing_branches {
+        if {[dict get $branch kind] eq "flops"} {
+          dict set pads $name [expr {max(1, int(round($lack / [branch_value $name step_early $first_step_early])))}]
+        }
       }
     }
   }
   if {![dict size $pads]} {
     puts $out "round $round balanced"
+    set balanced 1
     break
   }
-  if {$round == 4} {
-    puts $out "round $round not balanced, left as it is"
-    utl::warn FLW 964 "Clock branches not balanced after three rounds, see $report."
+  if {$round == 6} {
     break
   }
+  set last_means $means
+  set last_pads [dict create]
   dict for {name count} $pads {
+    set padded [branch_value $name padded 0]
+    set count [expr {min($count, $round_limit, $branch_limit - $padded)}]
+    if {$count <= 0} {
+      puts $out "round $round $name has its $branch_limit buffers already"
+      continue
+    }
     pad_root $block [dict get $::luffing_branches $name root] $count $delay_master
-    dict set ::luffing_branches $name padded [expr {[dict get [dict merge {padded 0} [dict get $::luffing_branches $name]] padded] + $count}]
+    dict set ::luffing_branches $name padded [expr {$padded + $count}]
+    dict set last_pads $name $count
     puts $out "round $round pad $name with $count buffers"
   }
+  if {![dict size $last_pads]} {
+    break
+  }
   estimate_parasitics -placement
+}
+if {!$balanced} {
+  puts $out "not balanced, left as it is"
+  utl::warn FLW 964 "Clock branches not balanced, see $report."
 }
 close $out
 utl::info FLW 965 "Clock balance: $::luffing_pad_count delay buffers, see $report."
