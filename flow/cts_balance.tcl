@@ -1,12 +1,13 @@
 # After the clock tree: balance the branches of clk by delay buffers at their roots
 #
-# flow/cts_pre.tcl splits clk into the free flops (clk_free), the SRAMs
-# (clk_sram) and the two clock gates, and the tree builder balances each
-# branch alone. Here the mean clock arrival of each branch is measured on the
-# built tree, and buffers go in front of each early branch root until the
-# flop branches arrive together and the SRAMs arrive SRAM_EARLY_PS before the
-# flops at FF. Needs ::luffing_branches from flow/cts_pre.tcl, the SDC read
-# with the built tree, and estimated parasitics.
+# flow/cts_pre.tcl splits clk into the free flops (clk_free), the port
+# registers (clk_ports), the SRAMs (clk_sram) and the two clock gates, and the
+# tree builder balances each branch alone. Here the mean clock arrival of each
+# branch is measured on the built tree, and buffers go in front of each early
+# branch root until the flop branches arrive together, the port registers
+# with them, and the SRAMs 55 to 75 ps before the flops at FF. Needs
+# ::luffing_branches from flow/cts_pre.tcl, the SDC read with the built tree,
+# and estimated parasitics.
 
 if {![info exists ::luffing_branches]} {
   utl::error FLW 960 "No clock branches recorded before the tree (flow/cts_pre.tcl)."
@@ -147,6 +148,11 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   if {![dict size $pads]} {
+    # Port registers at the flops' common arrival
+    lassign [dict get $means ports] ports_late ports_early
+    if {$target_late - $ports_late > $flop_tolerance} {
+      dict set pads ports [expr {max(1, int(round(($target_late - $ports_late) / [branch_value ports step_late $first_step_late])))}]
+    }
     if {$sram_offset > $sram_early_high} {
       set excess [expr {$sram_offset - ($sram_early_low + $sram_early_high) / 2.0}]
       dict set pads sram [expr {max(1, int(round($excess / [branch_value sram step_early $first_step_early])))}]

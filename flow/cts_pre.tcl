@@ -51,11 +51,74 @@ foreach iterm [$clock_net getITerms] {
 if {[llength $sram_pins] != 12 || [llength $gate_pins] != 2} {
   utl::error FLW 950 "clk reaches [llength $sram_pins] SRAMs and [llength $gate_pins] clock gates, expected 12 and 2"
 }
-# The SRAMs get a branch of their own, so that flow/cts_balance.tcl can set
-# their offset from the flops once the trees are built.
+# Port registers
+# The port budgets count from the mean clock arrival of the flops, so the
+# flops behind the ce_ and rpt_ inputs and in front of every output must
+# arrive at that mean. On the ungated tree they came 148 ps apart at SS in
+# run route-3, and the ce_data capture flops, clocked late at the west edge,
+# missed hold by 14.5 ps at FF. They get a branch of their own. They are found
+# as the own clock check finds them: forward from the inputs and backward
+# from the outputs through wires and gates.
+sta::find_timing_cmd 1
+proc port_trace {start direction} {
+  set found {}
+  set seen [dict create]
+  set queue [list $start]
+  while {[llength $queue]} {
+    set vertex [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set key [get_full_name [$vertex pin]]
+    if {[dict exists $seen $key]} {
+      continue
+    }
+    dict set seen $key 1
+    set edges [expr {$direction eq "forward" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      set role [$edge role]
+      if {$direction eq "backward" && $role eq "Reg Clk to Q"} {
+        lappend found [get_full_name [[$edge from_pin] instance]]
+      } elseif {$role in {wire combinational}} {
+        lappend queue [expr {$direction eq "forward" ? [$edge to] : [$edge from]}]
+      }
+    }
+    $edges finish
+    if {$direction eq "forward" && [[$vertex pin] instance] ne "NULL" && [[$vertex pin] instance] ne ""} {
+      lappend found [get_full_name [[$vertex pin] instance]]
+    }
+  }
+  return $found
+}
+set port_instances [dict create]
+foreach port [concat [get_ports {ce_* rpt_*}] [all_outputs]] {
+  set direction [expr {[get_property $port direction] eq "input" ? "forward" : "backward"}]
+  foreach vertex [[sta::find_pin [get_full_name $port]] vertices] {
+    foreach name [port_trace $vertex $direction] {
+      # OpenSTA's names carry no escapes before brackets, the database's do
+      dict set port_instances [string map {\\ {}} $name] 1
+    }
+  }
+}
+set port_pins {}
+set other_pins {}
+foreach iterm $flop_pins {
+  if {[dict exists $port_instances [string map {\\ {}} [[$iterm getInst] getName]]]} {
+    lappend port_pins $iterm
+  } else {
+    lappend other_pins $iterm
+  }
+}
+if {[llength $port_pins] < 400} {
+  utl::error FLW 952 "Found [llength $port_pins] port registers on the ungated clock, expected at least the 408 ce_data flops."
+}
+set flop_pins $other_pins
+
+# The SRAMs get a branch of their own too, so that flow/cts_balance.tcl can
+# set their offset from the flops once the trees are built.
 set free_net [clock_branch $block clk_free $flop_pins $root_x $root_y]
 set sram_net [clock_branch $block clk_sram $sram_pins $root_x $root_y]
-utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops on clk_free, [llength $sram_pins] SRAMs on clk_sram."
+set port_net [clock_branch $block clk_ports $port_pins $root_x $root_y]
+utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops on clk_free, [llength $port_pins] port registers on clk_ports, [llength $sram_pins] SRAMs on clk_sram."
 
 # Sinks and roots of each branch, for the balancing after the tree
 proc pin_name {iterm} {
@@ -64,6 +127,7 @@ proc pin_name {iterm} {
 set ::luffing_branches [dict create]
 dict set ::luffing_branches free [dict create kind flops root clk_free_root/A sinks [lmap iterm $flop_pins {pin_name $iterm}]]
 dict set ::luffing_branches sram [dict create kind srams root clk_sram_root/A sinks [lmap iterm $sram_pins {pin_name $iterm}]]
+dict set ::luffing_branches ports [dict create kind ports root clk_ports_root/A sinks [lmap iterm $port_pins {pin_name $iterm}]]
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
   set sinks {}
@@ -102,7 +166,7 @@ foreach iterm $gate_pins {
 }
 
 # One tree under each branch and each gate
-set branch_nets [list clk_free clk_sram [[[$block findBTerm ctrl_clk] getNet] getName]]
+set branch_nets [list clk_free clk_sram clk_ports [[[$block findBTerm ctrl_clk] getNet] getName]]
 foreach iterm $gate_pins {
   lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
