@@ -396,10 +396,13 @@ Memories
      - 17 s + g div 4 in SRAM g mod 4
 
 The sums read-modify-write loop reads in cycle t and writes in cycle t + 2.
-The read data is registered as it leaves the SRAM in cycle t + 1, and the
-addition and saturation lie between that register and the write pins in
-cycle t + 2, because the SRAM's clock-to-output leaves no time for an adder
-in the cycle of the read (run route-3 missed setup there by 29 ps). A
+Each SRAM's read data is registered as it leaves the SRAM in cycle t + 1,
+and that SRAM's own adder and saturation lie between the register and its
+write pins in cycle t + 2. The word's scores are copied to the SRAM that it
+reads one cycle earlier. The SRAM's clock-to-output leaves no time for an
+adder in the cycle of the read (run route-3 missed setup there by 29 ps), and
+one shared adder in front of the four sums SRAMs, which stand 270 um apart,
+missed setup at their write pins after placement. A
 group word is never issued to the SRAM that the word issued two cycles earlier
 is writing, so no sums SRAM is read and written in the same cycle, and an
 assertion checks it. The first sample of a subband in a report writes its

@@ -66,16 +66,14 @@ module pmi_reducer #(
     logic [7:0]  second_address;
     logic [95:0] second_scores;
 
-    logic [127:0] second_old;
-
     logic         write_valid;
-    logic         write_first;
     logic [1:0]   write_macro;
     logic [7:0]   write_address;
-    logic [95:0]  write_scores;
-    logic [127:0] write_old;
-    logic [135:0] write_sum;
-    logic [127:0] write_data;
+    logic [3:0]   write_first;
+    logic [383:0] write_scores;
+    logic [511:0] write_old;
+    logic [543:0] write_sum;
+    logic [511:0] write_data;
 
     logic [3:0]   sram_read;
     logic [3:0]   sram_write;
@@ -191,29 +189,38 @@ module pmi_reducer #(
         for (int field = 0; field < 8; field++) begin
             second_scores[12*field +: 12] <= issue_scores[12*field +: 12] >> score_shift;
         end
-        write_first <= second_first;
         write_macro <= second_macro;
         write_address <= second_address;
-        write_scores <= second_scores;
-        write_old <= second_old;
+        // Each SRAM's copy of the word is zero unless the word is for it, so
+        // that synthesis keeps the four copies apart
+        for (int macro = 0; macro < 4; macro++) begin
+            write_first[macro] <= second_first && second_macro == 2'(macro);
+            write_scores[96*macro +: 96] <= (second_macro == 2'(macro)) ? second_scores : 96'd0;
+        end
+        write_old <= sram_read_data;
     end
 
     // New sums
-    // The old sums are registered straight from the SRAM output, and the
-    // addition and saturation lie between that register and the write pins.
-    // The read data arrives late in its cycle, since the SRAM's clock-to-output
-    // is long, while the write stage has a whole cycle for the adder.
-    assign second_old = sram_read_data[128*second_macro +: 128];
-
+    // Each SRAM's read data is registered straight from its output, and the
+    // addition and saturation for that SRAM lie between its register and its
+    // write pins, next to it. The read data arrives late in its cycle, since
+    // the SRAM's clock-to-output is long, and one shared adder in front of all
+    // four SRAMs, which stand 270 um apart, missed setup at the write pins.
+    // Only the SRAM that the word read is written, so its own copy is the one
+    // that counts.
     // The first word of a subband in a report replaces the old sums.
     always_comb begin
-        for (int field = 0; field < 8; field++) begin
-            if (write_first) begin
-                write_sum[17*field +: 17] = {5'd0, write_scores[12*field +: 12]};
-            end else begin
-                write_sum[17*field +: 17] = {1'b0, write_old[16*field +: 16]} + {5'd0, write_scores[12*field +: 12]};
+        for (int macro = 0; macro < 4; macro++) begin
+            for (int field = 0; field < 8; field++) begin
+                if (write_first[macro]) begin
+                    write_sum[136*macro + 17*field +: 17] = {5'd0, write_scores[96*macro + 12*field +: 12]};
+                end else begin
+                    write_sum[136*macro + 17*field +: 17] = {1'b0, write_old[128*macro + 16*field +: 16]}
+                                                           + {5'd0, write_scores[96*macro + 12*field +: 12]};
+                end
+                write_data[128*macro + 16*field +: 16] = write_sum[136*macro + 17*field +: 16]
+                                                        | {16{write_sum[136*macro + 17*field + 16]}};
             end
-            write_data[16*field +: 16] = write_sum[17*field +: 16] | {16{write_sum[17*field + 16]}};
         end
     end
 
@@ -238,7 +245,7 @@ module pmi_reducer #(
         .chip_enable  (sram_enable[0]),
         .write_enable (sram_write[0]),
         .address      (sram_address[7:0]),
-        .write_data   (write_data),
+        .write_data   (write_data[127:0]),
         .read_data    (sram_read_data[127:0])
     );
 
@@ -247,7 +254,7 @@ module pmi_reducer #(
         .chip_enable  (sram_enable[1]),
         .write_enable (sram_write[1]),
         .address      (sram_address[15:8]),
-        .write_data   (write_data),
+        .write_data   (write_data[255:128]),
         .read_data    (sram_read_data[255:128])
     );
 
@@ -256,7 +263,7 @@ module pmi_reducer #(
         .chip_enable  (sram_enable[2]),
         .write_enable (sram_write[2]),
         .address      (sram_address[23:16]),
-        .write_data   (write_data),
+        .write_data   (write_data[383:256]),
         .read_data    (sram_read_data[383:256])
     );
 
@@ -265,7 +272,7 @@ module pmi_reducer #(
         .chip_enable  (sram_enable[3]),
         .write_enable (sram_write[3]),
         .address      (sram_address[31:24]),
-        .write_data   (write_data),
+        .write_data   (write_data[511:384]),
         .read_data    (sram_read_data[511:384])
     );
 
