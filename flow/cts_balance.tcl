@@ -128,14 +128,18 @@ for {set round 1} {$round <= 6} {incr round} {
       incr flop_sinks $weight
     }
   }
-  set target_late [tcl::mathfunc::max {*}$flop_late]
+  # The target is the latest flop branch of the first round, so that a branch
+  # padded past it does not move it
+  if {$round == 1} {
+    set target_late [tcl::mathfunc::max {*}$flop_late]
+  }
   set flop_early [expr {$flop_early_sum / $flop_sinks}]
   lassign [dict get $means sram] sram_late sram_early
   set sram_offset [expr {$flop_early - $sram_early}]
-  puts $out [format "round %d flops latest SS %.1f ps, mean FF %.1f ps; SRAMs %.1f ps early at FF" $round $target_late \
+  puts $out [format "round %d flops target SS %.1f ps, mean FF %.1f ps; SRAMs %.1f ps early at FF" $round $target_late \
     $flop_early $sram_offset]
 
-  # Flop branches first; the SRAMs only once the flops stand together
+  # Flop branches, port registers and SRAMs together
   set pads [dict create]
   dict for {name branch} $::luffing_branches {
     if {[dict get $branch kind] ne "flops"} {
@@ -144,27 +148,27 @@ for {set round 1} {$round <= 6} {incr round} {
     lassign [dict get $means $name] late early
     set short [expr {$target_late - $late}]
     if {$short > $flop_tolerance} {
-      dict set pads $name [expr {max(1, int(round($short / [branch_value $name step_late $first_step_late])))}]
-    }
-  }
-  if {![dict size $pads]} {
-    # Port registers at the flops' common arrival
-    lassign [dict get $means ports] ports_late ports_early
-    if {$target_late - $ports_late > $flop_tolerance} {
-      dict set pads ports [expr {max(1, int(round(($target_late - $ports_late) / [branch_value ports step_late $first_step_late])))}]
-    }
-    if {$sram_offset > $sram_early_high} {
-      set excess [expr {$sram_offset - ($sram_early_low + $sram_early_high) / 2.0}]
-      dict set pads sram [expr {max(1, int(round($excess / [branch_value sram step_early $first_step_early])))}]
-    } elseif {$sram_offset < $sram_early_low} {
-      # The SRAMs come too late: every flop branch waits for them
-      set lack [expr {($sram_early_low + $sram_early_high) / 2.0 - $sram_offset}]
-      dict for {name branch} $::luffing_branches {
-        if {[dict get $branch kind] eq "flops"} {
-          dict set pads $name [expr {max(1, int(round($lack / [branch_value $name step_early $first_step_early])))}]
-        }
+      set count [expr {int(round($short / [branch_value $name step_late $first_step_late]))}]
+      if {$count > 0} {
+        dict set pads $name $count
       }
     }
+  }
+  # Port registers at the flops' common arrival
+  lassign [dict get $means ports] ports_late ports_early
+  if {$target_late - $ports_late > $flop_tolerance} {
+    set count [expr {int(round(($target_late - $ports_late) / [branch_value ports step_late $first_step_late]))}]
+    if {$count > 0} {
+      dict set pads ports $count
+    }
+  }
+  # SRAMs inside their window at FF; if they come too late, the flops would
+  # have to wait for them, which is left to the report
+  if {$sram_offset > $sram_early_high} {
+    set excess [expr {$sram_offset - ($sram_early_low + $sram_early_high) / 2.0}]
+    dict set pads sram [expr {max(1, int(round($excess / [branch_value sram step_early $first_step_early])))}]
+  } elseif {$sram_offset < $sram_early_low} {
+    puts $out "round $round SRAMs later than the window, not moved"
   }
   if {![dict size $pads]} {
     puts $out "round $round balanced"

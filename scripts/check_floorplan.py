@@ -312,7 +312,9 @@ def check_scan(report, block):
     plain_flops = sorted(inst.getName() for inst in block.getInsts()
                          if re.match(r"(DFF|SDF)", inst.getMaster().getName())
                          and inst.findITerm("SI") is None)
-    report.result(all(re.match(r"u_(ctrl_)?rst_sync/", name) for name in plain_flops) and len(plain_flops) == 4,
+    # The reset synchronizers and the ce_ready port flop keep their asynchronous reset, which no scan flop has
+    report.result(all(re.match(r"u_(ctrl_)?rst_sync/|u_ingress/ce_ready_port\$", name) for name in plain_flops)
+                  and len(plain_flops) == 5,
                   "scan flops", f"{len(scan_flops)} scan flops, plain flops: {plain_flops}")
 
     lengths = []
