@@ -1,4 +1,98 @@
-# After the clock tree: long clock wires, port budgets on the built tree, then repair
+# After the clock tree: cloned roots, long clock wires, port budgets on the built tree, then repair
+
+# Cloned roots
+# The tree builder clones a branch's root (a buffer or a clock gate) for sinks
+# that lie apart from the rest, and the clone's net gets no tree: the one
+# port register kept away from the pins came 420 ps before the other port
+# registers (run cts-3). Each such sink moves to the nearest leaf net of its
+# own branch, and the emptied clone goes.
+proc branch_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set leaf 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set block [ord::get_db_block]
+set moved_sinks 0
+set removed_clones 0
+foreach net [$block getNets] {
+  if {![string match clonenet_* [$net getName]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    utl::error FLW 970 "Cloned clock net [$net getName] has no driver."
+  }
+  set clone [$driver getInst]
+  if {![regsub {^clone_\d+_} [$clone getName] {} original_name]} {
+    utl::error FLW 971 "Driver [$clone getName] of [$net getName] is not a clone."
+  }
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    utl::error FLW 972 "Clone [$clone getName] has no original $original_name."
+  }
+  set branch [[$original findITerm [[$driver getMTerm] getName]] getNet]
+  set leaves [lmap leaf [branch_leaves $branch] {list $leaf [[[net_driver $leaf] getInst] getBBox]}]
+  if {![llength $leaves]} {
+    utl::error FLW 973 "Branch [$branch getName] of [$original getName] has no leaf net."
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set best ""
+    set best_distance 0
+    foreach item $leaves {
+      lassign $item leaf leaf_box
+      set distance [expr {abs([$box xMin] - [$leaf_box xMin]) + abs([$box yMin] - [$leaf_box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+  }
+  foreach iterm [$clone getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $net
+  incr removed_clones
+}
+utl::info FLW 974 "Moved $moved_sinks sinks of $removed_clones cloned clock roots to their branches' leaf nets."
+estimate_parasitics -placement
 
 # The tree's last level drove up to ten leaf buffers over 120 um of wire, at
 # 180 ps of transition. Repeaters every 50 um brought every clock pin under

@@ -116,7 +116,60 @@ set flop_pins $other_pins
 # The SRAMs get a branch of their own too, so that flow/cts_balance.tcl can
 # set their offset from the flops once the trees are built.
 set free_net [clock_branch $block clk_free $flop_pins $root_x $root_y]
-set sram_net [clock_branch $block clk_sram $sram_pins $root_x $root_y]
+# SRAM clock
+# The tree builder clones a branch's root buffer for sinks far from the rest
+# and leaves the clones' nets without a tree: listed with the tree's nets,
+# the twelve SRAMs came six on the branch and six on a clone straight off the
+# clock pin's net. The SRAMs therefore get a clock of their own instead: a
+# root buffer in the middle of the core and one buffer for each row at the
+# middle of its clock pins. The wire repair after the tree puts repeaters on
+# the long nets, and flow/cts_balance.tcl pads the root.
+set core_mid_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set core_mid_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set north_pins {}
+set south_pins {}
+foreach iterm $sram_pins {
+  set box [[$iterm getInst] getBBox]
+  if {([$box yMin] + [$box yMax]) / 2 > $core_mid_y} {
+    lappend north_pins $iterm
+  } else {
+    lappend south_pins $iterm
+  }
+}
+if {[llength $north_pins] != 6 || [llength $south_pins] != 6} {
+  utl::error FLW 953 "Expected six SRAMs in each row, found [llength $north_pins] north and [llength $south_pins] south."
+}
+proc pins_center {pins} {
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+set sram_net [clock_branch $block clk_sram {} $core_mid_x $core_mid_y]
+foreach row {north south} {
+  set row_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set row_net [odb::dbNet_create $block clk_sram_$row]
+  $row_net setSigType CLOCK
+  foreach iterm [set ${row}_pins] {
+    $iterm disconnect
+    $iterm connect $row_net
+  }
+  set row_buffer [odb::dbInst_create $block $row_master clk_sram_${row}_buffer]
+  [$row_buffer findITerm A] connect $sram_net
+  [$row_buffer findITerm Y] connect $row_net
+  # Beside the row, on the side of the logic
+  lassign [pins_center [set ${row}_pins]] row_x row_y
+  set edges [lmap iterm [set ${row}_pins] {expr {$row eq "north" ? [[[$iterm getInst] getBBox] yMin] : [[[$iterm getInst] getBBox] yMax]}}]
+  set gap [expr {3 * [$row_master getHeight]}]
+  set row_y [expr {$row eq "north" ? [tcl::mathfunc::min {*}$edges] - $gap : [tcl::mathfunc::max {*}$edges] + $gap}]
+  $row_buffer setLocation $row_x $row_y
+  $row_buffer setPlacementStatus PLACED
+}
 set port_net [clock_branch $block clk_ports $port_pins $root_x $root_y]
 utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops on clk_free, [llength $port_pins] port registers on clk_ports, [llength $sram_pins] SRAMs on clk_sram."
 
@@ -166,7 +219,7 @@ foreach iterm $gate_pins {
 }
 
 # One tree under each branch and each gate
-set branch_nets [list clk_free clk_sram clk_ports [[[$block findBTerm ctrl_clk] getNet] getName]]
+set branch_nets [list clk_free clk_ports [[[$block findBTerm ctrl_clk] getNet] getName]]
 foreach iterm $gate_pins {
   lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
