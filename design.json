@@ -16,6 +16,7 @@
     "rtl/pmi_reducer_levels.sv",
     "rtl/pmi_reducer_maximum.sv",
     "rtl/pmi_reducer_report.sv",
+    "rtl/pmi_reducer_sum.sv",
     "rtl/pmi_regs.sv",
     "rtl/pmi_reset_sync.sv",
     "rtl/pmi_sinr.sv",

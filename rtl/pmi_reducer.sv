@@ -72,7 +72,6 @@ module pmi_reducer #(
     logic [3:0]   write_first;
     logic [383:0] write_scores;
     logic [511:0] write_old;
-    logic [543:0] write_sum;
     logic [511:0] write_data;
 
     logic [3:0]   sram_read;
@@ -209,18 +208,14 @@ module pmi_reducer #(
     // Only the SRAM that the word read is written, so its own copy is the one
     // that counts.
     // The first word of a subband in a report replaces the old sums.
-    always_comb begin
-        for (int macro = 0; macro < 4; macro++) begin
-            for (int field = 0; field < 8; field++) begin
-                if (write_first[macro]) begin
-                    write_sum[136*macro + 17*field +: 17] = {5'd0, write_scores[96*macro + 12*field +: 12]};
-                end else begin
-                    write_sum[136*macro + 17*field +: 17] = {1'b0, write_old[128*macro + 16*field +: 16]}
-                                                           + {5'd0, write_scores[96*macro + 12*field +: 12]};
-                end
-                write_data[128*macro + 16*field +: 16] = write_sum[136*macro + 17*field +: 16]
-                                                        | {16{write_sum[136*macro + 17*field + 16]}};
-            end
+    for (genvar macro = 0; macro < 4; macro++) begin : gen_macro_sum
+        for (genvar field = 0; field < 8; field++) begin : gen_field_sum
+            pmi_reducer_sum u_sum (
+                .first   (write_first[macro]),
+                .old_sum (write_old[128*macro + 16*field +: 16]),
+                .score   (write_scores[96*macro + 12*field +: 12]),
+                .new_sum (write_data[128*macro + 16*field +: 16])
+            );
         end
     end
 
