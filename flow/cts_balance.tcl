@@ -5,7 +5,7 @@
 # tree builder balances each branch alone. Here the mean clock arrival of each
 # branch is measured on the built tree, and buffers go in front of each early
 # branch root until the flop branches arrive together, the port registers
-# with them, and the SRAMs 55 to 75 ps before the flops at FF. Needs
+# with them, and the SRAMs 48 to 60 ps before the flops at FF. Needs
 # ::luffing_branches from flow/cts_pre.tcl, the SDC read with the built tree,
 # and estimated parasitics.
 
@@ -14,10 +14,12 @@ if {![info exists ::luffing_branches]} {
 }
 
 # Offset of the SRAMs at FF, inside this window (ps). The plan asks for at least
-# 45 ps; the window keeps 10 ps of margin and stops the SRAMs from coming so
-# early that the paths into their pins lose time.
-set sram_early_low 55.0
-set sram_early_high 75.0
+# 45 ps. The SRAMs' clock runs on longer wires than the flops' tree, so the
+# offset at SS is about twice that at FF: 72.5 ps at FF came with 150 ps at
+# SS in run cts-4, and the paths into the SRAMs' write pins opened 251 ps
+# short. The window keeps 3 ps of margin above the plan and little more.
+set sram_early_low 48.0
+set sram_early_high 60.0
 # Flop branches are balanced to within this of the latest one (ps, SS)
 set flop_tolerance 10.0
 set delay_master_name BUFx4_ASAP7_75t_L
