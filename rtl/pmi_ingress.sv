@@ -36,6 +36,8 @@ module pmi_ingress (
 );
 
     // Link capture
+    // ready_state is the ready flop that the logic reads (see Ready one cycle ahead)
+    logic         ready_state;
     logic         link_valid;
     logic         link_ready;
     logic [407:0] link_data;
@@ -157,7 +159,6 @@ module pmi_ingress (
     logic other_bank_free;
     logic may_close;
     logic ready_next;
-    logic ready_state;
 
     assign next_bank_open = !bank_full_next[fill_bank_next];
     assign other_bank_free = !bank_full_next[!fill_bank_next];
