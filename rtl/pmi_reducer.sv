@@ -69,7 +69,6 @@ module pmi_reducer #(
     logic         write_valid;
     logic [1:0]   write_macro;
     logic [7:0]   write_address;
-    logic [3:0]   write_first;
     logic [383:0] write_scores;
     logic [511:0] write_old;
     logic [511:0] write_data;
@@ -191,12 +190,15 @@ module pmi_reducer #(
         write_macro <= second_macro;
         write_address <= second_address;
         // Each SRAM's copy of the word is zero unless the word is for it, so
-        // that synthesis keeps the four copies apart
+        // that synthesis keeps the four copies apart. The first word of a
+        // subband in a report replaces the old sums, so the old sums are
+        // taken as zero as they are registered; the read data leaves time
+        // for that gate, and the adder after the register has no select
+        // with a fanout of 128 in front of it.
         for (int macro = 0; macro < 4; macro++) begin
-            write_first[macro] <= second_first && second_macro == 2'(macro);
             write_scores[96*macro +: 96] <= (second_macro == 2'(macro)) ? second_scores : 96'd0;
+            write_old[128*macro +: 128] <= second_first ? 128'd0 : sram_read_data[128*macro +: 128];
         end
-        write_old <= sram_read_data;
     end
 
     // New sums
@@ -207,11 +209,9 @@ module pmi_reducer #(
     // four SRAMs, which stand 270 um apart, missed setup at the write pins.
     // Only the SRAM that the word read is written, so its own copy is the one
     // that counts.
-    // The first word of a subband in a report replaces the old sums.
     for (genvar macro = 0; macro < 4; macro++) begin : gen_macro_sum
         for (genvar field = 0; field < 8; field++) begin : gen_field_sum
             pmi_reducer_sum u_sum (
-                .first   (write_first[macro]),
                 .old_sum (write_old[128*macro + 16*field +: 16]),
                 .score   (write_scores[96*macro + 12*field +: 12]),
                 .new_sum (write_data[128*macro + 16*field +: 16])

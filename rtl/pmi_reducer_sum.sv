@@ -1,16 +1,15 @@
-// One 16-bit field of a subband sum: the old sum plus a 12-bit score, or the
-// score alone for the first word of a subband, saturated at 16 bits.
+// One 16-bit field of a subband sum: the old sum plus a 12-bit score,
+// saturated at 16 bits. For the first word of a subband the old sum comes in
+// as zero.
 // The carries come from a Kogge-Stone prefix of generate and propagate bits,
 // four levels deep, since synthesis made the plain addition a ripple of 16
 // full-adder cells (about 650 ps at SS) in front of the sums SRAMs' write pins.
 module pmi_reducer_sum (
-    input  logic        first,
     input  logic [15:0] old_sum,
     input  logic [11:0] score,
     output logic [15:0] new_sum
 );
 
-    logic [15:0] base;
     logic [15:0] addend;
     logic [15:0] generate_0;
     logic [15:0] propagate_0;
@@ -24,10 +23,9 @@ module pmi_reducer_sum (
     logic [15:0] carry;
     logic        overflow;
 
-    assign base = first ? 16'd0 : old_sum;
     assign addend = {4'd0, score};
-    assign generate_0 = base & addend;
-    assign propagate_0 = base ^ addend;
+    assign generate_0 = old_sum & addend;
+    assign propagate_0 = old_sum ^ addend;
 
     // Level k joins each bit with the group 2^k bits below it
     always_comb begin
