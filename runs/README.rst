@@ -163,3 +163,58 @@ the diagnosis and the fix, is the file of the same name.
      - 0
      - 0 (router); sign-off DRC passed
      - Routes clean in 3 h 16 min; SRAM reads to the reducer sums and ce_data hold miss
+   * - place-7
+     - detailed placement
+     - 6
+     - 199,760
+     - 25,340 (synthesis)
+     - -2.3
+     - -5.9
+     -
+     -
+     -
+     - Setup repair after placement; ready port flop; chain ends; write pins of the sums SRAMs next
+   * - cts-3
+     - clock tree, stopped in repair
+     - 6
+     - 199,760
+     -
+     - -353.9 at the repair's start
+     -
+     -
+     -
+     -
+     - Branch means balanced; the tree builder's cloned roots left SRAMs and a port register without a tree
+   * - place-8
+     - detailed placement
+     - 6
+     - 202,643
+     - 25,748 (synthesis)
+     - -2.9
+     - -23.9
+     -
+     -
+     -
+     - An adder for each sums SRAM; placement target met; early sign-off passed
+   * - cts-4
+     - clock tree and repair
+     - 6
+     - 202,643
+     -
+     - -251.1 at the repair's start
+     -
+     -
+     -
+     -
+     - SRAMs on an own clock, 150 ps early at SS; ripple adders; repeaters unbalance the tree
+   * - place-9
+     - detailed placement
+     - 6
+     - 203,853
+     - 25,910 (synthesis)
+     - -0.9
+     - -1.3
+     -
+     -
+     -
+     - Prefix adders; the first word's select still in front of them

@@ -16,45 +16,55 @@ database of run route-3, as a placement density map, since the routed wires
 are too dense to draw at this scale. The global-routing congestion map of run
 place-3 (`doc/images/congestion.png`) comes from `flow/congestion.tcl`.
 
-**Status: routed, not signed off.** The RTL, its testbench, constraints and
-the whole flow to GDS run at six lanes. Run route-3 took the placement of
-place-6 through the clock tree, global routing (no overflow) and detailed
-routing (0 violations) to a GDS, and the sign-off command then ran on it
-group by group. The design is still about three times the planned size
-(199,364 cells after synthesis, run synth-3). Sign-off timing of the routed
-design misses setup by 29.3 ps at SS (SRAM reads into the reducer's sums)
-and hold by 14.5 ps at FF (the `ce_data` capture flops), the scan enable and
-`test_mode` nets break the transition limit in the shift mode, and the clock
-tree misses its transition, skew and SRAM offset targets. Open items stand in
-`signoff/pending` with their figures.
+**Status: placed and clock tree built at the current RTL, routed only at an
+older one, not signed off.** The RTL, its testbench, constraints and the
+whole flow to GDS run at six lanes. Run route-3 took the RTL of synth-3
+through detailed routing (0 violations) to a GDS, and the sign-off command
+ran on it group by group: setup missed by 29.3 ps at SS (SRAM reads into the
+reducer's sums), hold by 14.5 ps at FF (the `ce_data` capture flops), and the
+scan enable and `test_mode` nets broke the transition limit. The RTL has
+changed since, for those misses: a port copy of the ready flop with an
+asynchronous clear, a read register, adder and saturation for each sums
+SRAM, the adders as Kogge-Stone prefixes. The flow now leaves `scan_en` and
+`test_mode` free in its own constraints, repairs setup after placement, ends
+each scan chain near its pin, and builds the clock in balanced branches with
+the SRAMs on a clock of their own. Placed timing now meets the placement
+target (-2.9 ps at SS, run place-8), but the tree stage of these runs
+(cts-3, cts-4) still leaves setup misses at the SRAM write pins and large
+skew inside the ungated branch, and the current RTL has not been routed. The
+design is still about four times the planned size (203,853 cells after
+synthesis, run place-9). Open items stand in `signoff/pending` with their
+figures.
 
 ## Targets and results
 
 Figures of run route-3 come from the flow of commit 798f757 (RTL of synth-3)
 and from the sign-off command run on its final database in groups, with
-`--only`, with the configuration of commit 65bb1d0 (runs/route-3.rst).
+`--only`, with the configuration of commit 65bb1d0 (runs/route-3.rst). The
+RTL has changed since, so its routed figures are those of the older RTL.
+Placement figures come from runs place-7 to place-9 of this RTL's commits.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit a5346fe |
-| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 199,364 cells at synthesis, 231,627 standard cells routed (about four times the plan) | synth-3, route-3 |
-| Synthesized cells at most 1.5 x 100,000 | 199,364 (185,350 as the size check counts), missed | runs/synth-3.rst, signoff/pending |
-| Worst setup slack after placement no worse than -45 ps | -243.6 ps after placement (TNS -4.2 ns), missed: two scan chain ends to `scan_out`, the ready flop's loop, the reset synchronizer to `ce_ready` | runs/place-6.rst |
+| Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit 34a35d1 |
+| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 203,853 cells at synthesis of commit 1821d85 (about four times the plan); 231,627 standard cells routed at the RTL of synth-3 | place-9, route-3 |
+| Synthesized cells at most 1.5 x 100,000 | 203,853 at commit 1821d85 (199,364 in synth-3, 185,350 as the size check counted it), missed | runs/place-9.rst, runs/synth-3.rst, signoff/pending |
+| Worst setup slack after placement no worse than -45 ps | -2.9 ps after placement (TNS -23.9 ps), `ce_` inputs +36.3 ps, `ce_ready` +161.3 ps: met | runs/place-8.rst (RTL 6f09ac8) |
 | Setup and hold slack of the routed design, both modes, SS and FF | setup -29.3 ps at SS (53 endpoints, TNS -0.381 ns, SRAM reads into `write_sum`, an estimate), `ce_ready` -10.9 ps; hold -14.5 ps at FF (90 endpoints at the `ce_data` capture flops) | route-3, sign-off slack check |
-| Utilization 53%, aspect 1.5:1 | 53.12% after placement, 54.73% routed (missed by 0.23 points), aspect 1.499 | place-6, route-3, scripts/check_floorplan.py |
+| Utilization 53%, aspect 1.5:1 | 53.14% after placement, aspect 1.500 (place-8); 54.73% routed in route-3 (missed by 0.23 points) | place-8, route-3, scripts/check_floorplan.py |
 | Die and core outline of the routed design | die 238.842 x 356.940 um, core 236.682 x 354.780 um | route-3, scripts/check_cells.py |
 | Areas of the routed design | standard cells 30,892.5 um2 (231,627), taps 320.3 um2 (10,985), macros 14,747.0 um2 (12), fill 33,908.5 um2 | route-3, scripts/check_cells.py |
 | Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-3, scripts/check_floorplan.py |
 | Global routing without overflow | no overflow, 21.49% use | route-3 |
 | Detailed routing, DRC, LVS | 0 violations in the router after eight iterations (3 h 16 min at 8 threads), sign-off routing, DRC and LVS passed (DRC on 173 of 864 windows, LVS by tracing the metal to the cells' pins, SRAMs as black boxes) | route-3 |
-| Max transition 120 ps | 175 pins over at SS, worst 1.461 ns on the scan enable tree | route-3, sign-off electrical check |
-| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | 87.8 ps worst at SS, skew 168.4 ps at SS and 110.0 ps at FF, SRAMs 29.7 ps early at FF: missed | route-3, scripts/check_clock.py |
+| Max transition 120 ps | 175 pins over at SS in route-3, worst 1.461 ns on the scan enable tree; the flow's constraints now leave the test ports free so that repair buffers them, not yet measured on a routed design | route-3, sign-off electrical check |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | route-3: 87.8 ps worst at SS, skew 168.4 ps at SS and 110.0 ps at FF, SRAMs 29.7 ps early at FF: missed. cts-4 (estimated wires): branch means within 14.2 ps at SS, SRAMs 72.5 ps early at FF and 150 ps at SS; own check not run on it | route-3, runs/cts-3.rst, scripts/check_clock.py |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 12.42% SLVT; 2,833 hold buffers, 0.67% of the standard-cell area (the own check counts only those named hold*) | route-3, scripts/check_cells.py |
 | ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 120 + 102 = 222, within; FF hold at the SRAM inputs with 10 ps met (worst +13.2 ps); 36 SRAM input and 4 bus nets over 90 ps at SS, missed | route-3, scripts/check_eco_budget.py |
 | Power on the sustained workload, IR drop 2.5% | 179.87 mW on the sustained workload at TT (sign-off power figure; an estimate, since SRAM power is what their Liberty states); static drop 0.92% on VDD and 0.82% on VSS, fed at the M7 pins | route-3, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,431 to 3,432 flops and 81; 1,383 cycles after reset) | route-3, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
-| Coverage 90% of lines and branches | 100% | sign-off coverage check, commit fc9ffab |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 | sign-off mutant check, commit fc9ffab |
+| Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 at commit fc9ffab; 2 of 2 mutant items passed at commit 1821d85 | sign-off mutant check |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -71,8 +81,9 @@ flow through placement at six lanes (synthesis, floorplan with macros, pins,
 power grid, taps and the scan swap, global placement, scan stitching, repair
 and detailed placement). On the placed database it then runs
 `scripts/check_floorplan.py` and `signoff run --early`. CI calls it from
-`.ci/run`. It takes about an hour, well over the 20 minutes aimed at, because
-synthesis and placement handle about 222,000 cells.
+`.ci/run`. It takes about 45 minutes, over the 20 minutes aimed at, because
+synthesis and placement handle about 226,000 cells (run place-7: synthesis
+about 8 minutes, placement with its repair 23 minutes, at eight threads).
 
 `make signoff` rebuilds the whole flow to GDS, runs the full
 `signoff run` in both modes and then the project's own checks
