@@ -178,11 +178,21 @@ reached ``rpt_valid`` on the east edge and the register shadow set up to
 Clock tree
 ----------
 
-The clock gates hang on the clock pin's net, and the ungated flops and the
-SRAMs get a root buffer beside the pin and a tree of their own. The fetch gate
-takes eight delay buffers in front of its clock pin, because its tree is four
-buffers shallower than the lanes'. Run cts-1 gives the trials behind this.
-Clock wires are estimated on M5.
+The clock gates hang on the clock pin's net. Beside the pin, the ungated
+flops (``clk_free``) and the port registers (``clk_ports``: the flops behind
+the ``ce_`` and ``rpt_`` inputs and in front of every output, found through
+the timing graph) get a root buffer and a tree of their own, which the tree
+builder builds. The SRAMs get a clock that the tree builder does not touch: a
+root buffer in the middle of the core and one buffer beside each row of six.
+The fetch gate takes eight delay buffers in front of its clock pin. After the
+tree, ``flow/cts_post.tcl`` moves any sink of a root that the tree builder
+cloned to the nearest leaf net of its own branch, and
+``flow/cts_balance.tcl`` measures each branch's mean clock arrival and puts
+delay buffers in front of the early roots until the flop branches and the
+port registers arrive within 10 ps of the latest branch at SS and the SRAMs
+48 to 60 ps before the flops at FF. Repeaters go only on clock wires over
+100 um. Runs cts-1, cts-3 and cts-4 give the trials behind this. Clock wires
+are estimated on M5.
 
 Checks
 ------
