@@ -218,3 +218,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Prefix adders; the first word's select still in front of them
+   * - route-4
+     - placement, clock tree, global routing
+     - 6
+     - 202,768
+     - 31,516 (after the tree)
+     - +1.0 placed, -4.1 after the tree
+     - 0 placed, -5.8 after the tree
+     - -27.7 after the tree
+     - 0
+     -
+     - Setup closed to 4 ps after the tree; SRAMs 46.7 ps early at FF; skew 165 ps and clock transition open

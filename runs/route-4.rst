@@ -1,0 +1,92 @@
+route-4: place-10 and cts-5 of commit 301e912
+==============================================
+
+The RTL and flow of commit 301e912 (old sums zeroed at the read register,
+clock repeaters only over 100 um) from synthesis on, in build/flow, eight
+threads, with ``make cts`` and then ``make grt``. The RTL differs from the
+committed one only by the declaration that commit 34a35d1 moves; 34a35d1
+came before this run, so the stamps are those of the committed files.
+
+place-10
+--------
+
+Synthesis gave 202,768 cells, 25,782.7 um2 of standard cells; the reducer
+holds 26,392 (place-9: 203,853 and 27,502; the select in front of the
+adders is gone). After detailed placement, at SS with estimated wires and
+ideal clocks:
+
+.. code-block:: text
+
+   worst slack max 1.0
+   tns max 0.0
+   [INFO FLW-0930] Farthest link flop 245.5 um from its pin: ce_data[400] to u_ingress/link_subband[0]
+
+Worst setup slack at the SRAM pins in OpenSTA on 3_place.odb: sums write
+data 11.2 ps, address 192.9, write enable 259.8, enable 233.0; banks 189.3,
+287.4, 333.3 and 558.5 ps. The worst write-data path still holds a ripple of
+eleven MAJ cells: ABC maps the prefix adder of pmi_reducer_sum back into a
+carry chain, so the RTL's structure does not survive synthesis.
+
+cts-5
+-----
+
+The tree stage took 15 min 38 s (peak 4.4 GB). The balance:
+
+.. code-block:: text
+
+   [INFO FLW-0974] Moved 1 sinks of 1 cloned clock roots to their branches' leaf nets.
+   round 1 flops target SS 615.7 ps, mean FF 343.3 ps; SRAMs 28.3 ps early at FF
+   round 2 flops target SS 615.7 ps, mean FF 351.3 ps; SRAMs 40.9 ps early at FF
+   round 2 balanced   (flop branches 606.8 to 630.0 ps at SS)
+
+The repair after the tree, at SS and FF together (532 s):
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 410 endpoints with setup violations.
+       final | 106 | 156 | 65 | 0 | 9 | -0.0% |  -4.281 |    -4.3 |    -4.3 | 1 | u_ingress/first/D
+   [INFO RSZ-0046] Found 4519 endpoints with hold violations.
+       final |   1 | 6600 |  0 | +1.5% | -28.054 | -3417.725 | u_ingress/bank_write_data[395]/D
+   [INFO RSZ-0032] Inserted 6600 hold buffers.
+   worst slack max -4.1
+   worst slack min -27.7
+   tns max -5.8
+
+Against cts-4 (1,238 setup endpoints, -251 ps at the repair's start, still
+-94.6 ps after 4,260 iterations), setup is 4.1 ps short after the tree. Hold
+misses by 27.7 ps at the ``ce_data`` capture flops, as in route-3, since the
+input budgets count from the mean arrival and those flops still come early
+or late against it.
+
+The own checks on 4_cts.odb (wires estimated from placement, each corner
+alone), scripts/check_clock.py:
+
+.. code-block:: text
+
+   FAIL SS clock transition: worst 261.5 ps at clkbuf_leaf_17_clk_free/A, 631 of 33309 pins over 60 ps
+   PASS SS insertion delay: min 589.1, mean 633.3, max 755.9 ps at 28216 flops
+   FAIL SS skew: 166.7 ps; FAIL SS port register skew: 123.0 ps (492 port registers)
+   PASS SS SRAM offset: 84.6 ps before the flops (recorded)
+   FAIL FF clock transition: worst 274.6 ps, 321 pins over 60 ps
+   PASS FF insertion delay: min 349.0, mean 400.8, max 513.5 ps
+   FAIL FF skew: 164.6 ps; FAIL FF port register skew: 110.5 ps
+   PASS FF SRAM offset: 46.7 ps before the flops, limit at least 45 ps
+
+and scripts/check_cells.py: 234,978 standard cells, 31,515.5 um2, SLVT
+11.65%, hold buffers named hold* 2,497 cells (0.58%), taps 11,035, die
+240.300 x 359.640 um, core 238.140 x 357.480 um; it fails only on fill,
+which comes with routing.
+
+What this shows: the SRAM offset now meets 45 ps at FF. Skew is about the
+same as route-3's (166.7 against 168.4 ps at SS), so the repeaters inside
+the tree's levels were not its cause in cts-4; dropping them raised the worst
+clock transition to 261.5 ps at the input of a leaf buffer. The next tree run
+goes back to repeaters every 50 um (route-3: 87.8 ps routed), and the skew
+inside the branches, about 165 ps with branch means within 23 ps, is what is
+left to work on.
+
+Global routing
+--------------
+
+``make grt`` started on this database at 00:14; see the end of this record
+for what it reached.

@@ -29,11 +29,12 @@ SRAM, the adders as Kogge-Stone prefixes. The flow now leaves `scan_en` and
 `test_mode` free in its own constraints, repairs setup after placement, ends
 each scan chain near its pin, and builds the clock in balanced branches with
 the SRAMs on a clock of their own. Placed timing now meets the placement
-target (-2.9 ps at SS, run place-8), but the tree stage of these runs
-(cts-3, cts-4) still leaves setup misses at the SRAM write pins and large
-skew inside the ungated branch, and the current RTL has not been routed. The
-design is still about four times the planned size (203,853 cells after
-synthesis, run place-9). Open items stand in `signoff/pending` with their
+target (+1.0 ps at SS, run route-4), and after the tree setup misses by
+4.1 ps and hold by 27.7 ps at the `ce_data` capture flops, with the SRAMs
+46.7 ps early at FF; the tree's skew (about 165 ps) and clock transition
+still miss, and the current RTL has been taken only as far as global routing.
+The design is still about four times the planned size (202,768 cells after
+synthesis, run route-4). Open items stand in `signoff/pending` with their
 figures.
 
 ## Targets and results
@@ -42,14 +43,14 @@ Figures of run route-3 come from the flow of commit 798f757 (RTL of synth-3)
 and from the sign-off command run on its final database in groups, with
 `--only`, with the configuration of commit 65bb1d0 (runs/route-3.rst). The
 RTL has changed since, so its routed figures are those of the older RTL.
-Placement figures come from runs place-7 to place-9 of this RTL's commits.
+Placement and tree figures come from runs place-7 to place-9 and route-4 of this session's commits.
 
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit 34a35d1 |
-| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 203,853 cells at synthesis of commit 1821d85 (about four times the plan); 231,627 standard cells routed at the RTL of synth-3 | place-9, route-3 |
-| Synthesized cells at most 1.5 x 100,000 | 203,853 at commit 1821d85 (199,364 in synth-3, 185,350 as the size check counted it), missed | runs/place-9.rst, runs/synth-3.rst, signoff/pending |
-| Worst setup slack after placement no worse than -45 ps | -2.9 ps after placement (TNS -23.9 ps), `ce_` inputs +36.3 ps, `ce_ready` +161.3 ps: met | runs/place-8.rst (RTL 6f09ac8) |
+| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 202,768 cells at synthesis and 234,978 standard cells after the tree (commit 301e912, about four times the plan); 231,627 routed at the RTL of synth-3 | route-4 (place-10, cts-5), route-3 |
+| Synthesized cells at most 1.5 x 100,000 | 202,768 at commit 301e912 (199,364 in synth-3, 185,350 as the size check counted it), missed | runs/route-4.rst, runs/synth-3.rst, signoff/pending |
+| Worst setup slack after placement no worse than -45 ps | +1.0 ps after placement (TNS 0) at commit 301e912; -2.9 ps with `ce_` inputs +36.3 ps and `ce_ready` +161.3 ps at 6f09ac8: met | runs/route-4.rst (place-10), runs/place-8.rst |
 | Setup and hold slack of the routed design, both modes, SS and FF | setup -29.3 ps at SS (53 endpoints, TNS -0.381 ns, SRAM reads into `write_sum`, an estimate), `ce_ready` -10.9 ps; hold -14.5 ps at FF (90 endpoints at the `ce_data` capture flops) | route-3, sign-off slack check |
 | Utilization 53%, aspect 1.5:1 | 53.14% after placement, aspect 1.500 (place-8); 54.73% routed in route-3 (missed by 0.23 points) | place-8, route-3, scripts/check_floorplan.py |
 | Die and core outline of the routed design | die 238.842 x 356.940 um, core 236.682 x 354.780 um | route-3, scripts/check_cells.py |
@@ -58,8 +59,8 @@ Placement figures come from runs place-7 to place-9 of this RTL's commits.
 | Global routing without overflow | no overflow, 21.49% use | route-3 |
 | Detailed routing, DRC, LVS | 0 violations in the router after eight iterations (3 h 16 min at 8 threads), sign-off routing, DRC and LVS passed (DRC on 173 of 864 windows, LVS by tracing the metal to the cells' pins, SRAMs as black boxes) | route-3 |
 | Max transition 120 ps | 175 pins over at SS in route-3, worst 1.461 ns on the scan enable tree; the flow's constraints now leave the test ports free so that repair buffers them, not yet measured on a routed design | route-3, sign-off electrical check |
-| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | route-3: 87.8 ps worst at SS, skew 168.4 ps at SS and 110.0 ps at FF, SRAMs 29.7 ps early at FF: missed. cts-4 (estimated wires): branch means within 14.2 ps at SS, SRAMs 72.5 ps early at FF and 150 ps at SS; own check not run on it | route-3, runs/cts-3.rst, scripts/check_clock.py |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 12.42% SLVT; 2,833 hold buffers, 0.67% of the standard-cell area (the own check counts only those named hold*) | route-3, scripts/check_cells.py |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | cts-5 (estimated wires): SRAMs 46.7 ps early at FF, met; worst clock transition 261.5 ps at SS and 274.6 at FF, skew 166.7 and 164.6 ps, port registers 123.0 and 110.5 ps apart, missed. route-3 (routed): 87.8 ps, skew 168.4 and 110.0 ps, SRAMs 29.7 ps early | runs/route-4.rst, route-3, scripts/check_clock.py |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.65% SLVT, 2,497 hold buffers, 0.58% of the cell area after the tree (cts-5); 12.42% and 0.67% routed in route-3 (the own check counts only cells named hold*) | route-4, route-3, scripts/check_cells.py |
 | ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 120 + 102 = 222, within; FF hold at the SRAM inputs with 10 ps met (worst +13.2 ps); 36 SRAM input and 4 bus nets over 90 ps at SS, missed | route-3, scripts/check_eco_budget.py |
 | Power on the sustained workload, IR drop 2.5% | 179.87 mW on the sustained workload at TT (sign-off power figure; an estimate, since SRAM power is what their Liberty states); static drop 0.92% on VDD and 0.82% on VSS, fed at the M7 pins | route-3, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,431 to 3,432 flops and 81; 1,383 cycles after reset) | route-3, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
