@@ -219,7 +219,7 @@ the diagnosis and the fix, is the file of the same name.
      -
      - Prefix adders; the first word's select still in front of them
    * - route-4
-     - placement, clock tree, global routing
+     - global routing and repair
      - 6
      - 202,768
      - 31,516 (after the tree)
@@ -228,4 +228,4 @@ the diagnosis and the fix, is the file of the same name.
      - -27.7 after the tree
      - 0
      -
-     - Setup closed to 4 ps after the tree; SRAMs 46.7 ps early at FF; skew 165 ps and clock transition open
+     - Setup met after global routing (+0.03 ps), hold -25.4 ps at the ce_data flops; SRAMs 46.7 ps early at FF; skew 165 ps and clock transition open

@@ -88,5 +88,27 @@ left to work on.
 Global routing
 --------------
 
-``make grt`` started on this database at 00:14; see the end of this record
-for what it reached.
+``make grt`` on this database took 31 min 8 s (peak 6.7 GB):
+
+.. code-block:: text
+
+   Total         10985375       2403666           21.88%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1756287 um
+   [INFO RSZ-0038] Inserted 203 buffers in 115 nets.
+   [INFO RSZ-0094] Found 484 endpoints with setup violations.
+          0* | ... | -50.947 | -2677.0 | -5715.2 | 484 | gen_lane[1].u_lane/u_sinr/lower_2[2][15]
+       final | ... |   0.030 |     0.0 |     0.0 |   0 | u_ingress/bank_write_data[18]
+   [INFO RSZ-0046] Found 882 endpoints with hold violations.
+       final | 0 | 515 | 0 | +0.1% | -25.351 | -2733.064 | u_ingress/bank_write_data[387]/D
+   [INFO RSZ-0032] Inserted 515 hold buffers.
+
+Global routing has no overflow at 21.88% use, and setup is met on its
+parasitics after 1,020 s of repair (route-3: -70.5 ps after 6,377 s). Hold
+still misses by 25.4 ps at FF at the ``ce_data`` capture flops, which the
+repair cannot buffer without breaking their 289 ps setup budget: the
+``ce_data`` inputs count from the mean clock arrival with a minimum input
+delay of 0, and the capture flops are clocked up to 110 ps apart at FF
+(port register skew above). Detailed routing of this database (about three
+hours at eight threads in route-3) did not fit before landing; since the
+clock repeaters were changed after this run, ``make grt`` rebuilds the tree
+first.

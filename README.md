@@ -31,8 +31,10 @@ each scan chain near its pin, and builds the clock in balanced branches with
 the SRAMs on a clock of their own. Placed timing now meets the placement
 target (+1.0 ps at SS, run route-4), and after the tree setup misses by
 4.1 ps and hold by 27.7 ps at the `ce_data` capture flops, with the SRAMs
-46.7 ps early at FF; the tree's skew (about 165 ps) and clock transition
-still miss, and the current RTL has been taken only as far as global routing.
+46.7 ps early at FF. Global routing has no overflow (21.88%), and after its
+repair setup is met (+0.03 ps) while hold still misses by 25.4 ps at those
+flops. The tree's skew (about 165 ps) and clock transition still miss, and
+the current RTL has been taken only as far as global routing.
 The design is still about four times the planned size (202,768 cells after
 synthesis, run route-4). Open items stand in `signoff/pending` with their
 figures.
@@ -56,7 +58,7 @@ Placement and tree figures come from runs place-7 to place-9 and route-4 of this
 | Die and core outline of the routed design | die 238.842 x 356.940 um, core 236.682 x 354.780 um | route-3, scripts/check_cells.py |
 | Areas of the routed design | standard cells 30,892.5 um2 (231,627), taps 320.3 um2 (10,985), macros 14,747.0 um2 (12), fill 33,908.5 um2 | route-3, scripts/check_cells.py |
 | Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-3, scripts/check_floorplan.py |
-| Global routing without overflow | no overflow, 21.49% use | route-3 |
+| Global routing without overflow | no overflow, 21.88% use; after its repair setup +0.03 ps, hold -25.4 ps at FF (estimate on global-route parasitics) | route-4 (commit 301e912); route-3: 21.49% |
 | Detailed routing, DRC, LVS | 0 violations in the router after eight iterations (3 h 16 min at 8 threads), sign-off routing, DRC and LVS passed (DRC on 173 of 864 windows, LVS by tracing the metal to the cells' pins, SRAMs as black boxes) | route-3 |
 | Max transition 120 ps | 175 pins over at SS in route-3, worst 1.461 ns on the scan enable tree; the flow's constraints now leave the test ports free so that repair buffers them, not yet measured on a routed design | route-3, sign-off electrical check |
 | Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | cts-5 (estimated wires): SRAMs 46.7 ps early at FF, met; worst clock transition 261.5 ps at SS and 274.6 at FF, skew 166.7 and 164.6 ps, port registers 123.0 and 110.5 ps apart, missed. route-3 (routed): 87.8 ps, skew 168.4 and 110.0 ps, SRAMs 29.7 ps early | runs/route-4.rst, route-3, scripts/check_clock.py |
