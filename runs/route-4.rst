@@ -112,3 +112,20 @@ delay of 0, and the capture flops are clocked up to 110 ps apart at FF
 hours at eight threads in route-3) did not fit before landing; since the
 clock repeaters were changed after this run, ``make grt`` rebuilds the tree
 first.
+
+The ECO-budget check (scripts/check_eco_budget.py) on 5_1_grt.odb, wires
+estimated from placement, each corner alone:
+
+.. code-block:: text
+
+   PASS SS transition: 54 of 236127 nets have a sink over 90 ps
+   FAIL SS SRAM and bus transition: 12 nets to SRAM inputs and 0 broadcast bus nets over 90 ps
+   PASS FF hold: 3052 of 59587 endpoints with negative slack, worst -61.9 ps at u_store/write_data[128]/SI
+   PASS FF SRAM hold: 0 of 1448 timed SRAM inputs with negative slack, worst 7.2 ps
+   FAIL ECO budget: 54 nets over 90 ps and 3052 hold endpoints at 10 ps make 3106, budget 1500
+
+Most of the hold endpoints are scan inputs between neighbours of a chain
+whose clocks differ by up to the tree's 165 ps of skew; the flow's own
+repair, at both corners in one session with its 10 ps margin, reported only
+the ``ce_data`` flops. The tree's skew is the item to close before this
+database is worth routing in detail.

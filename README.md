@@ -63,7 +63,7 @@ Placement and tree figures come from runs place-7 to place-9 and route-4 of this
 | Max transition 120 ps | 175 pins over at SS in route-3, worst 1.461 ns on the scan enable tree; the flow's constraints now leave the test ports free so that repair buffers them, not yet measured on a routed design | route-3, sign-off electrical check |
 | Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | cts-5 (estimated wires): SRAMs 46.7 ps early at FF, met; worst clock transition 261.5 ps at SS and 274.6 at FF, skew 166.7 and 164.6 ps, port registers 123.0 and 110.5 ps apart, missed. route-3 (routed): 87.8 ps, skew 168.4 and 110.0 ps, SRAMs 29.7 ps early | runs/route-4.rst, route-3, scripts/check_clock.py |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.65% SLVT, 2,497 hold buffers, 0.58% of the cell area after the tree (cts-5); 12.42% and 0.67% routed in route-3 (the own check counts only cells named hold*) | route-4, route-3, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 120 + 102 = 222, within; FF hold at the SRAM inputs with 10 ps met (worst +13.2 ps); 36 SRAM input and 4 bus nets over 90 ps at SS, missed | route-3, scripts/check_eco_budget.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | route-4 after global routing (estimated wires): 54 + 3,052 = 3,106, missed (scan inputs across the tree's skew); SRAM inputs' hold at FF with 10 ps met (+7.2 ps); 12 SRAM input nets over 90 ps. route-3 routed: 120 + 102 = 222 | route-4, route-3, scripts/check_eco_budget.py |
 | Power on the sustained workload, IR drop 2.5% | 179.87 mW on the sustained workload at TT (sign-off power figure; an estimate, since SRAM power is what their Liberty states); static drop 0.92% on VDD and 0.82% on VSS, fed at the M7 pins | route-3, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,431 to 3,432 flops and 81; 1,383 cycles after reset) | route-3, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
 | Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
