@@ -95,12 +95,13 @@ utl::info FLW 974 "Moved $moved_sinks sinks of $removed_clones cloned clock root
 estimate_parasitics -placement
 
 # The tree's last level drove up to ten leaf buffers over 120 um of wire, at
-# 180 ps of transition in run cts-1, and repeaters every 50 um brought every
-# clock pin under 85 ps there (routed: 87.8 ps in route-3). Repeaters every
-# 35 um gave no better skew (cts-4), and only over 100 um left 261.5 ps at a
-# leaf buffer's input with the same skew of about 165 ps (cts-5, route-4), so
-# they stand every 50 um again.
-repair_clock_nets -max_wire_length 50
+# 180 ps of transition in run cts-1. Repeaters every 50 um brought every clock
+# pin under 85 ps there, but repeaters inside the tree's levels unbalance it:
+# with them every 35 um, flops of one branch came up to 230 ps apart (cts-4),
+# and a chain of ten repeaters stood on the clock pin's own net. Only wires
+# over 100 um, such as the SRAMs' rows and the nets to the clock gates, get
+# them now; the tree builder's own wire repair stays.
+repair_clock_nets -max_wire_length 100
 
 # The port budgets count from the registers' mean clock arrival, so the SDC is
 # read again now that the tree exists.

@@ -80,10 +80,20 @@ which comes with routing.
 What this shows: the SRAM offset now meets 45 ps at FF. Skew is about the
 same as route-3's (166.7 against 168.4 ps at SS), so the repeaters inside
 the tree's levels were not its cause in cts-4; dropping them raised the worst
-clock transition to 261.5 ps at the input of a leaf buffer. The next tree run
-goes back to repeaters every 50 um (route-3: 87.8 ps routed), and the skew
-inside the branches, about 165 ps with branch means within 23 ps, is what is
-left to work on.
+clock transition to 261.5 ps at the input of a leaf buffer. The skew inside
+the branches, about 165 ps with branch means within 23 ps, is what is left
+to work on.
+
+cts-6, a trial of repeaters every 50 um on the same placement (commit
+bb8a0dd), balanced in two rounds (SRAMs 48.2 ps early at FF by the balance's
+measure), but the repair after the tree opened at -148.7 ps on
+``u_store/u_bank_a_noise/u_macro/wd_in[6]`` with 684 endpoints, against
+-44.6 ps and 410 in cts-5, and stood at -50.3 ps after 1,555 iterations,
+when it was stopped for landing. Its clock transition was not measured. The
+flow went back to cts-5's setting (commit after bb8a0dd), and the tree and
+global-routed databases of cts-5 and this run's global routing were put back
+in build/flow with their stamp, so ``make route`` starts from them.
+
 
 Global routing
 --------------
@@ -109,9 +119,7 @@ repair cannot buffer without breaking their 289 ps setup budget: the
 ``ce_data`` inputs count from the mean clock arrival with a minimum input
 delay of 0, and the capture flops are clocked up to 110 ps apart at FF
 (port register skew above). Detailed routing of this database (about three
-hours at eight threads in route-3) did not fit before landing; since the
-clock repeaters were changed after this run, ``make grt`` rebuilds the tree
-first.
+hours at eight threads in route-3) did not fit before landing.
 
 The ECO-budget check (scripts/check_eco_budget.py) on 5_1_grt.odb, wires
 estimated from placement, each corner alone:
