@@ -229,3 +229,14 @@ the diagnosis and the fix, is the file of the same name.
      - 0
      -
      - Setup met after global routing (+0.03 ps), hold -25.4 ps at the ce_data flops; SRAMs 46.7 ps early at FF; skew 165 ps and clock transition open
+   * - cts-6
+     - clock tree, stopped in repair
+     - 6
+     - 202,768
+     -
+     - -148.7 at the repair's start, -50.3 when stopped
+     -
+     -
+     -
+     -
+     - Clock repeaters every 50 um cost setup at the bank SRAMs' write pins; setting of route-4 kept

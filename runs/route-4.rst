@@ -90,7 +90,7 @@ measure), but the repair after the tree opened at -148.7 ps on
 ``u_store/u_bank_a_noise/u_macro/wd_in[6]`` with 684 endpoints, against
 -44.6 ps and 410 in cts-5, and stood at -50.3 ps after 1,555 iterations,
 when it was stopped for landing. Its clock transition was not measured. The
-flow went back to cts-5's setting (commit after bb8a0dd), and the tree and
+flow went back to cts-5's setting (commit f93b871), and the tree and
 global-routed databases of cts-5 and this run's global routing were put back
 in build/flow with their stamp, so ``make route`` starts from them.
 
