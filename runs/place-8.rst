@@ -27,7 +27,7 @@ and after the detailed placement that legalizes it (3_place_timing.rpt):
    u_ingress/ce_ready_port -> ce_ready                                   +161.3 ps
    u_rst_sync/stage_2 -> u_ingress/ce_ready_port (recovery)              +303.3 ps
 
-Placed timing is within the issue's 45 ps of the period: -2.9 ps worst,
+Placed timing is within the specification's 45 ps of the period: -2.9 ps worst,
 with the ``ce_`` input paths (+36.3 ps) and ``ce_ready`` (+161.3 ps) inside
 their budgets. The floorplan check passed every item (utilization 53.14%,
 core 238.140 x 357.210 um, aspect 1.500, clk chains of 3,526 to 3,527

@@ -45,7 +45,7 @@ Figures of run route-3 come from the flow of commit 798f757 (RTL of synth-3)
 and from the sign-off command run on its final database in groups, with
 `--only`, with the configuration of commit 65bb1d0 (runs/route-3.rst). The
 RTL has changed since, so its routed figures are those of the older RTL.
-Placement and tree figures come from runs place-7 to place-9 and route-4 of this session's commits.
+Placement and tree figures come from runs place-7 to place-9 and route-4, each naming its commit.
 
 | Target (specification) | Result | Run |
 |---|---|---|
