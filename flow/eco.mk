@@ -4,7 +4,7 @@
 
 ECO_MAX_INSTANCES ?= 1500
 ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES),\
-             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl repair_targets.tcl))
+             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_targets.tcl))
 
 .PHONY: eco
 

@@ -15,7 +15,7 @@ set budget $::env(ECO_MAX_INSTANCES)
 if { [env_var_exists_and_non_empty ECO_TARGETS_TCL] } {
   set targets $::env(ECO_TARGETS_TCL)
 } else {
-  set targets $::env(LUFFING_FLOW_DIR)/repair_targets.tcl
+  set targets $::env(LUFFING_FLOW_DIR)/eco_targets.tcl
 }
 log_cmd source $targets
 
@@ -167,6 +167,8 @@ repair_timing_helper -setup
 set touched [touched_count [instance_changes $instances_before [instance_states]]]
 set hold_share [expr { 100.0 * max($budget - $touched - 10, 0) / [llength [$block getInsts]] }]
 set hold_args [list -hold -max_buffer_percent [expr { min($hold_share, 100.0) }]]
+# The ECO's hold uncertainty is in the targets, so no margin comes on top
+set ::env(HOLD_SLACK_MARGIN) 0
 if { [catch { repair_timing_helper {*}$hold_args } message] && $message != "RSZ-0060" } {
   error $message
 }

@@ -1,0 +1,17 @@
+# Limits of the ECO that follows sign-off (specification, section ECO margins)
+#
+# The base flow repairs to tighter figures (flow/repair_targets.tcl: 85 ps
+# everywhere, and HOLD_SLACK_MARGIN on top of the SDC's 6 ps), so that the ECO
+# finds little to do. The ECO itself repairs only to its own limits: on the
+# routed design of run route-4 the base's figures asked for 1,624 instances,
+# over the budget of 1,500 (runs/route-4.rst).
+
+# Data transition: 90 ps after sign-off, in place of 120
+set_max_transition 90 [current_design]
+
+# Hold uncertainty: 10 ps in place of the SDC's 6. It is set on every clock
+# and corner, since sign-off also misses hold at SS; flow/eco.tcl repairs with
+# no hold margin on top of it.
+foreach clock [all_clocks] {
+  set_clock_uncertainty -hold 10 $clock
+}
