@@ -15,3 +15,13 @@ set_max_transition 90 [current_design]
 foreach clock [all_clocks] {
   set_clock_uncertainty -hold 10 $clock
 }
+
+# The base's own uncertainty on the SRAM clock pins goes, so that they take
+# the clocks' again. A pin's own uncertainty replaces the clock's in OpenSTA,
+# for setup too, and the base flow of run route-4 set only hold there, which
+# left the SRAM input paths without setup uncertainty.
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+if {[llength $sram_cells] != 12} {
+  utl::error FLW 942 "Expected 12 SRAMs, found [llength $sram_cells]"
+}
+unset_clock_uncertainty -setup -hold [get_pins -of_objects $sram_cells -filter "name == clk"]
