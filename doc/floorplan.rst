@@ -220,15 +220,23 @@ routed base back from ORFS's ``5_3_fillcell.odb`` and ``5_1_grt.sdc``, so a
 second run never starts from its own result. ``flow/eco.tcl`` is the stage
 and ``flow/eco.mk`` its make target ``eco``. The finishing stage reads its
 result only when the flow runs with ``FLOW_ECO=1``, since the stage fails
-above its instance budget and has not yet run on the block.
+above its instance budget.
 
-The targets are those of ``flow/repair_targets.tcl``, or of the file named
-by ``ECO_TARGETS_TCL``. The stage runs in this order:
+The targets are the ECO's own limits (``flow/eco_targets.tcl``), or those of
+the file named by ``ECO_TARGETS_TCL``: a data transition of 90 ps, and 10 ps
+of hold uncertainty on every clock in place of the SDC's 6 ps, with no hold
+margin on top. The base flow repairs to tighter figures
+(``flow/repair_targets.tcl``: 85 ps, and the flow's hold margin), so that
+the ECO finds little to do; with those figures the stage asked for 1,624
+instances on the routed design of run route-4, and with its own (as of
+commit 1aa1f7a) 521. The ECO's targets also remove the base's uncertainty
+on the SRAM clock pins, so that the clocks' setup and hold uncertainty
+apply there. The stage runs in this order:
 
 #. Parasitics are extracted with the platform's OpenRCX rules and read as
    SPEF at both corners, and the violations are reported.
 #. Fillers are removed, then ``repair_design``, setup repair and hold repair
-   run with the flow's margins. Instances added, resized or removed count
+   run. Instances added, resized or removed count
    against ``ECO_MAX_INSTANCES`` (1,500 by default, the budget of the
    specification's section ECO margins), and the stage fails above it before
    any routing.

@@ -497,3 +497,14 @@ the broadcast bus and the SRAM pins to about 85 ps and every other net to
 90 ps, and repairs fast-corner hold at the SRAM inputs with 10 ps of
 uncertainty. Before the base is signed off, the nets over 90 ps and the hold
 misses at 10 ps on the routed base are counted against the 1,500.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 301e912. Its last changes came from the misses
+of the routed older RTL (run route-3): a read register, adder and saturation
+for each sums SRAM, and a port flop for ``ce_ready``. The misses that remain
+are in the layout (the clock tree's skew, hold at the ``ce_data`` capture
+flops) or are listed against the specification (the cell count, open item
+``luffing_pmi:size``). From here on an RTL change needs a reason from a
+report, a review or a failing test, and its commit message gives it.

@@ -137,3 +137,155 @@ whose clocks differ by up to the tree's 165 ps of skew; the flow's own
 repair, at both corners in one session with its 10 ps margin, reported only
 the ``ce_data`` flops. The tree's skew is the item to close before this
 database is worth routing in detail.
+
+Detailed routing and final
+--------------------------
+
+``make route`` started from the global-routed database above (stamps of
+commit 301e912's files), eight threads, with the 40 GB swap file on. The
+tree's skew was still open, but detailed routing was run so that every
+sign-off check gets a figure on the current RTL.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55481.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 5501.
+   [INFO DRT-0199]   Number of violations = 3508.
+   [INFO DRT-0199]   Number of violations = 111.
+   [INFO DRT-0199]   Number of violations = 0.        (iteration 4)
+   Total wire length = 1393055 um.
+   Elapsed time: 1:32:32[h:]min:sec. ... Peak memory: 48851532KB.
+   [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing took 1 h 33 min (route-3: 3 h 16 min and eight
+iterations) and peaked at 48.9 GB with up to 16 GB in swap. ``make final``
+(fill, the final report with its extraction, the GDS merge) took 11 minutes.
+
+Sign-off of the routed design
+-----------------------------
+
+The sign-off command ran on the final database in groups side by side, each
+with its own ``--out`` (``-D work=build/flow --only timing``, ``layout``,
+``decks``, ``logic``, ``gatesim``), with the configuration of commit
+bab5e8e.
+
+.. code-block:: text
+
+   OPEN  slack        38 of 45 items passed
+         fail setup/func/SS: -0.031858 ns, u_reducer/write_scores[264]$_SDFF_PN0_/QN to
+              u_reducer/u_sums_2/u_macro/wd_in[104]; 290 of 58041 endpoints miss, by 2.027 ns in all
+         fail hold/func/SS: -0.009985 ns, u_store/multiply_group[4]$_SDFF_PN0_/QN to
+              u_store/matrix[273]$_DFFE_PP_/SI; 7 of 58039 endpoints miss, by 0.02759 ns in all
+         fail hold/func/TT: -0.004068 ns, the same path; 5 endpoints
+         fail hold/func/FF: -0.006986 ns, ce_data[385] to u_ingress/bank_write_data[385]$_DFF_P_/D;
+              97 of 58039 endpoints miss, by 0.3063 ns in all
+         (the shift mode: the same four)
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 47 pins over; worst u_reducer/place105007/A 0.2292 ns (at most 0.12)
+         (TT 25 pins, FF 13, and the same in the shift mode)
+   PASS  parasitics   3 of 3    PASS  corners  11 of 11
+   PASS  placement    4 of 4    PASS  macros   11 of 11    PASS  grid  7 of 7
+   PASS  routing      5 of 5 (3,188 s)    N/A  antenna (the kit has no antenna rules)
+   PASS  power        4 of 4: 181.6 mW on the sustained workload at TT
+   PASS  ir           2 of 2: VDD 0.933%, VSS 0.842% (at most 2.5), fed at the M7 pins
+   PASS  drc          3 of 3 (180 of 900 windows; 0 violations)
+   PASS  lvs          7 of 7 (metal traced to the cells' pins)
+   OPEN  size         1 of 2: 188,668 cells, buffers and ties aside (at most 150,000)
+   PASS  structure 7 of 7    PASS  equiv 6 of 6    PASS  crossings 5 of 5
+   OPEN  rtl          5 of 6: 5,260 of 28,049 registers' next states differ from the RTL
+   PASS  gatesim      22 of 22
+
+Power and IR drop rest on the SRAMs' Liberty and stated macro power, and
+every path through an SRAM on its typical view, so those figures are
+estimates.
+
+The scan enable and ``test_mode`` trees, which broke the transition limit
+in route-3 at up to 1.461 ns, are now buffered: the flow's own SDC leaves
+both ports free. 47 other pins stay over 120 ps at SS, the worst at the
+input of a placement buffer in the reducer.
+
+Setup misses into the sums SRAMs' write data. The flow timed this path
+at -4.9 ps on sign-off's own parasitics, and sign-off at -31.9 ps: the
+difference is the 27 ps of setup uncertainty, which the flow never applied
+at the SRAM clock pins. flow/repair_targets.tcl gave those pins their own
+hold uncertainty (10 ps, for the ECO), and a pin's own uncertainty replaces
+the clock's in OpenSTA for setup too, with 0. Commit 93a4945 repeats the
+clock's setup uncertainty on the pins; it takes effect from the floorplan
+on and has not been rerun. The path itself still holds a ripple of eleven
+MAJ cells (ABC's mapping of the prefix adder), and the SRAM's clock comes
+176 ps before that flop's at SS.
+
+Hold misses at FF at the ``ce_data`` capture flops, whose input delay counts
+from the mean arrival at the port registers, and at SS on scan paths
+between the free clock's branch and the channel store's gated one.
+
+The rtl check failed as in route-3, with the same counts on the
+global-routed database (645 s) and on the final one (968 s). Its notes
+name 572 RTL registers and 402 netlist registers with no partner. A Yosys
+run of pmi_lane alone through ``synth -run :fine`` (the first half of the
+flow's synthesis) recodes ``job_kind`` as a state machine and sets bits 6
+and 7 of the rotator's ``total_1`` constant; the lanes without the 45-degree
+rotation also hold ``job_queue[k][1]`` at a constant. Such registers lose
+their partners, and the registers that they feed then differ from free
+start states, down to the reducer's held words. This is a diagnosis by
+reading, not yet tested by a changed synthesis; the other partnerless
+registers (``tag_read_pointer``, ``result_slot``, ``form_phases`` and more,
+whose names do stand in the netlist) are not explained.
+
+Own checks on the final database (``make own-checks``, with the final
+report's extracted parasitics; 6_final.spef):
+
+.. code-block:: text
+
+   PASS standard cells: 235737 cells, 31582.6 um2, LVT 68241, RVT 139852, SLVT 27644
+   PASS SLVT share: 27644 of 235737 standard cells, 11.73%, limit 35%
+   PASS hold buffers: 2511 cells, 183.1 um2, 0.58% of the standard-cell area, limit 8%
+   PASS taps: 11035 cells, 321.8 um2
+   PASS fill: 315012 filler and decap cells, 34535.5 um2
+   PASS macros: 12 macros, 14747.0 um2, expected 12
+   PASS outline: die 240.300 x 359.640 um, core (1.080, 1.080) to (239.220, 358.560), 238.140 x 357.480 um
+   FAIL SS clock transition: worst 133.7 ps at clkbuf_leaf_17_clk_free/A, 401 of 33309 pins over 60 ps
+   PASS SS insertion delay: min 509.1, mean 537.9, max 612.5 ps at 28216 flops
+   FAIL SS skew: 103.4 ps over 28216 flops, limit 50 ps
+   FAIL SS port register skew: 76.6 ps over 492 port registers (mean 563.6 ps), limit 50 ps
+   PASS SS SRAM offset: SRAMs arrive 87.1 ps before the flops (recorded, the limit applies at FF)
+   FAIL FF clock transition: worst 131.1 ps at clkbuf_leaf_17_clk_free/A, 59 of 33309 pins over 60 ps
+   PASS FF insertion delay: min 300.3, mean 325.0, max 384.2 ps
+   FAIL FF skew: 83.9 ps over 28216 flops, limit 50 ps
+   FAIL FF port register skew: 52.8 ps over 492 port registers (mean 344.8 ps), limit 50 ps
+   PASS FF SRAM offset: SRAMs arrive 45.8 ps before the flops, limit at least 45 ps
+   PASS SS transition: 161 of 236127 nets have a sink over 90 ps
+   FAIL SS SRAM and bus transition: 102 nets to SRAM inputs and 2 broadcast bus nets over 90 ps
+   PASS FF hold: 72 of 59587 endpoints with negative slack, worst -5.8 ps at u_store/matrix[373]$_DFFE_PP_/SI
+   PASS FF SRAM hold: 0 of 1448 timed SRAM inputs with negative slack, worst 22.4 ps
+   PASS ECO budget: 161 nets over 90 ps and 72 hold endpoints at 10 ps make 233, budget 1500
+   PASS reset X: 0 X, Z or non-low outputs in 15512 checks over 1383 clk cycles
+   FAIL utilization: 54.80% of the core (cells, taps and macros), target 53% +/- 1.5
+   PASS aspect: core 238.140 x 357.480 um, height to width 1.501
+   PASS scan chains 1 to 8: 3,526 or 3,527 flops on clk, 81 on ctrl_clk; 28294 of 28294 scan flops on a chain
+   scan shift: PASS, chain lengths 3527, 3527, 3526, 3527, 3527, 3526, 3527, 3526, 81
+
+On the extracted wires the tree's skew is 103.4 ps at SS and 83.9 at FF,
+against 166.7 and 164.6 on the estimated wires of cts-5: the estimate
+overstated it. The ECO budget, 3,106 on the global-routed database, is 233
+on the routed one, most of the scan-input hold misses being gone. The
+SRAM inputs' transitions still miss the base's own 85 ps aim on 102 nets.
+
+The timing group's other checks finished after 4,611 s:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          23 of 23 items passed
+   OPEN  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.065795 ns (at most 0.04521), u_ingress/bank_write_data[385]$_DFF_P_/CLK
+              at 0.6037, mean 0.5379; 135 of 499 port registers over
+         fail port_skew/func/TT/clk: 0.054937 ns; 101 of 499 over
+         fail port_skew/func/FF/clk: 0.048419 ns; 43 of 499 over
+
+This is the first routed design on which the sign-off clocks check has
+finished. The clock-pin slew at TT and the tree items pass; the port
+registers, on their own branch (``clk_ports``), spread too far about their
+mean, as the own check found (76.6 ps at SS on its count of 492 port
+registers).
