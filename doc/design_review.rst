@@ -90,17 +90,17 @@ directed test on the design before it was changed.
      - high
      - Supply pins on M6 under the block's own M7 signals can be fed by a parent only at the strap ends. A 0.288 um M6 strap of 219 ohm carrying the SRAMs' share drops 31 mV (4.4%), while sign-off, fed at every pin, reads under 1%.
      - M7 top straps are the supply pins, kept clear of signals, and the drop is measured fed there.
-     - Power grid and IR-drop sign-off on the routed design, fed at the M7 pins. Run route-3: static drop 0.92% on VDD and 0.82% on VSS against 2.5%, on the sustained workload's power (an estimate, since the SRAMs' power is what their Liberty states).
+     - Power grid and IR-drop sign-off on the routed design, fed at the M7 pins. Run route-4: static drop 0.93% on VDD and 0.84% on VSS against 2.5%, on the sustained workload's power of 181.6 mW (an estimate, since the SRAMs' power is what their Liberty states); run route-3: 0.92% and 0.82%.
    * - R15
      - high
      - An SRAM clock offset of 40 to 60 ps built at SS is 22 to 34 ps at FF, leaving hold slack of -10 to +2 ps at 6 ps uncertainty and -14 to -2 ps at the ECO's 10 ps on all 1,464 SRAM inputs.
      - The SRAM branch arrives at least 45 ps before the flops' mean at FF.
-     - FF hold on the SRAM inputs after clock tree synthesis at 10 ps uncertainty (flow/repair_targets.tcl), and scripts/check_eco_budget.py on the database. On the routed design of run route-3 with its parasitics, no SRAM input misses hold at FF with 10 ps (worst +13.2 ps, 1,448 timed inputs), although the SRAMs arrive only 29.7 ps before the flops at FF (scripts/check_clock.py), so the 45 ps target is still missed.
+     - FF hold on the SRAM inputs after clock tree synthesis at 10 ps uncertainty (flow/repair_targets.tcl), and scripts/check_eco_budget.py on the database. On the routed design of run route-3 with its parasitics, no SRAM input misses hold at FF with 10 ps (worst +13.2 ps, 1,448 timed inputs), although the SRAMs arrive only 29.7 ps before the flops at FF (scripts/check_clock.py). On the routed design of run route-4 the SRAMs arrive 45.8 ps early at FF (met; 87.1 ps at SS), and no SRAM input misses hold at FF with 10 ps (worst +22.4 ps). The early SRAM clock costs setup into the SRAMs at SS, where the sums' write data misses by 31.9 ps.
    * - R16
      - high
      - Repairing transitions only to 100 ps leaves each of the 768 bus branches just under 100 ps, so the 90 ps ECO must touch at least 768 instances, half its budget.
      - The base repairs the broadcast bus and SRAM pins to about 85 ps and other nets to 90 ps, and hold at SRAM inputs with 10 ps. Expected ECO changes are counted before base sign-off.
-     - Count of nets over 90 ps and of hold misses at 10 ps on the routed base, against 1,500 (scripts/check_eco_budget.py). First reading, on place-4 after the tree with estimated wires: 58 nets over 90 ps (none on the bus or SRAM pins, 38 held constant in functional mode) and 1,789 hold endpoints, 1,847 in all, over the budget; the hold misses come from clock skew at the link inputs and the broadcast bus (runs/route-2.rst). On the routed base of run route-3: 120 nets over 90 ps and 102 hold endpoints, 222 in all, within the budget, but 36 nets to SRAM inputs and 4 bus nets are over 90 ps, so the 85 ps repair of the base did not hold after routing.
+     - Count of nets over 90 ps and of hold misses at 10 ps on the routed base, against 1,500 (scripts/check_eco_budget.py). First reading, on place-4 after the tree with estimated wires: 58 nets over 90 ps (none on the bus or SRAM pins, 38 held constant in functional mode) and 1,789 hold endpoints, 1,847 in all, over the budget; the hold misses come from clock skew at the link inputs and the broadcast bus (runs/route-2.rst). On the routed base of run route-3: 120 nets over 90 ps and 102 hold endpoints, 222 in all, within the budget, but 36 nets to SRAM inputs and 4 bus nets are over 90 ps, so the 85 ps repair of the base did not hold after routing. Routed base of run route-4: 161 nets over 90 ps and 72 hold endpoints, 233 in all, within the budget, with 102 SRAM-input and 2 bus nets over 90 ps; the ECO stage's own repair on it took 521 instances (run eco-2).
    * - R17
      - medium
      - 904 - 27 - 84 (scan flop clock to output) - 22 (setup) - 15 (clock derate) leaves 756 ps derated, about 720 ps of logic. A stage cut to 770 ps arrives about 50 ps late.

@@ -219,16 +219,16 @@ the diagnosis and the fix, is the file of the same name.
      -
      - Prefix adders; the first word's select still in front of them
    * - route-4
-     - global routing and repair
+     - GDS, sign-off in groups
      - 6
      - 202,768
-     - 31,516 (after the tree)
-     - +1.0 placed, -4.1 after the tree
-     - 0 placed, -5.8 after the tree
-     - -27.7 after the tree
+     - 31,583 routed
+     - +1.0 placed, -31.9 at sign-off
+     - 0 placed, -2,027 at sign-off
+     - -10.0 at SS, -7.0 at FF (sign-off)
      - 0
-     -
-     - Setup met after global routing (+0.03 ps), hold -25.4 ps at the ce_data flops; SRAMs 46.7 ps early at FF; skew 165 ps and clock transition open
+     - 0
+     - Routed clean in 1 h 33 min; setup misses into the sums SRAMs (the flow had no setup uncertainty at their clock pins), hold at the ce_data flops and scan inputs, port-register skew 65.8 ps; ECO budget 233 of 1,500
    * - cts-6
      - clock tree, stopped in repair
      - 6
@@ -240,3 +240,25 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Clock repeaters every 50 um cost setup at the bank SRAMs' write pins; setting of route-4 kept
+   * - eco-1
+     - post-route repair, stopped at its budget
+     - 6
+     - 202,768
+     -
+     - -11.1 before (the stage's view)
+     - -202.4 before
+     - -22.6 before
+     -
+     -
+     - 1,624 instances against 1,500 with the base's targets; the ECO now has its own
+   * - eco-2
+     - post-route repair, stopped in detailed routing
+     - 6
+     - 202,768
+     -
+     - -11.1 before, +0.5 after repair (the stage's view)
+     - -202.4 before
+     - -26.6 before and after, with 10 ps
+     -
+     - 4,792 after iteration 0
+     - 521 instances within 1,500; detailed routing of the whole block in swap, too slow to finish before landing

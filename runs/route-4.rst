@@ -289,3 +289,74 @@ finished. The clock-pin slew at TT and the tree items pass; the port
 registers, on their own branch (``clk_ports``), spread too far about their
 mean, as the own check found (76.6 ps at SS on its count of 492 port
 registers).
+
+Post-route ECO
+--------------
+
+``make eco`` ran on a copy of the routed work folder (eight threads), while
+the sign-off groups read the base.
+
+eco-1 (commit bab5e8e's flow/eco.tcl, with the base's targets of
+flow/repair_targets.tcl: 85 ps, and the flow's 10 ps hold margin on top of
+the SDC's 6 ps):
+
+.. code-block:: text
+
+   Before repair
+   worst slack max -11.1
+   worst slack min -22.6
+   setup violations 40
+   hold violations 313
+   max slew violations 699
+   [INFO RSZ-0038] Inserted 338 buffers in 258 nets.
+   [INFO RSZ-0046] Found 1559 endpoints with hold violations.
+   instances touched 1624 of 1500 allowed
+   [ERROR FLW-0950] The ECO touched 1624 instances, more than ECO_MAX_INSTANCES (1500)
+
+The stage stopped at its budget, as it should. It repaired to the base's
+figures, which are tighter than the ECO's own limits. Commit 1aa1f7a gives
+the ECO its own targets (flow/eco_targets.tcl: 90 ps, and 10 ps of hold
+uncertainty with no margin on top).
+
+eco-2 (commit 1aa1f7a):
+
+.. code-block:: text
+
+   Before repair
+   worst slack max -11.1
+   worst slack min -26.6
+   setup violations 40
+   hold violations 563
+   max slew violations 433
+   [INFO RSZ-0038] Inserted 174 buffers in 159 nets.
+       0* | ... | -52.993 | -240.2 | -2753.3 | 121 | u_regs/cfg_restriction\[45\]$_SDFFE_PN1P_/D
+    final | ... |   0.545 |    0.0 |     0.0 |   0 | gen_lane\[0\].u_lane/u_column.half_imag\[0\]\[11\]$_SDFFCE_PN0P_/D
+   [WARNING RSZ-0066] Unable to repair all hold violations.
+    final |  0 | 125 | 0 | +0.0% | -26.602 | -3544.092 | u_ingress/bank_write_data[385]$_DFF_P_/D
+   instances added 447
+   instances resized 74
+   instances touched 521 of 1500 allowed
+   instances moved by legalization 18
+   nets without wires 1102, 25 before repair
+
+The repair fitted the budget with 521 instances: 174 buffers for 159 nets
+over 90 ps, 103 resized and 6 cloned cells for setup (+0.5 ps in the
+stage's own view), and 125 hold buffers, after which hold repair gave up at
+the ``ce_data`` capture flops (-26.6 ps with 10 ps of uncertainty). Its
+detailed routing then loaded the whole block again, at 42 GB resident and
+up to 23 GB in swap, and went slowly: iteration 0 took 43 minutes (4,792
+violations) and iteration 1 had reached 60% after 24 minutes more. It was
+stopped there, before landing; eco-2 has no routed result and no sign-off
+figure.
+
+Two findings from comparing the stage's view with sign-off's on the same
+database. First, the stage's setup slack on the sums SRAMs' write pins
+lacked the 27 ps setup uncertainty (see above; commit 93a4945 also makes
+the ECO's targets drop the base's pin uncertainty). Second, its hold slack
+at the ``ce_data`` capture flops is about 14 ps worse than sign-off's at FF
+(-21.1 against -7.0 ps on sign-off's parasitics, read per corner): the flow's
+SDC, written after the tree in a session with both corners loaded, names
+one reference pin for the input delays, whose fast-corner arrival (287.8 ps)
+lies below the mean of the port registers at FF (325.0 ps). The stage
+therefore tries to fix hold that sign-off does not see there. Not yet
+changed.

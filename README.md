@@ -9,63 +9,65 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Placement density of the routed design of run route-3 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
+![Placement density of the routed design of run route-4 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
 
 The picture is written by `make picture` (`flow/picture.tcl`) from the final
-database of run route-3, as a placement density map, since the routed wires
+database of run route-4, as a placement density map, since the routed wires
 are too dense to draw at this scale. The global-routing congestion map of run
 place-3 (`doc/images/congestion.png`) comes from `flow/congestion.tcl`.
 
-**Status: placed and clock tree built at the current RTL, routed only at an
-older one, not signed off.** The RTL, its testbench, constraints and the
-whole flow to GDS run at six lanes. Run route-3 took the RTL of synth-3
-through detailed routing (0 violations) to a GDS, and the sign-off command
-ran on it group by group: setup missed by 29.3 ps at SS (SRAM reads into the
-reducer's sums), hold by 14.5 ps at FF (the `ce_data` capture flops), and the
-scan enable and `test_mode` nets broke the transition limit. The RTL has
-changed since, for those misses: a port copy of the ready flop with an
-asynchronous clear, a read register, adder and saturation for each sums
-SRAM, the adders as Kogge-Stone prefixes. The flow now leaves `scan_en` and
-`test_mode` free in its own constraints, repairs setup after placement, ends
-each scan chain near its pin, and builds the clock in balanced branches with
-the SRAMs on a clock of their own. Placed timing now meets the placement
-target (+1.0 ps at SS, run route-4), and after the tree setup misses by
-4.1 ps and hold by 27.7 ps at the `ce_data` capture flops, with the SRAMs
-46.7 ps early at FF. Global routing has no overflow (21.88%), and after its
-repair setup is met (+0.03 ps) while hold still misses by 25.4 ps at those
-flops. The tree's skew (about 165 ps) and clock transition still miss, and
-the current RTL has been taken only as far as global routing.
-The design is still about four times the planned size (202,768 cells after
-synthesis, run route-4). Open items stand in `signoff/pending` with their
-figures.
+**Status: routed and run through sign-off at the current RTL, not signed
+off; RTL frozen at commit 301e912.** The RTL, its testbench, constraints and
+the whole flow to GDS run at six lanes. Run route-4 took the RTL of commit
+301e912 through detailed routing (0 violations after five iterations,
+1 h 33 min) to a GDS, and the sign-off command ran on it group by group.
+Routing, DRC, LVS, placement, grid, macros, power (181.6 mW on the sustained
+workload at TT, an estimate), IR drop (0.93% on VDD), parasitics, corners,
+sdc, constrained, exceptions, equiv, structure, crossings and gatesim
+passed. Open: setup misses by
+31.9 ps at SS on the sums SRAMs' write pins (290 endpoints, an estimate on
+the SRAMs' typical views), which the flow had repaired without the setup
+uncertainty at the SRAM clock pins (fixed in commit 93a4945, not rerun);
+hold misses by 10.0 ps at SS and 7.0 ps at FF (97 endpoints at FF, mostly
+the `ce_data` capture flops); 47 pins over the 120 ps transition limit;
+the port registers up to 65.8 ps from their mean clock arrival (the clocks
+check); the rtl check (by reading, registers that synthesis recodes or
+holds constant, and those that they feed); the tree's
+skew (103.4 ps at SS) and clock transition (133.7 ps); utilization 54.80%;
+and the cell count, about four times the planned size (202,768 cells after
+synthesis). The post-route ECO fitted its repair into 521 of its 1,500
+instances on this database, but its detailed routing, which loads the whole
+block again, did not finish before landing. Open items stand in
+`signoff/pending` with their figures.
 
 ## Targets and results
 
-Figures of run route-3 come from the flow of commit 798f757 (RTL of synth-3)
-and from the sign-off command run on its final database in groups, with
-`--only`, with the configuration of commit 65bb1d0 (runs/route-3.rst). The
-RTL has changed since, so its routed figures are those of the older RTL.
-Placement and tree figures come from runs place-7 to place-9 and route-4, each naming its commit.
+Routed figures come from run route-4: the flow of commit 301e912 (the
+frozen RTL) to GDS, and the sign-off command run on its final database in
+groups, with `--only`, with the configuration of commit bab5e8e
+(runs/route-4.rst). Run route-3 (older RTL, runs/route-3.rst) is given
+where it differs.
 
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit 34a35d1 |
-| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes, 202,768 cells at synthesis and 234,978 standard cells after the tree (commit 301e912, about four times the plan); 231,627 routed at the RTL of synth-3 | route-4 (place-10, cts-5), route-3 |
-| Synthesized cells at most 1.5 x 100,000 | 202,768 at commit 301e912 (199,364 in synth-3, 185,350 as the size check counted it), missed | runs/route-4.rst, runs/synth-3.rst, signoff/pending |
-| Worst setup slack after placement no worse than -45 ps | +1.0 ps after placement (TNS 0) at commit 301e912; -2.9 ps with `ce_` inputs +36.3 ps and `ce_ready` +161.3 ps at 6f09ac8: met | runs/route-4.rst (place-10), runs/place-8.rst |
-| Setup and hold slack of the routed design, both modes, SS and FF | setup -29.3 ps at SS (53 endpoints, TNS -0.381 ns, SRAM reads into `write_sum`, an estimate), `ce_ready` -10.9 ps; hold -14.5 ps at FF (90 endpoints at the `ce_data` capture flops) | route-3, sign-off slack check |
-| Utilization 53%, aspect 1.5:1 | 53.14% after placement, aspect 1.500 (place-8); 54.73% routed in route-3 (missed by 0.23 points) | place-8, route-3, scripts/check_floorplan.py |
-| Die and core outline of the routed design | die 238.842 x 356.940 um, core 236.682 x 354.780 um | route-3, scripts/check_cells.py |
-| Areas of the routed design | standard cells 30,892.5 um2 (231,627), taps 320.3 um2 (10,985), macros 14,747.0 um2 (12), fill 33,908.5 um2 | route-3, scripts/check_cells.py |
-| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-3, scripts/check_floorplan.py |
-| Global routing without overflow | no overflow, 21.88% use; after its repair setup +0.03 ps, hold -25.4 ps at FF (estimate on global-route parasitics) | route-4 (commit 301e912); route-3: 21.49% |
-| Detailed routing, DRC, LVS | 0 violations in the router after eight iterations (3 h 16 min at 8 threads), sign-off routing, DRC and LVS passed (DRC on 173 of 864 windows, LVS by tracing the metal to the cells' pins, SRAMs as black boxes) | route-3 |
-| Max transition 120 ps | 175 pins over at SS in route-3, worst 1.461 ns on the scan enable tree; the flow's constraints now leave the test ports free so that repair buffers them, not yet measured on a routed design | route-3, sign-off electrical check |
-| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | cts-5 (estimated wires): SRAMs 46.7 ps early at FF, met; worst clock transition 261.5 ps at SS and 274.6 at FF, skew 166.7 and 164.6 ps, port registers 123.0 and 110.5 ps apart, missed. route-3 (routed): 87.8 ps, skew 168.4 and 110.0 ps, SRAMs 29.7 ps early | runs/route-4.rst, route-3, scripts/check_clock.py |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.65% SLVT, 2,497 hold buffers, 0.58% of the cell area after the tree (cts-5); 12.42% and 0.67% routed in route-3 (the own check counts only cells named hold*) | route-4, route-3, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | route-4 after global routing (estimated wires): 54 + 3,052 = 3,106, missed (scan inputs across the tree's skew); SRAM inputs' hold at FF with 10 ps met (+7.2 ps); 12 SRAM input nets over 90 ps. route-3 routed: 120 + 102 = 222 | route-4, route-3, scripts/check_eco_budget.py |
-| Power on the sustained workload, IR drop 2.5% | 179.87 mW on the sustained workload at TT (sign-off power figure; an estimate, since SRAM power is what their Liberty states); static drop 0.92% on VDD and 0.82% on VSS, fed at the M7 pins | route-3, sign-off power and ir checks |
-| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,431 to 3,432 flops and 81; 1,383 cycles after reset) | route-3, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
+| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes; 235,737 standard cells routed (about four times the plan) | route-4 |
+| Synthesized cells at most 1.5 x 100,000 | 202,768 (188,668 as the size check counts them), missed | route-4, sign-off size check |
+| Worst setup slack after placement no worse than -45 ps | +1.0 ps after placement (TNS 0): met | route-4 (place-10) |
+| Setup and hold slack of the routed design, both modes, SS and FF | setup -31.9 ps at SS in the functional mode (290 endpoints, TNS -2.027 ns, into the sums SRAMs' write data, an estimate); hold -10.0 ps at SS (7 endpoints), -7.0 ps at FF (97, the `ce_data` capture flops), the same in the shift mode | route-4, sign-off slack check |
+| Utilization 53%, aspect 1.5:1 | 54.80% routed (missed by 0.30 points), aspect 1.501 | route-4, scripts/check_floorplan.py |
+| Die and core outline of the routed design | die 240.300 x 359.640 um, core 238.140 x 357.480 um | route-4, scripts/check_cells.py |
+| Areas of the routed design | standard cells 31,582.6 um2 (235,737), taps 321.8 um2 (11,035), macros 14,747.0 um2 (12), fill 34,535.5 um2 | route-4, scripts/check_cells.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-4, scripts/check_floorplan.py |
+| Global routing without overflow | no overflow, 21.88% use | route-4 |
+| Detailed routing, DRC, LVS | 0 violations after five iterations (1 h 33 min at 8 threads); sign-off routing, DRC (180 of 900 windows) and LVS (metal traced to the cells' pins, SRAMs as black boxes) passed | route-4 |
+| Max transition 120 ps | 47 pins over at SS (25 at TT, 13 at FF), worst 229.2 ps; the scan enable tree, 1.461 ns in route-3, is buffered | route-4, sign-off electrical check |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 45.8 ps early at FF, met (87.1 at SS); worst clock transition 133.7 ps at SS and 131.1 at FF, skew 103.4 and 83.9 ps, port registers 76.6 and 52.8 ps apart, missed | route-4, scripts/check_clock.py |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.73% SLVT; 2,511 cells named hold*, 0.58% of the cell area (the own check counts only cells so named) | route-4, scripts/check_cells.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 161 + 72 = 233 on the routed design, met; the ECO stage's repair took 521 instances (eco-2), its routing not finished; 102 SRAM-input nets and 2 broadcast bus nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+22.4 ps) | route-4, scripts/check_eco_budget.py |
+| Power on the sustained workload, IR drop 2.5% | 181.6 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states); static drop 0.93% on VDD and 0.84% on VSS, fed at the M7 pins | route-4, sign-off power and ir checks |
+| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,526 to 3,527 flops and 81; 1,383 cycles after reset) | route-4, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
+| Final netlist equal to the RTL | not proved: 5,260 of 28,049 registers differ (registers that synthesis recodes or holds constant, and those that they feed); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim) | route-4, sign-off rtl, equiv and gatesim checks |
 | Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 at commit fc9ffab; 2 of 2 mutant items passed at commit 1821d85 | sign-off mutant check |
 
@@ -97,17 +99,21 @@ the port registers, SRAM branch offset, each at SS and FF), a four-state reset
 simulation, the floorplan and scan check on the final database and the scan
 shift simulation, and the ECO-budget count (nets over 90 ps and hold misses
 at FF with 10 ps, against 1,500 instances). It has not yet run from a clean
-checkout to the end: the flow takes about eight hours on this machine, so
-run route-3 was built stage by stage and its sign-off run in groups
-(`--only timing`, `layout`, `decks`, `logic`, `gatesim`) on the same final
-database. Detailed routing held up to 48.9 GB resident at eight threads in
-run route-3, with up to 19 GB more in swap, so the machine needs a swap file
-of about 40 GB before `make route` (`fallocate -l 40G FILE`, `mkswap FILE`,
-`swapon FILE`). It then routes clean in about 3 h 15 min.
+checkout to the end: the flow takes about four hours on this machine
+(synthesis 8 minutes, placement 25, the tree 16, global routing 31, detailed
+routing 93, final 11 in run route-4), so run route-4 was built stage by
+stage over two sessions and its sign-off run in groups (`--only timing`,
+`layout`, `decks`, `logic`, `gatesim`) on the same final database; the
+timing group took 77 minutes and the routing check 53. Detailed
+routing held up to 48.9 GB at eight threads, with up to 16 GB of it in
+swap, so the machine needs a swap file of about 40 GB before `make route`
+(`fallocate -l 40G FILE`, `mkswap FILE`, `swapon FILE`).
 
-`make eco` runs the post-route repair (`flow/eco.tcl`) on the routed
-database, and `make final FLOW_ECO=1` finishes from its result. It has run
-only on ORFS's gcd so far (floorplan document, section Post-route repair).
+`make eco` runs the post-route repair (`flow/eco.tcl`, limits in
+`flow/eco_targets.tcl`) on the routed database, and `make final FLOW_ECO=1`
+finishes from its result. Its detailed routing handles the whole block
+again and needs as much memory as the first. Its run on route-4 is
+described in runs/route-4.rst.
 
 ## Required tools
 
