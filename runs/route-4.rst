@@ -360,3 +360,35 @@ one reference pin for the input delays, whose fast-corner arrival (287.8 ps)
 lies below the mean of the port registers at FF (325.0 ps). The stage
 therefore tries to fix hold that sign-off does not see there. Not yet
 changed.
+
+Where the skew comes from
+-------------------------
+
+scripts/clock_paths.tcl (a diagnostic, not a check) listed the clock path
+of every flop of ``clk`` on the final database at SS with 6_final.spef
+(late arrivals, so the figures sit above the own check's midpoints):
+
+.. code-block:: text
+
+   flops 28216: 547.7 to 654.7 ps, mean 578.2
+   branch                          flops  min    mean   max
+   lane clock gate                 19949  547.7  574.8  604.2
+   free clock (clk_free_root)       6619  556.2  582.0  654.7
+   port registers (clk_ports_root)   487  563.6  602.3  645.3
+   channel store's fetch gate       1161  586.2  605.0  615.8
+   cells from port to flop   21: 19949 flops, mean 574.8
+                             22:  7516, 583.6     23: 232, 589.4
+                             24:   317, 617.5     25: 202, 640.5
+   leaf nets 1498, spread inside a leaf net at most 15.4 ps (median 1.3)
+
+The latest flops, in u_ingress (247 of the 519 at 24 or 25 cells), u_store
+(201) and u_reducer (70), sit behind one to three repeaters that
+``repair_clock_nets -max_wire_length 100`` puts on long tree wires after the
+tree is built (``wire12995x`` between ``clkbuf_5_4__f_clk_free`` and its
+leaf buffer, for u_store/write_data[386] at 654.7 ps). Flops behind two such
+repeaters arrive 47 ps after those behind none, and behind three 62 ps
+after. flow/cts_balance.tcl pads only the branch roots, so these stages are
+never balanced, and they are the tail of the skew and of the port-register
+spread. The branch means themselves differ by 30 ps. The next tree should
+let the tree builder buffer those wires itself, or balance leaf by leaf
+after the repeaters.
