@@ -86,10 +86,13 @@ flow through placement at six lanes (synthesis, floorplan with macros, pins,
 power grid, taps and the scan swap, global placement, scan stitching, repair
 and detailed placement). On the placed database it then runs
 `scripts/check_floorplan.py` and `signoff run --early`. CI calls it from
-`.ci/run`. It took 32 minutes in a clean clone of commit bb8a0dd with an
-empty HOME on this machine, over the 20 minutes aimed at, because synthesis
-and placement handle about 226,000 cells (run place-7: synthesis about 8
-minutes, placement with its repair 23 minutes, at eight threads).
+`.ci/run`. It took 39 minutes in a clean clone of commit a23ee89 with an
+empty HOME on this machine, which other runs shared at the time (32 minutes
+alone, commit bb8a0dd), over the 20 minutes aimed at, because synthesis and
+placement handle about 226,000 cells (run place-7: synthesis about 8
+minutes, placement with its repair 23 minutes, at eight threads). Its
+placement of commit a23ee89, the first with the SRAM pins' setup
+uncertainty, met at +3.0 ps (TNS 0) and 53.17% utilization.
 
 `make signoff` rebuilds the whole flow to GDS, runs the full
 `signoff run` in both modes and then the project's own checks
