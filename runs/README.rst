@@ -262,3 +262,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      - 4,792 after iteration 0
      - 521 instances within 1,500; detailed routing of the whole block in swap, too slow to finish before landing
+   * - route-5
+     - clock tree and repair; global routing stopped
+     - 6
+     - 202,768
+     -
+     - +3.0 placed, -220.6 after the tree
+     - 0 placed, -1,431 after the tree
+     - -150.3 after the tree
+     -
+     -
+     - First run with the SRAM pins' setup uncertainty; ce_ inputs far off after the tree, cause not found
