@@ -27,7 +27,9 @@ sdc, constrained, exceptions, equiv, structure, crossings and gatesim
 passed. Open: setup misses by
 31.9 ps at SS on the sums SRAMs' write pins (290 endpoints, an estimate on
 the SRAMs' typical views), which the flow had repaired without the setup
-uncertainty at the SRAM clock pins (fixed in commit 93a4945, not rerun);
+uncertainty at the SRAM clock pins (fixed in commit 93a4945; the first tree
+with the fix, run route-5, missed the `ce_` inputs by 220.6 ps for a cause
+not yet found, and was stopped);
 hold misses by 10.0 ps at SS and 7.0 ps at FF (97 endpoints at FF, mostly
 the `ce_data` capture flops); 47 pins over the 120 ps transition limit;
 the port registers up to 65.8 ps from their mean clock arrival (the clocks
