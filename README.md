@@ -107,7 +107,7 @@ at FF with 10 ps, against 1,500 instances). It has not yet run from a clean
 checkout to the end: the flow takes about four hours on this machine
 (synthesis 8 minutes, placement 25, the tree 16, global routing 31, detailed
 routing 93, final 11 in run route-4), so run route-4 was built stage by
-stage over two sessions and its sign-off run in groups (`--only timing`,
+stage and its sign-off run in groups (`--only timing`,
 `layout`, `decks`, `logic`, `gatesim`) on the same final database; the
 timing group took 77 minutes and the routing check 53. Detailed
 routing held up to 48.9 GB at eight threads, with up to 16 GB of it in
