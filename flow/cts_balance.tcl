@@ -1,7 +1,7 @@
 # After the clock tree: balance the branches of clk by delay buffers at their roots
 #
 # flow/cts_pre.tcl splits clk into the free flops (clk_free), the port
-# registers (clk_ports), the SRAMs (clk_sram) and the two clock gates, and the
+# registers (clk_ports_west, clk_ports), the SRAMs (clk_sram) and the two clock gates, and the
 # tree builder balances each branch alone. Here the mean clock arrival of each
 # branch is measured on the built tree, and buffers go in front of each early
 # branch root until the flop branches arrive together, the port registers
@@ -157,11 +157,16 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   # Port registers at the flops' common arrival
-  lassign [dict get $means ports] ports_late ports_early
-  if {$target_late - $ports_late > $flop_tolerance} {
-    set count [expr {int(round(($target_late - $ports_late) / [branch_value ports step_late $first_step_late]))}]
-    if {$count > 0} {
-      dict set pads ports $count
+  dict for {name branch} $::luffing_branches {
+    if {[dict get $branch kind] ne "ports"} {
+      continue
+    }
+    lassign [dict get $means $name] ports_late ports_early
+    if {$target_late - $ports_late > $flop_tolerance} {
+      set count [expr {int(round(($target_late - $ports_late) / [branch_value $name step_late $first_step_late]))}]
+      if {$count > 0} {
+        dict set pads $name $count
+      }
     }
   }
   # SRAMs inside their window at FF; if they come too late, the flops would

@@ -103,6 +103,60 @@ estimate_parasitics -placement
 # them now; the tree builder's own wire repair stays.
 repair_clock_nets -max_wire_length 100
 
+# Depth of each flop branch: the tree builder gives all sinks of a branch the
+# same number of levels, and the wire repair adds a few. Run route-5's port
+# branch spread from 2 to 14 buffers, since the builder had left 411 of its
+# sinks on one leaf (route-4: at most 3 apart in every branch). A spread over
+# four levels stops the run here.
+proc branch_depths {net depth} {
+  set depths {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]} {
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        set depths [concat $depths [branch_depths [$out getNet] [expr {$depth + 1}]]]
+      }
+    } else {
+      lappend depths $depth
+    }
+  }
+  return $depths
+}
+set depth_report [open $::env(REPORTS_DIR)/4_cts_depth.rpt w]
+dict for {name branch} $::luffing_branches {
+  if {[dict get $branch kind] eq "srams"} {
+    continue
+  }
+  set root_pin [dict get $branch root]
+  set root [[ord::get_db_block] findInst [string range $root_pin 0 [expr {[string last / $root_pin] - 1}]]]
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    set branch_net [[$root findITerm GCLK] getNet]
+  } else {
+    set branch_net [[$root findITerm Y] getNet]
+  }
+  set depths [branch_depths $branch_net 0]
+  set counts [dict create]
+  foreach depth $depths {
+    dict incr counts $depth
+  }
+  set low [tcl::mathfunc::min {*}$depths]
+  set high [tcl::mathfunc::max {*}$depths]
+  puts $depth_report [format "%-40s %6d sinks, levels %d to %d: %s" $name [llength $depths] $low $high \
+    [lsort -integer -stride 2 -index 0 $counts]]
+  if {$high - $low > 4} {
+    close $depth_report
+    utl::error FLW 975 "Clock branch $name spreads from $low to $high levels, see $::env(REPORTS_DIR)/4_cts_depth.rpt."
+  }
+}
+close $depth_report
+
 # The port budgets count from the registers' mean clock arrival, so the SDC is
 # read again now that the tree exists.
 set ::clock_tree_built 1

@@ -170,8 +170,29 @@ foreach row {north south} {
   $row_buffer setLocation $row_x $row_y
   $row_buffer setPlacementStatus PLACED
 }
-set port_net [clock_branch $block clk_ports $port_pins $root_x $root_y]
-utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops on clk_free, [llength $port_pins] port registers on clk_ports, [llength $sram_pins] SRAMs on clk_sram."
+# The port registers form two groups: the ce_ capture flops in a column along
+# the west pins, and the report and output registers near the east pins. On
+# one net the tree builder took only 76 of the 486 as sinks and left the
+# west column hanging from one leaf, whose wire repair then chained 13
+# repeaters (run route-5: the ce_ inputs missed setup by 220.6 ps and hold
+# by 150.3 ps). On nets of their own it took all of them. The west branch
+# holds the port registers within 30 um of the core's west edge.
+set west_limit [expr {[$core xMin] + 30 * [$block getDbUnitsPerMicron]}]
+set west_pins {}
+set east_pins {}
+foreach iterm $port_pins {
+  if {[lindex [[$iterm getInst] getLocation] 0] < $west_limit} {
+    lappend west_pins $iterm
+  } else {
+    lappend east_pins $iterm
+  }
+}
+if {[llength $west_pins] < 400} {
+  utl::error FLW 954 "Found [llength $west_pins] port registers along the west edge, expected at least the 408 ce_data flops."
+}
+clock_branch $block clk_ports_west $west_pins $root_x $root_y
+clock_branch $block clk_ports $east_pins $root_x $root_y
+utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops on clk_free, [llength $west_pins] port registers on clk_ports_west and [llength $east_pins] on clk_ports, [llength $sram_pins] SRAMs on clk_sram."
 
 # Sinks and roots of each branch, for the balancing after the tree
 proc pin_name {iterm} {
@@ -180,7 +201,8 @@ proc pin_name {iterm} {
 set ::luffing_branches [dict create]
 dict set ::luffing_branches free [dict create kind flops root clk_free_root/A sinks [lmap iterm $flop_pins {pin_name $iterm}]]
 dict set ::luffing_branches sram [dict create kind srams root clk_sram_root/A sinks [lmap iterm $sram_pins {pin_name $iterm}]]
-dict set ::luffing_branches ports [dict create kind ports root clk_ports_root/A sinks [lmap iterm $port_pins {pin_name $iterm}]]
+dict set ::luffing_branches ports [dict create kind ports root clk_ports_root/A sinks [lmap iterm $east_pins {pin_name $iterm}]]
+dict set ::luffing_branches ports_west [dict create kind ports root clk_ports_west_root/A sinks [lmap iterm $west_pins {pin_name $iterm}]]
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
   set sinks {}
@@ -219,7 +241,7 @@ foreach iterm $gate_pins {
 }
 
 # One tree under each branch and each gate
-set branch_nets [list clk_free clk_ports [[[$block findBTerm ctrl_clk] getNet] getName]]
+set branch_nets [list clk_free clk_ports clk_ports_west [[[$block findBTerm ctrl_clk] getNet] getName]]
 foreach iterm $gate_pins {
   lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }

@@ -32,3 +32,35 @@ budgets, before flow/cts_balance.tcl pads the branch roots; that order is
 the same as in route-4, so it does not by itself explain the change, and
 the cause was not found before landing. Global routing was stopped during
 pin access, since the tree's repair was far from met.
+
+Cause (found from route-5's databases, next session)
+----------------------------------------------------
+
+``report_checks`` on route-5's ``4_cts.odb`` (both corners, placement
+parasitics) shows the two ends of the port branch: ``link_subband[1]``
+clocked at 353 ps at SS, 260 ps before the branch mean, and the
+``ce_data`` capture flop ``bank_write_data[384]`` behind a chain of eleven
+``wire`` and ``load_slew`` repeaters at 572 ps at FF, 190 ps after it. The
+tree builder's log names the cause:
+
+.. code-block:: text
+
+   [INFO FLW-0951] clk split: ... 486 port registers on clk_ports, 12 SRAMs on clk_sram.
+   [INFO CTS-0010]  Clock net "clk_ports" has 76 sinks.
+
+(route-4's placement: ``has 486 sinks``). The 411 registers that it left out
+are the west column of ``ce_data`` capture flops with ``link_valid``,
+``ce_ready_port`` and the reset synchronizer's last stage; it left them on
+one leaf of a three-level tree, and its wire repair chained 13 repeaters
+down the 357 um column. A run of ``clock_tree_synthesis`` on ``clk_ports``
+alone on the same placement again took 76; the same registers split into a
+net for those within 30 um of the core's west edge and one for the rest
+took 409 and 77, all of them. The builder's reason for leaving sinks out
+is not reported, and its source is not on this machine.
+
+Fix (flow/cts_pre.tcl, flow/cts_balance.tcl, flow/cts_post.tcl): the port
+registers get two branches, ``clk_ports_west`` and ``clk_ports``, both
+balanced to the flops' arrival; after the tree, a branch whose sinks lie
+more than four buffer levels apart stops the run (FLW-0975). On route-4's
+tree every branch spreads at most three levels; on route-5's the check
+stops with ``Clock branch ports spreads from 2 to 14 levels``.
