@@ -272,4 +272,4 @@ the diagnosis and the fix, is the file of the same name.
      - -150.3 after the tree
      -
      -
-     - First run with the SRAM pins' setup uncertainty; ce_ inputs far off after the tree, cause not found
+     - First run with the SRAM pins' setup uncertainty; ce_ inputs far off after the tree: the tree builder took 76 of the 486 port registers as sinks (found in route-6's session)

@@ -66,3 +66,69 @@ setup repair of the sums' write data, which route-4 repaired without the
 
 Detailed routing started from this database with no overflow and setup
 within 10 ps.
+
+Detailed routing
+----------------
+
+Eight threads, with a 40 GB swap file: clean after seven iterations, 2 h 01
+min for the step (detailed routing 1 h 48 min, pin access 9 min), peak
+47.7 GB resident (route-4: five iterations, 1 h 23 min of detailed routing).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54648.
+   [INFO DRT-0199]   Number of violations = 5738.
+   [INFO DRT-0199]   Number of violations = 3488.
+   [INFO DRT-0199]   Number of violations = 72.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+Final and sign-off
+------------------
+
+``make final`` took 10 minutes. The sign-off command ran on its final
+database in groups side by side, each with its own ``--out`` and
+``--record`` (``-D work=`` the run's folder; ``-j`` 6 for timing, 3, 2, 2 and
+1 for layout, decks, logic and gatesim):
+
+- logic: equiv, structure, crossings passed; size open (188,670 cells as
+  counted, 202,768 synthesized); rtl open, 5,261 of 28,049 registers differ,
+  572 RTL and 402 netlist registers without partner (route-4: 5,260).
+- decks: LVS passed (7 of 7, metal traced to the cells' pins).
+- layout: placement, power, grid passed (routing, IR and DRC see below).
+- gatesim: 22 of 22 passed. Its ``record`` item failed with ``the checks
+  that ran gave no figure``, since gatesim has none to record.
+
+Own checks (``make own-checks`` on the final database):
+
+.. code-block:: text
+
+   PASS SLVT share: 27853 of 236727 standard cells, 11.77%, limit 35%
+   PASS hold buffers: 2933 cells, 213.8 um2, 0.68% of the standard-cell area, limit 8%
+   PASS outline: die (0.000, 0.000) to (240.300, 359.640), 240.300 x 359.640 um, core (1.080, 1.080) to (239.220, 358.560), 238.140 x 357.480 um
+   FAIL SS clock transition: worst 121.0 ps at clkbuf_leaf_10_clk_free/A, 411 of 33331 pins on 1810 clock nets over the limit of 60 ps
+   FAIL SS skew: 127.2 ps over 28216 flops, limit 50 ps
+   FAIL SS port register skew: 127.2 ps over 492 port registers (mean 503.9 ps), limit 50 ps
+   FAIL FF clock transition: worst 113.1 ps at clkbuf_leaf_10_clk_free/A, 91 of 33331 pins on 1810 clock nets over the limit of 60 ps
+   FAIL FF skew: 81.8 ps over 28216 flops, limit 50 ps
+   PASS FF SRAM offset: SRAMs arrive 56.5 ps before the flops (mean 252.0 ps over 12 SRAMs, range 215.4 to 287.6), limit at least 45 ps
+   FAIL SS SRAM and bus transition: 169 nets to SRAM inputs and 0 broadcast bus nets over 90 ps, which the base must repair itself
+   PASS FF SRAM hold: 0 of 1448 timed SRAM inputs with negative slack, worst 35.5 ps at u_store/u_bank_a_matrix_0/u_macro/wd_in[64] (16 untimed, clock pins left out)
+   PASS ECO budget: 214 nets over 90 ps and 44 hold endpoints at 10 ps make 258, budget 1500
+   PASS reset X: 0 X, Z or non-low outputs in 15512 checks over 1383 clk cycles, limit 0 with at least 1200 cycles (ce_ready high in 1297 cycles, 3 of 3 register reads acknowledged)
+   FAIL utilization: 54.89% of the core (cells, taps and macros), target 53% +/- 1.5
+
+Scan shift passed on every chain (3,526 to 3,527 flops, and 81 on
+ctrl_clk). Areas: standard cells 31,663.3 um2 (236,727), taps 321.8 um2
+(11,035), fill and decap 34,454.7 um2.
+
+The port-register skew's two ends, from scripts/clock_paths.tcl at SS on
+the final database and its SPEF: the earliest are ``ce_data`` capture flops
+on ``clknet_leaf_0_clk_ports_west`` (507 ps), the latest is the reset
+synchronizer's last stage ``u_rst_sync/stage_2`` (640 ps), a port register
+more than 30 um from the west edge and so on the east branch
+``clk_ports``, behind two wire repeaters that its long leaf wire got. The
+west threshold of flow/cts_pre.tcl sorts that one register badly; a split
+by distance to each branch's centre would not.

@@ -1,0 +1,2 @@
+name,figure,value
+luffing_pmi,synth_cells,202768

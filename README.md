@@ -9,67 +9,68 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Placement density of the routed design of run route-4 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
+![Placement density of the routed design of run route-6 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
 
 The picture is written by `make picture` (`flow/picture.tcl`) from the final
-database of run route-4, as a placement density map, since the routed wires
+database of run route-6, as a placement density map, since the routed wires
 are too dense to draw at this scale. The global-routing congestion map of run
 place-3 (`doc/images/congestion.png`) comes from `flow/congestion.tcl`.
 
 **Status: routed and run through sign-off at the current RTL, not signed
 off; RTL frozen at commit 301e912.** The RTL, its testbench, constraints and
-the whole flow to GDS run at six lanes. Run route-4 took the RTL of commit
-301e912 through detailed routing (0 violations after five iterations,
-1 h 33 min) to a GDS, and the sign-off command ran on it group by group.
-Routing, DRC, LVS, placement, grid, macros, power (181.6 mW on the sustained
-workload at TT, an estimate), IR drop (0.93% on VDD), parasitics, corners,
-sdc, constrained, exceptions, equiv, structure, crossings and gatesim
-passed. Open: setup misses by
-31.9 ps at SS on the sums SRAMs' write pins (290 endpoints, an estimate on
-the SRAMs' typical views), which the flow had repaired without the setup
-uncertainty at the SRAM clock pins (fixed in commit 93a4945; the first tree
-with the fix, run route-5, missed the `ce_` inputs by 220.6 ps for a cause
-not yet found, and was stopped);
-hold misses by 10.0 ps at SS and 7.0 ps at FF (97 endpoints at FF, mostly
-the `ce_data` capture flops); 47 pins over the 120 ps transition limit;
-the port registers up to 65.8 ps from their mean clock arrival (the clocks
-check); the rtl check (by reading, registers that synthesis recodes or
-holds constant, and those that they feed); the tree's
-skew (103.4 ps at SS) and clock transition (133.7 ps); utilization 54.80%;
-and the cell count, about four times the planned size (202,768 cells after
-synthesis). The post-route ECO fitted its repair into 521 of its 1,500
-instances on this database, but its detailed routing, which loads the whole
-block again, did not finish before landing. Open items stand in
-`signoff/pending` with their figures.
+the whole flow to GDS run at six lanes. Run route-6 took the RTL of commit
+301e912, placed by the clean-clone CI run of commit a23ee89, through the
+tree, global routing and detailed routing (0 violations after seven
+iterations, 1 h 48 min) of the flow of commit 6c1880c to a GDS, and the
+sign-off command ran on it group by group (runs/route-6.rst). Setup at SS
+misses by 23.6 ps (268 endpoints), all on `ce_data` inputs that the flow
+loaded with hold buffers for a fast-corner hold miss that sign-off does not
+see; the sums SRAMs' write data, route-4's misses, now pass. Hold misses by
+3.5 ps at FF (3 endpoints) and passes at SS and TT. Passed: equiv,
+structure, crossings, LVS, placement, macros, grid, power, IR drop (0.93% on
+VDD, 0.84% on VSS), parasitics, corners and gatesim. Open: 99 pins over the
+120 ps transition limit at SS; the rtl check (by reading, registers that
+synthesis recodes or holds constant, and those that they feed); the tree's
+skew (127.2 ps at SS, set by one reset synchronizer stage behind a long
+leaf wire) and clock transition (121.0 ps); utilization 54.89%; and the
+cell count, about four times the planned size (202,768 cells after
+synthesis). The sign-off figures of the clocks, sdc, constrained,
+exceptions, routing and DRC checks on route-6 are given below where the
+run had them before landing; route-4's stand otherwise. No post-route ECO
+has been routed: on route-4 its repair fitted into 521 of its 1,500
+instances, but its detailed routing, which loads the whole block again, did
+not finish before landing. Open items stand in `signoff/pending` with their
+figures.
 
 ## Targets and results
 
-Routed figures come from run route-4: the flow of commit 301e912 (the
-frozen RTL) to GDS, and the sign-off command run on its final database in
-groups, with `--only`, with the configuration of commit bab5e8e
-(runs/route-4.rst). Run route-3 (older RTL, runs/route-3.rst) is given
-where it differs.
+Routed figures come from run route-6: the frozen RTL of commit 301e912,
+placed by the clean-clone CI run of commit a23ee89, through the flow of
+commit 6c1880c to GDS, and the sign-off command run on its final database in
+groups, with `--only` (runs/route-6.rst). Run route-4 (the same RTL, the
+flow of commit 301e912, runs/route-4.rst) is given where route-6 has no
+figure yet or where it differs.
 
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit 34a35d1 |
-| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes; 235,737 standard cells routed (about four times the plan) | route-4 |
-| Synthesized cells at most 1.5 x 100,000 | 202,768 (188,668 as the size check counts them), missed | route-4, sign-off size check |
-| Worst setup slack after placement no worse than -45 ps | +1.0 ps after placement (TNS 0): met | route-4 (place-10) |
-| Setup and hold slack of the routed design, both modes, SS and FF | setup -31.9 ps at SS in the functional mode (290 endpoints, TNS -2.027 ns, into the sums SRAMs' write data, an estimate); hold -10.0 ps at SS (7 endpoints), -7.0 ps at FF (97, the `ce_data` capture flops), the same in the shift mode | route-4, sign-off slack check |
-| Utilization 53%, aspect 1.5:1 | 54.80% routed (missed by 0.30 points), aspect 1.501 | route-4, scripts/check_floorplan.py |
-| Die and core outline of the routed design | die 240.300 x 359.640 um, core 238.140 x 357.480 um | route-4, scripts/check_cells.py |
-| Areas of the routed design | standard cells 31,582.6 um2 (235,737), taps 321.8 um2 (11,035), macros 14,747.0 um2 (12), fill 34,535.5 um2 | route-4, scripts/check_cells.py |
-| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-4, scripts/check_floorplan.py |
-| Global routing without overflow | no overflow, 21.88% use | route-4 |
-| Detailed routing, DRC, LVS | 0 violations after five iterations (1 h 33 min at 8 threads); sign-off routing, DRC (180 of 900 windows) and LVS (metal traced to the cells' pins, SRAMs as black boxes) passed | route-4 |
-| Max transition 120 ps | 47 pins over at SS (25 at TT, 13 at FF), worst 229.2 ps; the scan enable tree, 1.461 ns in route-3, is buffered | route-4, sign-off electrical check |
-| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 45.8 ps early at FF, met (87.1 at SS); worst clock transition 133.7 ps at SS and 131.1 at FF, skew 103.4 and 83.9 ps, port registers 76.6 and 52.8 ps apart, missed | route-4, scripts/check_clock.py |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.73% SLVT; 2,511 cells named hold*, 0.58% of the cell area (the own check counts only cells so named) | route-4, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 161 + 72 = 233 on the routed design, met; the ECO stage's repair took 521 instances (eco-2), its routing not finished; 102 SRAM-input nets and 2 broadcast bus nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+22.4 ps) | route-4, scripts/check_eco_budget.py |
-| Power on the sustained workload, IR drop 2.5% | 181.6 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states); static drop 0.93% on VDD and 0.84% on VSS, fed at the M7 pins | route-4, sign-off power and ir checks |
-| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,526 to 3,527 flops and 81; 1,383 cycles after reset) | route-4, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
-| Final netlist equal to the RTL | not proved: 5,260 of 28,049 registers differ (registers that synthesis recodes or holds constant, and those that they feed); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim) | route-4, sign-off rtl, equiv and gatesim checks |
+| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes; 236,727 standard cells routed (about four times the plan) | route-6 |
+| Synthesized cells at most 1.5 x 100,000 | 202,768 (188,670 as the size check counts them), missed | route-6, sign-off size check |
+| Worst setup slack after placement no worse than -45 ps | +3.0 ps after placement (TNS 0): met | route-6 (the CI placement of commit a23ee89) |
+| Setup and hold slack of the routed design, both modes, SS and FF | setup -23.6 ps at SS in the functional mode (268 endpoints, TNS -2.902 ns, `ce_data` inputs behind hold buffers), met in the shift mode; hold -3.5 ps at FF (3 endpoints), met at SS and TT, the same in both modes; paths through the SRAMs are estimates (route-4: setup -31.9 ps, hold -10.0 ps at SS and -7.0 ps at FF) | route-6, sign-off slack check |
+| Utilization 53%, aspect 1.5:1 | 54.89% routed (missed by 0.39 points), aspect 1.501 | route-6, scripts/check_floorplan.py |
+| Die and core outline of the routed design | die 240.300 x 359.640 um, core 238.140 x 357.480 um | route-6, scripts/check_cells.py |
+| Areas of the routed design | standard cells 31,663.3 um2 (236,727), taps 321.8 um2 (11,035), macros 14,747.0 um2 (12), fill 34,454.7 um2 | route-6, scripts/check_cells.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-6, scripts/check_floorplan.py |
+| Global routing without overflow | no overflow, 21.85% use | route-6 |
+| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 48 min at 8 threads); sign-off LVS passed (metal traced to the cells' pins, SRAMs as black boxes); sign-off routing and DRC passed on route-4 (DRC on 180 of 900 windows) | route-6; route-4 |
+| Max transition 120 ps | 99 pins over at SS (27 at TT, 22 at FF), worst 166.4 ps (route-4: 47 pins, worst 229.2 ps) | route-6, sign-off electrical check |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 56.5 ps early at FF, met (107.9 at SS); worst clock transition 121.0 ps at SS and 113.1 at FF, skew 127.2 and 81.8 ps, the same across the port registers, missed (route-4: 133.7 ps, skew 103.4 ps) | route-6, scripts/check_clock.py |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.77% SLVT; 2,933 cells named hold*, 0.68% of the cell area (the own check counts only cells so named) | route-6, scripts/check_cells.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 214 + 44 = 258 on the routed design, met; 169 SRAM-input nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+35.5 ps); the ECO stage's repair took 521 instances on route-4 (eco-2), its routing not finished | route-6, scripts/check_eco_budget.py; route-4 |
+| Power on the sustained workload, IR drop 2.5% | power check passed; 181.6 mW on the sustained workload at TT on route-4 (an estimate, since SRAM power is what their Liberty states); static drop 0.93% on VDD and 0.84% on VSS, fed at the M7 pins (an estimate) | route-6, sign-off power and ir checks; route-4 for the mW |
+| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,526 to 3,527 flops and 81; 1,383 cycles after reset) | route-6, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
+| Final netlist equal to the RTL | not proved: 5,261 of 28,049 registers differ (registers that synthesis recodes or holds constant, and those that they feed); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-6, sign-off rtl, equiv and gatesim checks |
 | Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 at commit fc9ffab; 2 of 2 mutant items passed at commit 1821d85 | sign-off mutant check |
 
@@ -104,14 +105,13 @@ the port registers, SRAM branch offset, each at SS and FF), a four-state reset
 simulation, the floorplan and scan check on the final database and the scan
 shift simulation, and the ECO-budget count (nets over 90 ps and hold misses
 at FF with 10 ps, against 1,500 instances). It has not yet run from a clean
-checkout to the end: the flow takes about four hours on this machine
-(synthesis 8 minutes, placement 25, the tree 16, global routing 31, detailed
-routing 93, final 11 in run route-4), so run route-4 was built stage by
-stage and its sign-off run in groups (`--only timing`,
-`layout`, `decks`, `logic`, `gatesim`) on the same final database; the
-timing group took 77 minutes and the routing check 53. Detailed
-routing held up to 48.9 GB at eight threads, with up to 16 GB of it in
-swap, so the machine needs a swap file of about 40 GB before `make route`
+checkout to the end: the flow takes about five hours on this machine
+(synthesis 8 minutes, placement 25, the tree 29, global routing 62, the
+detailed routing step 121, final 10 in run route-6), so run route-6 was
+built stage by stage from the CI placement and its sign-off run in groups
+(`--only timing`, `layout`, `decks`, `logic`, `gatesim`, side by side) on
+the same final database. Detailed routing held up to 48.9 GB at eight
+threads, part of it in swap, so the machine needs a swap file of about 40 GB before `make route`
 (`fallocate -l 40G FILE`, `mkswap FILE`, `swapon FILE`).
 
 `make eco` runs the post-route repair (`flow/eco.tcl`, limits in
