@@ -132,3 +132,25 @@ more than 30 um from the west edge and so on the east branch
 ``clk_ports``, behind two wire repeaters that its long leaf wire got. The
 west threshold of flow/cts_pre.tcl sorts that one register badly; a split
 by distance to each branch's centre would not.
+
+The timing group (4,188 s) and the layout and decks groups finished:
+
+.. code-block:: text
+
+   OPEN  slack        42 of 45 items passed, 2036 s
+           fail setup/func/SS: -0.023579 ns (at least 0), ce_data[273] to u_ingress/bank_write_data[273]$_DFF_P_/D; 268 of 58041 endpoints miss, by 2.902 ns in all
+           fail hold/func/FF: -0.003485 ns (at least 0), u_ingress/bank_write_data[223]$_DFF_P_/QN to gen_lane[1].u_lane/u_rotator.sum_1[7]$_DFF_P_/SI; 3 of 58039 endpoints miss
+   OPEN  clocks       11 of 16 items passed, 4188 s
+           fail port_skew/func/SS/clk: 0.097436 ns (at most 0.04521), u_rst_sync/stage_2$_DFF_PN0_/CLK at 0.6029, mean 0.5055; 6 of 499 port registers over
+           fail slew/func/TT: 96.171 ps (at most 60), u_ingress/bank_write_data[125]$_DFF_P_/CLK; 57 of 28299 pins over
+   OPEN  electrical   7 of 13 items passed, 2029 s
+   PASS  constrained, exceptions, sdc, parasitics, corners
+   PASS  routing      5 of 5 items passed, 3411 s
+   PASS  drc          3 of 3 items passed, 3507 s
+   PASS  lvs          7 of 7 items passed, 389 s
+   figures: ... power_mw=181.44
+
+The worst setup path: ``ce_data[273]`` through seven hold buffers (190 ps
+at SS) into its capture flop, which clocks at 463 ps against 544 ps at the
+reference pin of the input delays. The decks group's record item failed
+like gatesim's (no figure of its own to record).

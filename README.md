@@ -27,16 +27,17 @@ misses by 23.6 ps (268 endpoints), all on `ce_data` inputs that the flow
 loaded with hold buffers for a fast-corner hold miss that sign-off does not
 see; the sums SRAMs' write data, route-4's misses, now pass. Hold misses by
 3.5 ps at FF (3 endpoints) and passes at SS and TT. Passed: equiv,
-structure, crossings, LVS, placement, macros, grid, power, IR drop (0.93% on
+structure, crossings, LVS, placement, macros, grid, power, power (181.4 mW at TT, an estimate), IR drop (0.93% on
 VDD, 0.84% on VSS), parasitics, corners and gatesim. Open: 99 pins over the
 120 ps transition limit at SS; the rtl check (by reading, registers that
 synthesis recodes or holds constant, and those that they feed); the tree's
 skew (127.2 ps at SS, set by one reset synchronizer stage behind a long
 leaf wire) and clock transition (121.0 ps); utilization 54.89%; and the
 cell count, about four times the planned size (202,768 cells after
-synthesis). The sign-off figures of the clocks, sdc, constrained,
-exceptions, routing and DRC checks on route-6 are given below where the
-run had them before landing; route-4's stand otherwise. No post-route ECO
+synthesis). Routing, DRC, sdc, constrained and exceptions passed on route-6 too;
+the clocks check is open (port registers up to 97.4 ps from their mean at
+SS, 6 of 499 over, the worst the same synchronizer stage; clock-pin slew
+96.2 ps at TT). No post-route ECO
 has been routed: on route-4 its repair fitted into 521 of its 1,500
 instances, but its detailed routing, which loads the whole block again, did
 not finish before landing. Open items stand in `signoff/pending` with their
@@ -63,12 +64,12 @@ figure yet or where it differs.
 | Areas of the routed design | standard cells 31,663.3 um2 (236,727), taps 321.8 um2 (11,035), macros 14,747.0 um2 (12), fill 34,454.7 um2 | route-6, scripts/check_cells.py |
 | Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-6, scripts/check_floorplan.py |
 | Global routing without overflow | no overflow, 21.85% use | route-6 |
-| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 48 min at 8 threads); sign-off LVS passed (metal traced to the cells' pins, SRAMs as black boxes); sign-off routing and DRC passed on route-4 (DRC on 180 of 900 windows) | route-6; route-4 |
+| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 48 min at 8 threads); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-6 |
 | Max transition 120 ps | 99 pins over at SS (27 at TT, 22 at FF), worst 166.4 ps (route-4: 47 pins, worst 229.2 ps) | route-6, sign-off electrical check |
 | Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 56.5 ps early at FF, met (107.9 at SS); worst clock transition 121.0 ps at SS and 113.1 at FF, skew 127.2 and 81.8 ps, the same across the port registers, missed (route-4: 133.7 ps, skew 103.4 ps) | route-6, scripts/check_clock.py |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.77% SLVT; 2,933 cells named hold*, 0.68% of the cell area (the own check counts only cells so named) | route-6, scripts/check_cells.py |
 | ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 214 + 44 = 258 on the routed design, met; 169 SRAM-input nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+35.5 ps); the ECO stage's repair took 521 instances on route-4 (eco-2), its routing not finished | route-6, scripts/check_eco_budget.py; route-4 |
-| Power on the sustained workload, IR drop 2.5% | power check passed; 181.6 mW on the sustained workload at TT on route-4 (an estimate, since SRAM power is what their Liberty states); static drop 0.93% on VDD and 0.84% on VSS, fed at the M7 pins (an estimate) | route-6, sign-off power and ir checks; route-4 for the mW |
+| Power on the sustained workload, IR drop 2.5% | 181.4 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states); static drop 0.93% on VDD and 0.84% on VSS, fed at the M7 pins (an estimate) | route-6, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,526 to 3,527 flops and 81; 1,383 cycles after reset) | route-6, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
 | Final netlist equal to the RTL | not proved: 5,261 of 28,049 registers differ (registers that synthesis recodes or holds constant, and those that they feed); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-6, sign-off rtl, equiv and gatesim checks |
 | Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
