@@ -38,9 +38,12 @@ include flow/checks.mk
 
 # Sign-off from a clean checkout: the whole flow to GDS, every signoff check
 # in both modes, then the project's own checks. Both parts always run.
+# SIGNOFF_ARGS passes options to signoff run: '--record' after a change that
+# moves the figures, '-j N' to leave cores to other work.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
