@@ -3,8 +3,11 @@
 # Included after flow.mk, whose ORFS call, stamps and ROUTE_HASH it uses.
 
 ECO_MAX_INSTANCES ?= 1500
+# The limits that the ECO repairs to: those after sign-off by default, or
+# flow/eco_closure_targets.tcl for the last misses of sign-off itself
+ECO_TARGETS ?= $(FLOW_ROOT)/flow/eco_targets.tcl
 ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES),\
-             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_targets.tcl))
+             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_reference.tcl) $(ECO_TARGETS))
 
 .PHONY: eco
 
@@ -17,7 +20,7 @@ eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 $(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_RESULTS)/5_4_eco*
 	$(ORFS) do-5_route do-5_route.sdc
-	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) $(ORFS) run \
+	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(ECO_TARGETS) $(ORFS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc

@@ -1,5 +1,66 @@
-source $::env(SCRIPTS_DIR)/load.tcl
+# Extraction and reference pins
+# extract_parasitics rewrites the wires it reads in an order of its own, and
+# detailed routing then finds shorts and min-area errors all over them. The
+# extraction before repair therefore runs in a separate process on the routed
+# database, and the one after only once 5_4_eco.odb is written. That process
+# also picks the reference pins of the port budgets for each corner
+# (flow/eco_reference.tcl).
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set ::env(ECO_REFERENCE_FILE) $::env(RESULTS_DIR)/5_4_eco_reference.txt
+file delete $::env(ECO_REFERENCE_FILE)
+set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+set channel [open $script w]
+puts $channel "source \$::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file \$::env(RCX_RULES)
+write_spef $spef
+set_propagated_clock \[all_clocks\]
+read_spef $spef
+source $::env(LUFFING_FLOW_DIR)/eco_reference.tcl"
+close $channel
+exec {*}$::env(OPENROAD_CMD) $script >@ stdout 2>@ stderr
+
+# The routed constraints with each budget's reference pin replaced by the one
+# for its side. A line with a reference pin and no side, or a clock without a
+# pin for that side, stops the stage.
+set references [dict create]
+set channel [open $::env(ECO_REFERENCE_FILE)]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line clock side pin offset mean
+  dict set references $clock $side $pin
+  lappend reference_lines "reference $clock $side $pin, $offset ps from the mean of $mean ps"
+}
+close $channel
+set channel [open $::env(RESULTS_DIR)/5_route.sdc]
+set lines [split [read $channel] \n]
+close $channel
+set replaced 0
+set rewritten {}
+foreach line $lines {
+  if { [string first -reference_pin $line] >= 0 } {
+    if { ![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\] -(min|max) .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+           $line -> kind clock side pin] } {
+      error "Unparsed reference pin in 5_route.sdc: $line"
+    }
+    if { ![dict exists $references $clock $side] } {
+      error "No $side reference pin for clock $clock"
+    }
+    set line [string map [list "-reference_pin \[get_pins \{$pin\}\]" \
+      "-reference_pin \[get_pins \{[dict get $references $clock $side]\}\]"] $line]
+    incr replaced
+  }
+  lappend rewritten $line
+}
+if { $replaced == 0 } {
+  error "5_route.sdc has no port budget with a reference pin"
+}
+set channel [open $::env(RESULTS_DIR)/5_4_eco_input.sdc w]
+puts -nonewline $channel [join $rewritten \n]
+close $channel
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_4_eco_input.sdc
 
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
@@ -123,24 +184,11 @@ proc touched_count { changes } {
   return $count
 }
 
-# Before
-# extract_parasitics rewrites the wires it reads in an order of its own, and
-# detailed routing then finds shorts and min-area errors all over them. The
-# extraction before repair therefore runs in a separate process on the routed
-# database, and the one after only once 5_4_eco.odb is written.
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
-set channel [open $script w]
-puts $channel "source \$::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file \$::env(RCX_RULES)
-write_spef $spef"
-close $channel
-log_cmd exec {*}$::env(OPENROAD_CMD) $script >@ stdout 2>@ stderr
-
 estimate_parasitics -placement
 log_cmd read_spef $spef
+foreach line $reference_lines {
+  report_line $line
+}
 report_violations "Before repair"
 
 # Repair
@@ -151,6 +199,67 @@ log_cmd remove_fillers
 set wires_before [wire_signatures]
 set terminals_before [net_terminals]
 set instances_before [instance_states]
+
+# Hold buffers behind the input ports
+# The base flow's hold repair read the inputs' hold 11 ps worse than sign-off
+# (flow/eco_reference.tcl) and strung up to eight hold buffers on ce_data,
+# which then missed setup at sign-off by up to 23.6 ps (run route-6). Removing
+# them under the incremental global route stops with GRT-0703 on the merged
+# net, since its route is derived from the detailed wires (run eco-6, first
+# attempt). Each hold buffer on an input path that misses setup therefore
+# takes the SLVT cell of its footprint, which keeps its pins where they were,
+# while the hold slack through its output keeps ECO_UNHOLD_MARGIN (ps) on top
+# of the ECO's hold uncertainty; where it doesn't, the buffer goes back.
+set unhold_margin [expr { [env_var_exists_and_non_empty ECO_UNHOLD_MARGIN] ? $::env(ECO_UNHOLD_MARGIN) : 2 }]
+proc pin_time { pin property } {
+  set value [get_property $pin $property]
+  if { ![string is double -strict $value] } {
+    error "[get_full_name $pin] has no $property: $value"
+  }
+  return $value
+}
+set candidates {}
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if { $inst == "NULL" } {
+      continue
+    }
+    set name [get_full_name $inst]
+    if { [regexp {(^|/)hold\d+$} $name] && [lsearch -exact $candidates $name] < 0 } {
+      lappend candidates $name
+    }
+  }
+}
+set swapped 0
+set kept_for_hold 0
+foreach name $candidates {
+  set inst [get_cells $name]
+  set output [get_pins $name/Y]
+  if { [pin_time $output slack_max] >= 0 } {
+    continue
+  }
+  set master [get_property $inst ref_name]
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem] } {
+    continue
+  }
+  replace_cell $inst [lindex [get_lib_cells ${stem}SL] 0]
+  if { [pin_time $output slack_min] < $unhold_margin } {
+    replace_cell $inst [lindex [get_lib_cells $master] 0]
+    incr kept_for_hold
+  } else {
+    incr swapped
+  }
+}
+report_line "\nInput hold buffers on setup misses [llength $candidates]: $swapped made SLVT, $kept_for_hold kept for hold"
+# Cells swapped outside the resizer leave its parasitics inconsistent
+# (EST-0104 in repair_design, run eco-6, second attempt): read them again.
+if { $swapped > 0 } {
+  estimate_parasitics -placement
+  log_cmd read_spef $spef
+}
+report_violations "After the input hold buffers"
 
 # Rebuffering and buffer removal build their trees from the global routes
 # that the router derives from the detailed wires, and these miss pins on

@@ -1,0 +1,19 @@
+# Limits of the closure ECO: the last sign-off misses of the routed base
+#
+# Chosen with ECO_TARGETS=flow/eco_closure_targets.tcl (flow/eco.mk). Where
+# flow/eco_targets.tcl holds the limits of the ECO after sign-off (90 ps, and
+# 10 ps of hold uncertainty), this one repairs to sign-off's own limits with a
+# margin. With the 90 ps limit, run eco-6's repair_design put 380 buffers on
+# 222 nets, many of them the sums SRAMs' write data, and setup there fell
+# from passing to -45.8 ps (runs/eco-6.rst).
+
+# Data transition: sign-off's 120 ps, less 10 ps for the difference between
+# the flow's extraction and sign-off's
+set_max_transition 110 [current_design]
+
+# Hold uncertainty: the SDC's 6 ps and 3 ps of margin, on every clock (the
+# base's 10 ps on the SRAM clock pins stays). flow/eco.tcl repairs with no
+# hold margin on top of it.
+foreach clock [all_clocks] {
+  set_clock_uncertainty -hold 9 $clock
+}
