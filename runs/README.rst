@@ -273,3 +273,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - First run with the SRAM pins' setup uncertainty; ce_ inputs far off after the tree: the tree builder took 76 of the 486 port registers as sinks (found in route-6's session)
+   * - route-6
+     - GDS and sign-off (in groups, then whole)
+     - 6
+     - 236,727 routed
+     - 31,663.3
+     - -23.6 (sign-off)
+     - -2,902 (sign-off)
+     - -3.5 at FF (sign-off)
+     - none
+     - 0
+     - Every port register a sink of its branch; setup misses only on ce_data behind hold buffers; make signoff from a clean checkout: SIGNOFF OPEN (size, rtl, slack, clocks, electrical)

@@ -154,3 +154,26 @@ The worst setup path: ``ce_data[273]`` through seven hold buffers (190 ps
 at SS) into its capture flop, which clocks at 463 ps against 544 ps at the
 reference pin of the input delays. The decks group's record item failed
 like gatesim's (no figure of its own to record).
+
+Whole sign-off run
+------------------
+
+``make signoff FLOW_WORK=<route-6's folder> SIGNOFF_ARGS='-j 8 --record'``
+in a clean clone of commit 3d73988, with an empty HOME. Every flow stage's
+stamp matched the clone's content hashes, so the flow was not run again and
+the command went straight to the full ``signoff run`` on route-6's final
+database (2 h 13 min at eight cores, beside other runs), then to the own
+checks. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN luffing_pmi (not signed off): 22 passed; open: size, rtl, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the group runs' (setup -23.6 ps, 268 endpoints; hold
+-3.5 ps; 99 pins over 120 ps at SS; port-register skew 97.4 ps at SS;
+rtl 5,261 of 28,049 registers; 188,670 cells counted), and it wrote
+runs/signoff.csv with 20 figures, the bench's among them. The record check
+was not applicable in this run, since it records rather than compares; the
+group runs' record items that failed for lack of a figure do not arise in a
+whole run. The lock check was not applicable either: the clone did not
+stand beside the locked limits, so this run compared nothing against them.
