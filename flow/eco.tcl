@@ -330,6 +330,65 @@ foreach name [concat {*}[dict values [dict remove $changes removed]]] {
     }
   }
 }
+# Nets of the cells beside a changed one
+# Detailed routing stopped in run eco-6 with DRT-1231 (no access point) on the
+# scan enable pin of a flop whose own nets repair had not touched. Every net
+# of a cell within ECO_NEIGHBOUR_HALO (um) of an added, resized or moved cell
+# loses its wire too and is routed again inside its old guide; clock nets keep
+# theirs. Cells are binned on a 10 um grid to find their neighbours.
+set halo_um [expr { [env_var_exists_and_non_empty ECO_NEIGHBOUR_HALO] ? $::env(ECO_NEIGHBOUR_HALO) : 1.0 }]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr { int($halo_um * $dbu) }]
+set bin [expr { 10 * $dbu }]
+set boxes [dict create]
+foreach name [concat {*}[dict values [dict remove $changes removed]]] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr { [$box xMin] - $halo }]
+  set y0 [expr { [$box yMin] - $halo }]
+  set x1 [expr { [$box xMax] + $halo }]
+  set y1 [expr { [$box yMax] + $halo }]
+  for {set bx [expr { $x0 / $bin }]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr { $y0 / $bin }]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set near 0
+  for {set bx [expr { $x0 / $bin }]} {$bx <= $x1 / $bin && !$near} {incr bx} {
+    for {set by [expr { $y0 / $bin }]} {$by <= $y1 / $bin && !$near} {incr by} {
+      if { ![dict exists $boxes "$bx,$by"] } {
+        continue
+      }
+      foreach other [dict get $boxes "$bx,$by"] {
+        lassign $other ox0 oy0 ox1 oy1
+        if { $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1 } {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if { !$near } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+         && ![dict exists $changed_nets [$net getName]] } {
+      dict set changed_nets [$net getName] 1
+      incr neighbour_nets
+    }
+  }
+}
+report_line "nets of neighbouring cells routed again $neighbour_nets (halo $halo_um um)"
+
 foreach name [dict keys $changed_nets] {
   set wire [[$block findNet $name] getWire]
   if { $wire != "NULL" } {
@@ -378,6 +437,8 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 set channel [open /proc/self/clear_refs w]
 puts $channel 5
 close $channel
+# The repaired, unrouted state, for a restart or a look at the changes
+write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 set start [clock milliseconds]
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 {*}$route_args
