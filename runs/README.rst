@@ -284,3 +284,14 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 0
      - Every port register a sink of its branch; setup misses only on ce_data behind hold buffers; make signoff from a clean checkout: SIGNOFF OPEN (size, rtl, slack, clocks, electrical)
+   * - eco-6
+     - post-route repair of route-6, stopped in detailed routing
+     - 6
+     - 236,727 routed
+     -
+     - -23.6 before, -9.1 after the SLVT hold buffers, -34.5 after repair at 110 ps (the stage's view)
+     - -2,902 before
+     - -6.6 before with 9 ps, +0.08 after repair
+     -
+     - DRT-1231 at 60% of the first iteration
+     - Reference register for each corner found the setup miss's cause; slew repair of the sums SRAMs' write data costs their setup; routing stopped by DRT-1231 twice and once by lack of memory

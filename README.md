@@ -16,41 +16,41 @@ database of run route-6, as a placement density map, since the routed wires
 are too dense to draw at this scale. The global-routing congestion map of run
 place-3 (`doc/images/congestion.png`) comes from `flow/congestion.tcl`.
 
-**Status: routed and run through sign-off at the current RTL, not signed
-off; RTL frozen at commit 301e912.** The RTL, its testbench, constraints and
-the whole flow to GDS run at six lanes. Run route-6 took the RTL of commit
-301e912, placed by the clean-clone CI run of commit a23ee89, through the
-tree, global routing and detailed routing (0 violations after seven
-iterations, 1 h 48 min) of the flow of commit 6c1880c to a GDS, and the
-sign-off command ran on it group by group (runs/route-6.rst). Setup at SS
-misses by 23.6 ps (268 endpoints), all on `ce_data` inputs that the flow
-loaded with hold buffers for a fast-corner hold miss that sign-off does not
-see; the sums SRAMs' write data, route-4's misses, now pass. Hold misses by
-3.5 ps at FF (3 endpoints) and passes at SS and TT. Passed: equiv,
-structure, crossings, LVS, placement, macros, grid, power, power (181.4 mW at TT, an estimate), IR drop (0.93% on
-VDD, 0.84% on VSS), parasitics, corners and gatesim. Open: 99 pins over the
-120 ps transition limit at SS; the rtl check (by reading, registers that
-synthesis recodes or holds constant, and those that they feed); the tree's
-skew (127.2 ps at SS, set by one reset synchronizer stage behind a long
-leaf wire) and clock transition (121.0 ps); utilization 54.89%; and the
-cell count, about four times the planned size (202,768 cells after
-synthesis). Routing, DRC, sdc, constrained and exceptions passed on route-6 too;
-the clocks check is open (port registers up to 97.4 ps from their mean at
-SS, 6 of 499 over, the worst the same synchronizer stage; clock-pin slew
-96.2 ps at TT). No post-route ECO
-has been routed: on route-4 its repair fitted into 521 of its 1,500
-instances, but its detailed routing, which loads the whole block again, did
-not finish before landing. Open items stand in `signoff/pending` with their
-figures.
+**Status: routed and run through the whole sign-off at the current RTL,
+not signed off; RTL frozen at commit 301e912.** The RTL, its testbench,
+constraints and the whole flow to GDS run at six lanes. Run route-6 took the
+RTL of commit 301e912, placed by the clean-clone CI run of commit a23ee89,
+through the tree, global routing and detailed routing (0 violations after
+seven iterations, 1 h 48 min) of the flow of commit 6c1880c to a GDS
+(runs/route-6.rst). `make signoff` in a clean clone of commit 3d73988 found
+every flow stage of route-6 up to date by its content hashes and ran the
+whole `signoff run` on it: **SIGNOFF OPEN, 22 checks passed, open: size,
+rtl, slack, clocks, electrical**. Setup at SS misses by 23.6 ps (268
+endpoints), all on `ce_data` inputs behind hold buffers that the flow added
+because its port budgets took one reference register for both corners.
+Hold misses by 3.5 ps at FF (3 endpoints) and passes at SS and TT; 99 pins
+exceed the 120 ps transition limit at SS; the port registers lie up to
+97.4 ps from their mean at SS (6 of 499 over), the worst one reset
+synchronizer stage, and clock pins reach 96.2 ps of transition at TT; the rtl
+check finds 5,261 of 28,049 registers differing (by reading, registers that
+synthesis recodes or holds constant, and those that they feed); and the cell
+count is about four times the planned size (202,768 cells after synthesis).
+Passed among others: routing, DRC, LVS, IR drop (0.93% on VDD, 0.84% on
+VSS), power (181.4 mW at TT, an estimate), equiv, gatesim, crossings, sdc,
+constrained and exceptions. The own checks miss the clock tree's transition
+(121.0 ps) and skew (127.2 ps), 169 SRAM-input nets over 90 ps and
+utilization (54.89%). A post-route ECO on route-6 (run eco-6) found the cause of the setup miss and mended the `ce_data` inputs in its repair (-23.6 to -9.1 ps), but its slew repair cost the sums SRAMs' write data their setup (-34.5 ps as the stage read it), and its detailed routing stopped with DRT-1231 on a pin that nothing near it changed, so no ECO result was routed or signed off. Open items stand in
+`signoff/pending` with their figures.
 
 ## Targets and results
 
 Routed figures come from run route-6: the frozen RTL of commit 301e912,
 placed by the clean-clone CI run of commit a23ee89, through the flow of
-commit 6c1880c to GDS, and the sign-off command run on its final database in
-groups, with `--only` (runs/route-6.rst). Run route-4 (the same RTL, the
-flow of commit 301e912, runs/route-4.rst) is given where route-6 has no
-figure yet or where it differs.
+commit 6c1880c to GDS, and the sign-off command run on its final database,
+first in groups with `--only`, then whole by `make signoff` in a clean clone
+of commit 3d73988, with the same figures (runs/route-6.rst). Run route-4 (the
+same RTL, the flow of commit 301e912, runs/route-4.rst) is given where it
+differs, and run eco-6 (runs/eco-6.rst) for the post-route repair.
 
 | Target (specification) | Result | Run |
 |---|---|---|
@@ -68,7 +68,7 @@ figure yet or where it differs.
 | Max transition 120 ps | 99 pins over at SS (27 at TT, 22 at FF), worst 166.4 ps (route-4: 47 pins, worst 229.2 ps) | route-6, sign-off electrical check |
 | Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 56.5 ps early at FF, met (107.9 at SS); worst clock transition 121.0 ps at SS and 113.1 at FF, skew 127.2 and 81.8 ps, the same across the port registers, missed (route-4: 133.7 ps, skew 103.4 ps) | route-6, scripts/check_clock.py |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.77% SLVT; 2,933 cells named hold*, 0.68% of the cell area (the own check counts only cells so named) | route-6, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 214 + 44 = 258 on the routed design, met; 169 SRAM-input nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+35.5 ps); the ECO stage's repair took 521 instances on route-4 (eco-2), its routing not finished | route-6, scripts/check_eco_budget.py; route-4 |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 214 + 44 = 258 on the routed design, met; 169 SRAM-input nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+35.5 ps). The ECO stage with these limits touched 1,080 instances on route-6 and took the sums SRAMs' write data to -45.8 ps of setup (stopped in routing); with sign-off's limits, 742 instances (setup -34.5 ps as the stage read it, routing stopped by DRT-1231) | route-6, scripts/check_eco_budget.py; eco-6 |
 | Power on the sustained workload, IR drop 2.5% | 181.4 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states); static drop 0.93% on VDD and 0.84% on VSS, fed at the M7 pins (an estimate) | route-6, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,526 to 3,527 flops and 81; 1,383 cycles after reset) | route-6, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
 | Final netlist equal to the RTL | not proved: 5,261 of 28,049 registers differ (registers that synthesis recodes or holds constant, and those that they feed); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-6, sign-off rtl, equiv and gatesim checks |
@@ -105,21 +105,31 @@ outlines), clock tree (transition, insertion delay, skew at the flops and at
 the port registers, SRAM branch offset, each at SS and FF), a four-state reset
 simulation, the floorplan and scan check on the final database and the scan
 shift simulation, and the ECO-budget count (nets over 90 ps and hold misses
-at FF with 10 ps, against 1,500 instances). It has not yet run from a clean
-checkout to the end: the flow takes about five hours on this machine
-(synthesis 8 minutes, placement 25, the tree 29, global routing 62, the
-detailed routing step 121, final 10 in run route-6), so run route-6 was
-built stage by stage from the CI placement and its sign-off run in groups
-(`--only timing`, `layout`, `decks`, `logic`, `gatesim`, side by side) on
-the same final database. Detailed routing held up to 48.9 GB at eight
-threads, part of it in swap, so the machine needs a swap file of about 40 GB before `make route`
-(`fallocate -l 40G FILE`, `mkswap FILE`, `swapon FILE`).
+at FF with 10 ps, against 1,500 instances). `SIGNOFF_ARGS` passes options to
+`signoff run` (`--record`, `-j N`). Its last run, in a clean clone of commit
+3d73988 with an empty HOME and `FLOW_WORK` set to route-6's folder, found
+every stage up to date by its content hashes, so only the sign-off part ran
+(2 h 13 min at eight cores, SIGNOFF OPEN, runs/route-6.rst). A build from an
+empty folder has not been run in one call: the flow takes about five hours on
+this machine (synthesis 8 minutes, placement 25, the tree 29, global routing
+62, the detailed routing step 121, final 10 in run route-6), and route-6 was
+built stage by stage from the CI placement. Detailed routing held up to
+48.9 GB at eight threads, part of it in swap, so the machine needs a swap
+file of about 40 GB before `make route` (`fallocate -l 40G FILE`,
+`mkswap FILE`, `swapon FILE`).
 
-`make eco` runs the post-route repair (`flow/eco.tcl`, limits in
-`flow/eco_targets.tcl`) on the routed database, and `make final FLOW_ECO=1`
-finishes from its result. Its detailed routing handles the whole block
-again and needs as much memory as the first. Its run on route-4 is
-described in runs/route-4.rst.
+`make eco` runs the post-route repair (`flow/eco.tcl`) on the routed
+database, and `make final FLOW_ECO=1` finishes from its result, with the
+same `ECO_TARGETS`. `ECO_TARGETS` chooses its limits: `flow/eco_targets.tcl`
+(the default: 90 ps and 10 ps of hold uncertainty, the ECO after sign-off)
+or `flow/eco_closure_targets.tcl` (sign-off's limits with a margin: 110 ps
+and 9 ps). It refers each port budget to the register nearest its own
+corner's mean clock arrival (`flow/eco_reference.tcl`), gives the hold
+buffers on failing input paths the SLVT cell of their footprint where hold
+allows, and repairs slew, setup and hold within 1,500 touched instances. Its
+detailed routing loads the whole routed block: in run eco-6 it was killed
+for lack of memory with 40 GB of swap while a sign-off run shared the
+machine, and it ran with 64 GB of swap. Runs eco-6 and route-4 describe it.
 
 ## Required tools
 
@@ -136,7 +146,7 @@ described in runs/route-4.rst.
 | `tests/` | `generate_cases.py` and the cases it writes (`tests/cases/`) |
 | `model/` | bit-exact Python reference model |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | ORFS configuration and hooks: floorplan, pins, power grid, scan swap and stitch, placement, clock tree, repair targets; `checks.mk` for the own checks |
+| `flow/` | ORFS configuration and hooks: floorplan, pins, power grid, scan swap and stitch, placement, clock tree, repair targets, post-route ECO; `checks.mk` for the own checks |
 | `scripts/` | own checks: floorplan and scan, cell mix, clock tree, reset X, scan shift simulation, ECO budget |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, design review |
@@ -149,7 +159,7 @@ described in runs/route-4.rst.
 | `make test` | CI checks (above) |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count |
+| `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `ECO_TARGETS` the ECO's limits, `FLOW_ECO=1` a final from the ECO |
 | `make signoff` | the flow to GDS, the full sign-off run and the own checks |
 | `make picture` | the layout picture of the final database |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and on their bad inputs |
