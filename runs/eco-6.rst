@@ -4,9 +4,8 @@ eco-6: post-route repair of route-6 towards sign-off
 ``make eco`` on a copy of route-6's work folder (RTL of commit 301e912,
 flow of commit 6c1880c to the routed database), eight threads, with the
 ECO stage's scripts as changed in this run: flow/eco.tcl,
-flow/eco_reference.tcl and flow/eco_closure_targets.tcl. Four attempts;
-the first three stopped, and their figures are given because they decided
-the fourth.
+flow/eco_reference.tcl and flow/eco_closure_targets.tcl. Five attempts, none of which finished;
+each one's figures decided the next.
 
 Cause of route-6's setup miss
 -----------------------------
@@ -14,19 +13,20 @@ Cause of route-6's setup miss
 The port budgets take, for each clock, the register whose clock arrives
 nearest the mean of all registers (sign-off's ``at_mean_arrival``). The
 flow has the slow and fast corners in one session, so it gets one register
-for both: on route-6 that was ``gen_lane[4].u_lane/window[0][7]``, 528 ps
-at SS and 267 ps at FF on its rising edge. Sign-off, one corner at a time,
+for both: on route-6 that was ``gen_lane[4].u_lane/window[0][7]``. Sign-off,
+one corner at a time,
 took ``gen_lane[0].u_lane/sample_matrix[289]`` at SS and
-``gen_lane[1].u_lane/base_hold[3]`` at FF. Read at route-6's final database
-(a diagnostic openroad session on 6_final.odb and its SPEF):
+``gen_lane[1].u_lane/base_hold[3]`` at FF. Read in one diagnostic openroad
+session on route-6's 6_final.odb and its SPEF (late arrivals of the clock's
+falling edge, from the clock port, the half period taken off):
 
 .. code-block:: text
 
-   corner  register                                  rising-edge latency
-   slow    gen_lane[4].u_lane/window[0][7]           528.0 ps  (the flow's, both corners)
-   slow    mean of all registers                     505.5 ps  (ECO extraction)
-   fast    gen_lane[4].u_lane/window[0][7]           266.9 ps
-   fast    mean of all registers                     297.3 ps
+   corner  register                                  latency
+   slow    gen_lane[4].u_lane/window[0][7]           550.6 ps  (the flow's, both corners)
+   slow    gen_lane[0].u_lane/sample_matrix[289]     566.7 ps  (sign-off's at SS)
+   fast    gen_lane[4].u_lane/window[0][7]           319.1 ps
+   fast    gen_lane[1].u_lane/base_hold[3]           330.0 ps  (sign-off's at FF)
 
 Against sign-off's references the flow read the inputs' setup about 16 ps
 better and their hold about 11 ps worse, strung up to eight hold buffers
