@@ -169,6 +169,9 @@ source $::env(LUFFING_FLOW_DIR)/cts_balance.tcl
 detailed_placement
 estimate_parasitics -placement
 
+# Port budgets at each corner's own mean arrival, as sign-off reads them
+source $::env(LUFFING_FLOW_DIR)/budget_offsets.tcl
+
 # Tree as built
 set report $::env(REPORTS_DIR)/4_cts_tree.rpt
 tee -file $report {report_clock_latency -digits 1}
