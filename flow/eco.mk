@@ -7,7 +7,7 @@ ECO_MAX_INSTANCES ?= 1500
 # flow/eco_closure_targets.tcl for the last misses of sign-off itself
 ECO_TARGETS ?= $(FLOW_ROOT)/flow/eco_targets.tcl
 ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES),\
-             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_reference.tcl) $(ECO_TARGETS))
+             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl budget_offsets.tcl) $(ECO_TARGETS))
 
 .PHONY: eco
 

@@ -1,66 +1,21 @@
-# Extraction and reference pins
+# Extraction
 # extract_parasitics rewrites the wires it reads in an order of its own, and
 # detailed routing then finds shorts and min-area errors all over them. The
 # extraction before repair therefore runs in a separate process on the routed
-# database, and the one after only once 5_4_eco.odb is written. That process
-# also picks the reference pins of the port budgets for each corner
-# (flow/eco_reference.tcl).
+# database, and the one after only once 5_4_eco.odb is written.
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-set ::env(ECO_REFERENCE_FILE) $::env(RESULTS_DIR)/5_4_eco_reference.txt
-file delete $::env(ECO_REFERENCE_FILE)
 set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
 set channel [open $script w]
 puts $channel "source \$::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file \$::env(RCX_RULES)
-write_spef $spef
-set_propagated_clock \[all_clocks\]
-read_spef $spef
-source $::env(LUFFING_FLOW_DIR)/eco_reference.tcl"
+write_spef $spef"
 close $channel
 exec {*}$::env(OPENROAD_CMD) $script >@ stdout 2>@ stderr
 
-# The routed constraints with each budget's reference pin replaced by the one
-# for its side. A line with a reference pin and no side, or a clock without a
-# pin for that side, stops the stage.
-set references [dict create]
-set channel [open $::env(ECO_REFERENCE_FILE)]
-foreach line [split [string trim [read $channel]] \n] {
-  lassign $line clock side pin offset mean
-  dict set references $clock $side $pin
-  lappend reference_lines "reference $clock $side $pin, $offset ps from the mean of $mean ps"
-}
-close $channel
-set channel [open $::env(RESULTS_DIR)/5_route.sdc]
-set lines [split [read $channel] \n]
-close $channel
-set replaced 0
-set rewritten {}
-foreach line $lines {
-  if { [string first -reference_pin $line] >= 0 } {
-    if { ![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\] -(min|max) .*-reference_pin \[get_pins \{([^\}]+)\}\]} \
-           $line -> kind clock side pin] } {
-      error "Unparsed reference pin in 5_route.sdc: $line"
-    }
-    if { ![dict exists $references $clock $side] } {
-      error "No $side reference pin for clock $clock"
-    }
-    set line [string map [list "-reference_pin \[get_pins \{$pin\}\]" \
-      "-reference_pin \[get_pins \{[dict get $references $clock $side]\}\]"] $line]
-    incr replaced
-  }
-  lappend rewritten $line
-}
-if { $replaced == 0 } {
-  error "5_route.sdc has no port budget with a reference pin"
-}
-set channel [open $::env(RESULTS_DIR)/5_4_eco_input.sdc w]
-puts -nonewline $channel [join $rewritten \n]
-close $channel
-
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_4_eco_input.sdc
+load_design 5_route.odb 5_route.sdc
 
 set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
@@ -186,7 +141,38 @@ proc touched_count { changes } {
 
 estimate_parasitics -placement
 log_cmd read_spef $spef
-foreach line $reference_lines {
+
+# Port budgets at each corner's own mean arrival on the routed clock tree
+# The tree stage moved each port budget by its corner's offset of the
+# reference register from the mean (flow/budget_offsets.tcl), measured on
+# estimated wires; routing has since moved the arrivals. The budgets go back
+# to the values the constraints gave (4_cts_budgets_before.sdc, written by
+# that step), and the same step measures the offsets again on the extracted
+# parasitics. Its files go to folders of the ECO's own.
+set nominal $::env(OBJECTS_DIR)/4_cts_budgets_before.sdc
+if { ![file exists $nominal] } {
+  utl::error FLW 958 "$nominal is missing: the tree stage did not move the port budgets"
+}
+set channel [open $nominal]
+set restored 0
+foreach line [split [read $channel] \n] {
+  if { [string first -reference_pin $line] >= 0 } {
+    eval [regsub -all { -add_delay} $line {}]
+    incr restored
+  }
+}
+close $channel
+report_line "port budgets restored to the constraints' values $restored"
+set stage_dirs [list $::env(OBJECTS_DIR) $::env(REPORTS_DIR)]
+set ::env(OBJECTS_DIR) $::env(OBJECTS_DIR)/5_4_eco_budgets
+set ::env(REPORTS_DIR) $::env(REPORTS_DIR)/5_4_eco_budgets
+file mkdir $::env(OBJECTS_DIR) $::env(REPORTS_DIR)
+source $::env(LUFFING_FLOW_DIR)/budget_offsets.tcl
+set channel [open $::env(REPORTS_DIR)/4_cts_budgets.rpt]
+set offset_lines [split [string trim [read $channel]] \n]
+close $channel
+lassign $stage_dirs ::env(OBJECTS_DIR) ::env(REPORTS_DIR)
+foreach line $offset_lines {
   report_line $line
 }
 report_violations "Before repair"
@@ -201,9 +187,10 @@ set terminals_before [net_terminals]
 set instances_before [instance_states]
 
 # Hold buffers behind the input ports
-# The base flow's hold repair read the inputs' hold 11 ps worse than sign-off
-# (flow/eco_reference.tcl) and strung up to eight hold buffers on ce_data,
-# which then missed setup at sign-off by up to 23.6 ps (run route-6). Removing
+# The base flow of run route-6 read the inputs' hold 11 ps worse than
+# sign-off, before its port budgets followed each corner's mean
+# (flow/budget_offsets.tcl), and strung up to eight hold buffers on ce_data,
+# which then missed setup at sign-off by up to 23.6 ps. Removing
 # them under the incremental global route stops with GRT-0703 on the merged
 # net, since its route is derived from the detailed wires (run eco-6, first
 # attempt). Each hold buffer on an input path that misses setup therefore
@@ -330,59 +317,78 @@ foreach name [concat {*}[dict values [dict remove $changes removed]]] {
     }
   }
 }
-# Nets of the cells beside a changed one
-# Detailed routing stopped in run eco-6 with DRT-1231 (no access point) on the
-# scan enable pin of a flop whose own nets repair had not touched. Every net
-# of a cell within ECO_NEIGHBOUR_HALO (um) of an added, resized or moved cell
-# loses its wire too and is routed again inside its old guide; clock nets keep
-# theirs. Cells are binned on a 10 um grid to find their neighbours.
-set halo_um [expr { [env_var_exists_and_non_empty ECO_NEIGHBOUR_HALO] ? $::env(ECO_NEIGHBOUR_HALO) : 1.0 }]
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr { int($halo_um * $dbu) }]
-set bin [expr { 10 * $dbu }]
-set boxes [dict create]
-foreach name [concat {*}[dict values [dict remove $changes removed]]] {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr { [$box xMin] - $halo }]
-  set y0 [expr { [$box yMin] - $halo }]
-  set x1 [expr { [$box xMax] + $halo }]
-  set y1 [expr { [$box yMax] + $halo }]
-  for {set bx [expr { $x0 / $bin }]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr { $y0 / $bin }]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+# Nets of the cells beside given ones
+# Returns the signal nets (clock nets aside) of every cell within halo_um of
+# one of the named cells, themselves included. Cells are binned on a 10 um
+# grid to find their neighbours.
+proc nets_near { names halo_um } {
+  set dbu [$::block getDbUnitsPerMicron]
+  set halo [expr { int($halo_um * $dbu) }]
+  set bin [expr { 10 * $dbu }]
+  set boxes [dict create]
+  foreach name $names {
+    set box [[$::block findInst $name] getBBox]
+    set x0 [expr { [$box xMin] - $halo }]
+    set y0 [expr { [$box yMin] - $halo }]
+    set x1 [expr { [$box xMax] + $halo }]
+    set y1 [expr { [$box yMax] + $halo }]
+    for {set bx [expr { $x0 / $bin }]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr { $y0 / $bin }]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
     }
   }
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  set near 0
-  for {set bx [expr { $x0 / $bin }]} {$bx <= $x1 / $bin && !$near} {incr bx} {
-    for {set by [expr { $y0 / $bin }]} {$by <= $y1 / $bin && !$near} {incr by} {
-      if { ![dict exists $boxes "$bx,$by"] } {
-        continue
-      }
-      foreach other [dict get $boxes "$bx,$by"] {
-        lassign $other ox0 oy0 ox1 oy1
-        if { $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1 } {
-          set near 1
-          break
+  set nets [dict create]
+  if { [dict size $boxes] == 0 } {
+    return {}
+  }
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set near 0
+    for {set bx [expr { $x0 / $bin }]} {$bx <= $x1 / $bin && !$near} {incr bx} {
+      for {set by [expr { $y0 / $bin }]} {$by <= $y1 / $bin && !$near} {incr by} {
+        if { ![dict exists $boxes "$bx,$by"] } {
+          continue
+        }
+        foreach other [dict get $boxes "$bx,$by"] {
+          lassign $other ox0 oy0 ox1 oy1
+          if { $x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1 } {
+            set near 1
+            break
+          }
         }
       }
     }
+    if { !$near } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+        dict set nets [$net getName] 1
+      }
+    }
   }
-  if { !$near } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
-         && ![dict exists $changed_nets [$net getName]] } {
-      dict set changed_nets [$net getName] 1
+  return [dict keys $nets]
+}
+
+# Detailed routing stopped in run eco-6 with DRT-1231 (no access point) on the
+# scan enable pin of a flop whose own nets repair had not touched. With
+# ECO_NEIGHBOUR_HALO (um) above 0, every net of a cell within that distance of
+# an added, resized or moved cell loses its wire too and is routed again
+# inside its old guide. At 1 um (run eco-6, fifth attempt) that took the wires
+# off 10,748 more nets and stopped at the same pin, so the default is 0 and
+# routing deals with such pins itself (see Detailed route).
+set halo_um [expr { [env_var_exists_and_non_empty ECO_NEIGHBOUR_HALO] ? $::env(ECO_NEIGHBOUR_HALO) : 0 }]
+set neighbour_nets 0
+if { $halo_um > 0 } {
+  foreach name [nets_near [concat {*}[dict values [dict remove $changes removed]]] $halo_um] {
+    if { ![dict exists $changed_nets $name] } {
+      dict set changed_nets $name 1
       incr neighbour_nets
     }
   }
@@ -439,9 +445,76 @@ puts $channel 5
 close $channel
 # The repaired, unrouted state, for a restart or a look at the changes
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+
+# Pins that detailed routing names as without an access point (DRT-1231), as
+# instance and pin names of the database. The log escapes brackets; a name
+# that matches no pin either way stops the stage.
+proc access_failures { text } {
+  set failures {}
+  foreach line [split $text \n] {
+    if { [string first DRT-1231 $line] < 0 } {
+      continue
+    }
+    if { ![regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name] } {
+      error "Unparsed DRT-1231 line: $line"
+    }
+    set inst [$::block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$::block findInst [string map {\\ {}} $inst_name]]
+    }
+    if { $inst == "NULL" || [$inst findITerm $pin_name] == "NULL" } {
+      error "DRT-1231 names a pin that the database lacks: $inst_name/$pin_name"
+    }
+    lappend failures [list [$inst getName] $pin_name]
+  }
+  if { [llength $failures] == 0 } {
+    error "No DRT-1231 line in the routing log"
+  }
+  return [lsort -unique $failures]
+}
+
+# Detailed routing can stop with DRT-1231 on a pin whose nets the ECO did not
+# touch (run eco-6). The tool traps of the sign-off command's guide (section
+# asap7, at 20,000 cells and more) give the cure: take the wires off that
+# pin's nets too, and route again. Each round after a stop takes the wires off
+# every signal net of the named pin's cell (clock nets aside); where the same
+# pin stops a round again, also those of the cells within 1 um of it. Routing
+# runs again in the same session, from the repaired database's guides, at
+# most ECO_ROUTE_ROUNDS times (3); any other error stops the stage.
+set route_rounds [expr { [env_var_exists_and_non_empty ECO_ROUTE_ROUNDS] ? $::env(ECO_ROUTE_ROUNDS) : 3 }]
+set failed_pins [dict create]
 set start [clock milliseconds]
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 {*}$route_args
+for {set round 1} {1} {incr round} {
+  utl::teeStringBegin
+  set status [catch {
+    log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 {*}$route_args
+  } message]
+  set route_log [utl::teeStringEnd]
+  if { $status == 0 } {
+    break
+  }
+  if { $message != "DRT-1231" || $round >= $route_rounds } {
+    error $message
+  }
+  set retried {}
+  foreach failure [access_failures $route_log] {
+    lassign $failure inst_name pin_name
+    set halo [expr { [dict exists $failed_pins "$inst_name/$pin_name"] ? 1.0 : 0 }]
+    dict incr failed_pins "$inst_name/$pin_name"
+    foreach name [nets_near [list $inst_name] $halo] {
+      dict set changed_nets $name 1
+      set wire [[$block findNet $name] getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        lappend retried $name
+      }
+    }
+    report_line "routing round $round stopped at $inst_name/$pin_name (DRT-1231): wires taken off the nets within $halo um"
+  }
+  report_line "routing round $round: [llength $retried] nets lose their wires for round [expr { $round + 1 }]"
+}
+report_line "detailed routing rounds $round"
 set seconds [expr { ([clock milliseconds] - $start) / 1000.0 }]
 set channel [open /proc/self/status]
 regexp {VmHWM:\s+(\d+)} [read $channel] -> peak_kb
