@@ -190,6 +190,27 @@ sign-off command's guide name for this error is to take the wires off the
 named pin's net as well and route again; flow/eco.tcl does not do that yet.
 Each attempt reached the error about 20 minutes into the first iteration.
 
+Later reading: one reference pin a port
+---------------------------------------
+
+The per-side rewrite above did not do what it meant to. OpenSTA keeps one
+reference pin for a port and clock edge, the one read last, for ``-min``
+and ``-max`` alike: on a three-flop netlist in sta, a ``-max`` budget
+referred to one flop and a ``-min`` budget to another both came out of
+``write_sdc`` and ``report_checks`` on the second. The routed constraints
+list each port's ``-min`` line before its ``-max`` line, so every budget of
+this run referred to the slow register (``sample_matrix[289]``), at both
+corners. The setup figures above stand, since the slow register is
+sign-off's at SS; the inputs' hold at FF was not read against sign-off's
+fast register, and the hold figures above rest on that.
+
+``flow/eco_reference.tcl`` was therefore replaced by
+``flow/budget_offsets.tcl``, which keeps the one reference register and
+moves each budget by its own corner's offset of that register from the
+mean (slow corner for ``-max``, fast for ``-min``). The tree stage runs it
+after the branch balance, and the ECO runs it again on its extracted
+parasitics, from the constraints' own values.
+
 Outcome
 -------
 
@@ -197,8 +218,8 @@ No routed result of the ECO exists, so route-6 stays the design of record,
 and no ECO result went through sign-off. What the run settled:
 
 - The port budgets' reference register is the cause of route-6's setup
-  miss, and the ECO's register for each corner reads the inputs as
-  sign-off does.
+  miss, and the ECO's slow register reads the inputs' setup as sign-off
+  does (its fast register never took effect: see the later reading).
 - SLVT hold buffers mend the ``ce_data`` inputs without hold loss (setup
   -23.6 to -9.1 ps, 393 cells).
 - Slew repair of the sums SRAMs' write data costs their setup: at 90 ps

@@ -123,13 +123,18 @@ database, and `make final FLOW_ECO=1` finishes from its result, with the
 same `ECO_TARGETS`. `ECO_TARGETS` chooses its limits: `flow/eco_targets.tcl`
 (the default: 90 ps and 10 ps of hold uncertainty, the ECO after sign-off)
 or `flow/eco_closure_targets.tcl` (sign-off's limits with a margin: 110 ps
-and 9 ps). It refers each port budget to the register nearest its own
-corner's mean clock arrival (`flow/eco_reference.tcl`), gives the hold
+and 9 ps). It moves each port budget by its corner's offset of the
+reference register from the mean, measured again on the extracted
+parasitics (`flow/budget_offsets.tcl`), gives the hold
 buffers on failing input paths the SLVT cell of their footprint where hold
 allows, and repairs slew, setup and hold within 1,500 touched instances. Its
 detailed routing loads the whole routed block: in run eco-6 it was killed
 for lack of memory with 40 GB of swap while a sign-off run shared the
-machine, and it ran with 64 GB of swap. Runs eco-6 and route-4 describe it.
+machine, and it ran with 64 GB of swap. Where detailed routing stops
+with DRT-1231 (a pin without an access point, as in run eco-6), the stage
+takes the wires off that pin's cell's nets and routes again, at most
+`ECO_ROUTE_ROUNDS` (3) times; that retry has not yet run on this block.
+Runs eco-6 and route-4 describe it.
 
 ## Required tools
 
