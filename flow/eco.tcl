@@ -547,11 +547,11 @@ report_line "routing violations $drc_count"
 set antenna_count [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 report_line "antenna violations $antenna_count"
 if { ![design_is_routed -verbose] } {
-  utl::error FLW 951 "Nets left unrouted after the ECO"
+  utl::error FLW 980 "Nets left unrouted after the ECO"
 }
 if { $drc_count > 0 } {
   write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
-  utl::error FLW 952 "ECO routing left $drc_count violations"
+  utl::error FLW 981 "ECO routing left $drc_count violations"
 }
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
