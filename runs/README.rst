@@ -295,3 +295,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      - DRT-1231 at 60% of the first iteration
      - Reference register for each corner found the setup miss's cause; slew repair of the sums SRAMs' write data costs their setup; routing stopped by DRT-1231 twice and once by lack of memory
+   * - route-7
+     - GDS and sign-off in groups
+     - 6
+     - 236,358 routed
+     - 31,636.7
+     - -11.6 (sign-off)
+     - -204 (sign-off)
+     - -4.1 at FF (sign-off)
+     - none
+     - 0
+     - Built from an empty folder; port budgets moved to each corner's mean: the ce_data inputs pass, setup misses only on the sums SRAMs' write data

@@ -9,69 +9,72 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Placement density of the routed design of run route-6 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
+![Placement density of the routed design of run route-7 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
 
 The picture is written by `make picture` (`flow/picture.tcl`) from the final
-database of run route-6, as a placement density map, since the routed wires
+database of run route-7, as a placement density map, since the routed wires
 are too dense to draw at this scale. The global-routing congestion map of run
 place-3 (`doc/images/congestion.png`) comes from `flow/congestion.tcl`.
 
-**Status: routed and run through the whole sign-off at the current RTL,
-not signed off; RTL frozen at commit 301e912.** The RTL, its testbench,
-constraints and the whole flow to GDS run at six lanes. Run route-6 took the
-RTL of commit 301e912, placed by the clean-clone CI run of commit a23ee89,
-through the tree, global routing and detailed routing (0 violations after
-seven iterations, 1 h 48 min) of the flow of commit 6c1880c to a GDS
-(runs/route-6.rst). `make signoff` in a clean clone of commit 3d73988 found
-every flow stage of route-6 up to date by its content hashes and ran the
-whole `signoff run` on it: **SIGNOFF OPEN, 22 checks passed, open: size,
-rtl, slack, clocks, electrical**. Setup at SS misses by 23.6 ps (268
-endpoints), all on `ce_data` inputs behind hold buffers that the flow added
-because its port budgets took one reference register for both corners.
-Hold misses by 3.5 ps at FF (3 endpoints) and passes at SS and TT; 99 pins
-exceed the 120 ps transition limit at SS; the port registers lie up to
-97.4 ps from their mean at SS (6 of 499 over), the worst one reset
-synchronizer stage, and clock pins reach 96.2 ps of transition at TT; the rtl
-check finds 5,261 of 28,049 registers differing (by reading, registers that
-synthesis recodes or holds constant, and those that they feed); and the cell
-count is about four times the planned size (202,768 cells after synthesis).
-Passed among others: routing, DRC, LVS, IR drop (0.93% on VDD, 0.84% on
-VSS), power (181.4 mW at TT, an estimate), equiv, gatesim, crossings, sdc,
-constrained and exceptions. The own checks miss the clock tree's transition
-(121.0 ps) and skew (127.2 ps), 169 SRAM-input nets over 90 ps and
-utilization (54.89%). A post-route ECO on route-6 (run eco-6) found the cause of the setup miss and mended the `ce_data` inputs in its repair (-23.6 to -9.1 ps), but its slew repair cost the sums SRAMs' write data their setup (-34.5 ps as the stage read it), and its detailed routing stopped with DRT-1231 on a pin that nothing near it changed, so no ECO result was routed or signed off. Open items stand in
-`signoff/pending` with their figures.
+**Status: routed and run through sign-off at the current RTL, not signed
+off; RTL frozen at commit 301e912.** The RTL, its testbench, constraints
+and the whole flow to GDS run at six lanes. Run route-7 built the RTL of
+commit 301e912 from an empty build folder in a clean clone (synthesis to
+placement from the flow of commit f12579e, the tree onwards from commit
+5a7a8bf; the two differ only from the tree on), through detailed routing
+(0 violations after seven iterations) to a GDS (runs/route-7.rst). The
+sign-off command ran on its final database group by group (`--only`, each
+with its own `--out`): setup at SS misses by 11.6 ps (52 endpoints, TNS
+-0.204 ns), all on the sums SRAMs' write data; hold misses by 4.1 ps at FF
+(5 endpoints) and passes at SS and TT; 89 pins exceed the 120 ps
+transition limit at SS; the rtl check finds 5,261 of 28,049 registers
+differing (by reading, registers that synthesis recodes or holds constant,
+and those that they feed); and the cell count is about four times the
+planned size (202,768 cells after synthesis). Run route-6, the design
+before it, went through the whole `signoff run` from a clean clone (`make
+signoff`): **SIGNOFF OPEN, 22 checks passed, open: size, rtl, slack,
+clocks, electrical**, with setup -23.6 ps over 268 `ce_data` inputs. Their
+cause was the flow's port budgets, which in a session with both corners
+took one reference register for both; route-7's flow moves each budget by
+its own corner's offset of that register from the mean
+(`flow/budget_offsets.tcl`), and the `ce_data` inputs now pass. The own
+checks miss the clock tree's transition (120.7 ps) and skew (127.7 ps), 154
+SRAM-input nets over 90 ps and utilization (54.86%). A post-route ECO on
+route-6 (run eco-6) stopped in detailed routing with DRT-1231; no ECO
+result was routed or signed off. Open items stand in `signoff/pending` with
+their figures.
 
 ## Targets and results
 
-Routed figures come from run route-6: the frozen RTL of commit 301e912,
-placed by the clean-clone CI run of commit a23ee89, through the flow of
-commit 6c1880c to GDS, and the sign-off command run on its final database,
-first in groups with `--only`, then whole by `make signoff` in a clean clone
-of commit 3d73988, with the same figures (runs/route-6.rst). Run route-4 (the
-same RTL, the flow of commit 301e912, runs/route-4.rst) is given where it
-differs, and run eco-6 (runs/eco-6.rst) for the post-route repair.
+Routed figures come from run route-7: the frozen RTL of commit 301e912,
+built from an empty folder in a clean clone (synthesis to placement from
+commit f12579e, the tree to GDS from commit 5a7a8bf), and the sign-off
+command run on its final database in groups with `--only`
+(runs/route-7.rst). Run route-6 (the flow of commit 6c1880c on the same
+placement, runs/route-6.rst), the last design run through the whole
+sign-off command at once, is given where it differs, and run eco-6
+(runs/eco-6.rst) for the post-route repair.
 
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit 34a35d1 |
-| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes; 236,727 standard cells routed (about four times the plan) | route-6 |
-| Synthesized cells at most 1.5 x 100,000 | 202,768 (188,670 as the size check counts them), missed | route-6, sign-off size check |
-| Worst setup slack after placement no worse than -45 ps | +3.0 ps after placement (TNS 0): met | route-6 (the CI placement of commit a23ee89) |
-| Setup and hold slack of the routed design, both modes, SS and FF | setup -23.6 ps at SS in the functional mode (268 endpoints, TNS -2.902 ns, `ce_data` inputs behind hold buffers), met in the shift mode; hold -3.5 ps at FF (3 endpoints), met at SS and TT, the same in both modes; paths through the SRAMs are estimates (route-4: setup -31.9 ps, hold -10.0 ps at SS and -7.0 ps at FF) | route-6, sign-off slack check |
-| Utilization 53%, aspect 1.5:1 | 54.89% routed (missed by 0.39 points), aspect 1.501 | route-6, scripts/check_floorplan.py |
-| Die and core outline of the routed design | die 240.300 x 359.640 um, core 238.140 x 357.480 um | route-6, scripts/check_cells.py |
-| Areas of the routed design | standard cells 31,663.3 um2 (236,727), taps 321.8 um2 (11,035), macros 14,747.0 um2 (12), fill 34,454.7 um2 | route-6, scripts/check_cells.py |
-| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-6, scripts/check_floorplan.py |
-| Global routing without overflow | no overflow, 21.85% use | route-6 |
-| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 48 min at 8 threads); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-6 |
-| Max transition 120 ps | 99 pins over at SS (27 at TT, 22 at FF), worst 166.4 ps (route-4: 47 pins, worst 229.2 ps) | route-6, sign-off electrical check |
-| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 56.5 ps early at FF, met (107.9 at SS); worst clock transition 121.0 ps at SS and 113.1 at FF, skew 127.2 and 81.8 ps, the same across the port registers, missed (route-4: 133.7 ps, skew 103.4 ps) | route-6, scripts/check_clock.py |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.77% SLVT; 2,933 cells named hold*, 0.68% of the cell area (the own check counts only cells so named) | route-6, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 214 + 44 = 258 on the routed design, met; 169 SRAM-input nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+35.5 ps). The ECO stage with these limits touched 1,080 instances on route-6 and took the sums SRAMs' write data to -45.8 ps of setup (stopped in routing); with sign-off's limits, 742 instances (setup -34.5 ps as the stage read it, routing stopped by DRT-1231) | route-6, scripts/check_eco_budget.py; eco-6 |
-| Power on the sustained workload, IR drop 2.5% | 181.4 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states); static drop 0.93% on VDD and 0.84% on VSS, fed at the M7 pins (an estimate) | route-6, sign-off power and ir checks |
-| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,526 to 3,527 flops and 81; 1,383 cycles after reset) | route-6, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
-| Final netlist equal to the RTL | not proved: 5,261 of 28,049 registers differ (registers that synthesis recodes or holds constant, and those that they feed); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-6, sign-off rtl, equiv and gatesim checks |
+| Lanes 6 to 12, nearest 50,000 placed instances | 6 lanes; 236,358 standard cells routed (about four times the plan) | route-7 |
+| Synthesized cells at most 1.5 x 100,000 | 202,768 (188,668 as the size check counts them), missed | route-7, sign-off size check |
+| Worst setup slack after placement no worse than -45 ps | +3.0 ps after placement (TNS 0): met | route-7 (the same placement as the CI run of commit a23ee89 and route-6) |
+| Setup and hold slack of the routed design, both modes, SS and FF | setup -11.6 ps at SS in the functional mode (52 endpoints, TNS -0.204 ns, the sums SRAMs' write data), met in the shift mode; hold -4.1 ps at FF (5 endpoints), met at SS and TT, the same in both modes; paths through the SRAMs are estimates (route-6: setup -23.6 ps over 268 `ce_data` inputs, hold -3.5 ps) | route-7, sign-off slack check |
+| Utilization 53%, aspect 1.5:1 | 54.86% routed (missed by 0.36 points), aspect 1.501 | route-7, scripts/check_floorplan.py |
+| Die and core outline of the routed design | die 240.300 x 359.640 um, core 238.140 x 357.480 um at (1.080, 1.080) | route-7, scripts/check_cells.py |
+| Areas of the routed design | standard cells 31,636.7 um2 (236,358), taps 321.8 um2 (11,035), macros 14,747.0 um2 (12), fill 34,481.4 um2 | route-7, scripts/check_cells.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-7, scripts/check_floorplan.py |
+| Global routing without overflow | no overflow, 21.85% use | route-7 |
+| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 58 min at 8 threads); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-7 |
+| Max transition 120 ps | 89 pins over at SS (27 at TT, 21 at FF), worst 181.9 ps (route-6: 99 pins, worst 166.4 ps) | route-7, sign-off electrical check |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 56.5 ps early at FF, met (107.9 at SS); worst clock transition 120.7 ps at SS and 112.8 at FF, skew 127.7 and 81.9 ps, the same across the port registers, missed; CLOCKS_RESULT | route-7, scripts/check_clock.py, sign-off clocks check |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.78% SLVT; 2,753 cells named hold*, 0.63% of the cell area (the own check counts only cells so named) | route-7, scripts/check_cells.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 204 + 54 = 258 on the routed design, met; 154 SRAM-input nets and 1 bus net over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+34.8 ps). The ECO stage was run only on route-6: with these limits it touched 1,080 instances and took the sums SRAMs' write data to -45.8 ps of setup (stopped in routing); with sign-off's limits, 742 instances (routing stopped by DRT-1231) | route-7, scripts/check_eco_budget.py; eco-6 |
+| Power on the sustained workload, IR drop 2.5% | 181.4 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states); static drop 0.93%, fed at the M7 pins (an estimate) | route-7, sign-off power and ir checks |
+| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,526 to 3,527 flops and 81; 1,383 cycles after reset) | route-7, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
+| Final netlist equal to the RTL | not proved: 5,261 of 28,049 registers differ (registers that synthesis recodes or holds constant, and those that they feed); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-7, sign-off rtl, equiv and gatesim checks |
 | Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 at commit fc9ffab; 2 of 2 mutant items passed at commit 1821d85 | sign-off mutant check |
 
@@ -90,13 +93,12 @@ flow through placement at six lanes (synthesis, floorplan with macros, pins,
 power grid, taps and the scan swap, global placement, scan stitching, repair
 and detailed placement). On the placed database it then runs
 `scripts/check_floorplan.py` and `signoff run --early`. CI calls it from
-`.ci/run`. It took 39 minutes in a clean clone of commit a23ee89 with an
-empty HOME on this machine, which other runs shared at the time (32 minutes
-alone, commit bb8a0dd), over the 20 minutes aimed at, because synthesis and
-placement handle about 226,000 cells (run place-7: synthesis about 8
-minutes, placement with its repair 23 minutes, at eight threads). Its
-placement of commit a23ee89, the first with the SRAM pins' setup
-uncertainty, met at +3.0 ps (TNS 0) and 53.17% utilization.
+`.ci/run`. It took 25 minutes in a clean clone of commit 61a0b6b with an
+empty HOME on this machine, while the tree stage of run route-7 ran beside
+it (39 minutes for commit a23ee89 on a busier machine), over the 20 minutes
+aimed at, because synthesis and placement handle about 226,000 cells. Its
+placement, the same as route-6's and route-7's, met at +3.0 ps (TNS 0) and
+53.17% utilization.
 
 `make signoff` rebuilds the whole flow to GDS, runs the full
 `signoff run` in both modes and then the project's own checks
@@ -106,14 +108,16 @@ the port registers, SRAM branch offset, each at SS and FF), a four-state reset
 simulation, the floorplan and scan check on the final database and the scan
 shift simulation, and the ECO-budget count (nets over 90 ps and hold misses
 at FF with 10 ps, against 1,500 instances). `SIGNOFF_ARGS` passes options to
-`signoff run` (`--record`, `-j N`). Its last run, in a clean clone of commit
-3d73988 with an empty HOME and `FLOW_WORK` set to route-6's folder, found
-every stage up to date by its content hashes, so only the sign-off part ran
-(2 h 13 min at eight cores, SIGNOFF OPEN, runs/route-6.rst). A build from an
-empty folder has not been run in one call: the flow takes about five hours on
-this machine (synthesis 8 minutes, placement 25, the tree 29, global routing
-62, the detailed routing step 121, final 10 in run route-6), and route-6 was
-built stage by stage from the CI placement. Detailed routing held up to
+`signoff run` (`--record`, `-j N`). Its last whole run, in a clean clone of
+commit 3d73988 with an empty HOME and `FLOW_WORK` set to route-6's folder,
+found every stage up to date by its content hashes, so only the sign-off
+part ran (2 h 13 min at eight cores, SIGNOFF OPEN, runs/route-6.rst). The
+flow itself was built from an empty folder by `make final` in run route-7:
+synthesis to placement in 19 minutes, then, after one stop to take in the
+tree stage's change, the tree to GDS in 3 h 45 min at eight threads (the
+tree 22 minutes, global routing 60, the detailed routing step 133, final
+11). `make signoff` from an empty folder in one call has not been run.
+Detailed routing held up to
 48.9 GB at eight threads, part of it in swap, so the machine needs a swap
 file of about 40 GB before `make route` (`fallocate -l 40G FILE`,
 `mkswap FILE`, `swapon FILE`).
