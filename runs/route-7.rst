@@ -139,7 +139,9 @@ Sign-off
 The sign-off command ran on route-7's final database in groups side by
 side, each with its own ``--out`` and no ``--record`` (``-D work=`` the
 clean clone's flow folder; ``-j`` 6 for timing, 3 for layout, 2 for decks
-and logic, 1 for gatesim):
+and logic, 1 for gatesim). Excerpts of the groups' logs; passed checks are
+joined on one line, the size and rtl lines carry their figures in brackets,
+and the last line holds figures from the groups' report.json files:
 
 .. code-block:: text
 
@@ -156,7 +158,7 @@ and logic, 1 for gatesim):
    OPEN  size         1 of 2 items passed (188,668 cells as counted, 202,768 synthesized)
    OPEN  rtl          5 of 6 items passed (5,261 of 28,049 registers differ)
    PASS  gatesim      22 of 22 items passed, 1613 s
-   figures: power_mw=181.44 ir_drop_pct=0.933 wire_length_um=1391126 router_violations=0
+   report.json: power_mw 181.436, ir_drop_pct 0.933, wire_length_um 1391126.2, router_violations 0
 
 Setup against route-6: the 268 ``ce_data`` endpoints (-23.6 ps) pass, and
 52 endpoints on the sums SRAMs' write data miss by up to 11.6 ps. They
