@@ -150,7 +150,10 @@ and the last line holds figures from the groups' report.json files:
            fail hold/func/FF: -0.004083 ns (at least 0), u_ingress/bank_write_data[223]$_DFF_P_/QN to gen_lane[1].u_lane/u_rotator.sum_1[7]$_DFF_P_/SI; 5 of 58039 endpoints miss, by 0.006518 ns in all
    OPEN  electrical   7 of 13 items passed, 1671 s
            fail slew/func/SS: 89 pins over; worst u_store/u_bank_a_noise/place113371/A 0.1819 ns (at most 0.12), gen_lane[3].u_lane/place97043/A 0.1546 ns (at most 0.12)
-   PASS  parasitics, corners
+   OPEN  clocks       11 of 16 items passed, 3796 s
+           fail port_skew/func/SS/clk: 0.098156 ns (at most 0.04521), u_rst_sync/stage_2$_DFF_PN0_/CLK at 0.6045, mean 0.5063; 6 of 499 port registers over
+           fail slew/func/TT: 94.172 ps (at most 60), u_ingress/bank_write_data[125]$_DFF_P_/CLK; 55 of 28299 pins over
+   PASS  parasitics, corners, sdc (23 of 23), constrained (19 of 19), exceptions (3 of 3)
    PASS  placement, grid, power, macros, ir, routing (5 of 5, 3093 s)
    PASS  drc          3 of 3 items passed, 3478 s
    PASS  lvs          7 of 7 items passed, 334 s

@@ -27,7 +27,9 @@ sign-off command ran on its final database group by group (`--only`, each
 with its own `--out`): setup at SS misses by 11.6 ps (52 endpoints, TNS
 -0.204 ns), all on the sums SRAMs' write data; hold misses by 4.1 ps at FF
 (5 endpoints) and passes at SS and TT; 89 pins exceed the 120 ps
-transition limit at SS; the rtl check finds 5,261 of 28,049 registers
+transition limit at SS; the port registers lie up to 98.2 ps from their
+mean at SS (6 of 499 over), the worst one reset synchronizer stage, and
+clock pins reach 94.2 ps of transition at TT; the rtl check finds 5,261 of 28,049 registers
 differing (by reading, registers that synthesis recodes or holds constant,
 and those that they feed); and the cell count is about four times the
 planned size (202,768 cells after synthesis). Run route-6, the design
@@ -69,7 +71,7 @@ sign-off command at once, is given where it differs, and run eco-6
 | Global routing without overflow | no overflow, 21.85% use | route-7 |
 | Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 58 min at 8 threads); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-7 |
 | Max transition 120 ps | 89 pins over at SS (27 at TT, 21 at FF), worst 181.9 ps (route-6: 99 pins, worst 166.4 ps) | route-7, sign-off electrical check |
-| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 56.5 ps early at FF, met (107.9 at SS); worst clock transition 120.7 ps at SS and 112.8 at FF, skew 127.7 and 81.9 ps, the same across the port registers, missed; CLOCKS_RESULT | route-7, scripts/check_clock.py, sign-off clocks check |
+| Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 56.5 ps early at FF, met (107.9 at SS); worst clock transition 120.7 ps at SS and 112.8 at FF, skew 127.7 and 81.9 ps, the same across the port registers, missed; sign-off clocks check: port registers up to 98.2 ps from their mean at SS (6 of 499 over 45.2 ps, worst the reset synchronizer's last stage), clock-pin slew 94.2 ps at TT (55 pins) | route-7, scripts/check_clock.py, sign-off clocks check |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.78% SLVT; 2,753 cells named hold*, 0.63% of the cell area (the own check counts only cells so named) | route-7, scripts/check_cells.py |
 | ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 204 + 54 = 258 on the routed design, met; 154 SRAM-input nets and 1 bus net over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+34.8 ps). The ECO stage was run only on route-6: with these limits it touched 1,080 instances and took the sums SRAMs' write data to -45.8 ps of setup (stopped in routing); with sign-off's limits, 742 instances (routing stopped by DRT-1231) | route-7, scripts/check_eco_budget.py; eco-6 |
 | Power on the sustained workload, IR drop 2.5% | 181.4 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states); static drop 0.93%, fed at the M7 pins (an estimate) | route-7, sign-off power and ir checks |
