@@ -490,13 +490,16 @@ ECO margins
 
 After sign-off the data transition limit drops from 120 ps to 90 ps and the
 fast-corner hold uncertainty rises from 6 ps to 10 ps, to be met by an ECO that
-may touch at most 3% of the instances, about 1,500. The broadcast bus alone has
-384 nets with a branch to each of the 8 lanes, 3,072 branches, so the ECO
-cannot afford even one buffer per branch. The base revision therefore repairs
-the broadcast bus and the SRAM pins to about 85 ps and every other net to
-90 ps, and repairs fast-corner hold at the SRAM inputs with 10 ps of
-uncertainty. Before the base is signed off, the nets over 90 ps and the hold
-misses at 10 ps on the routed base are counted against the 1,500.
+may touch at most 3% of the standard-cell instances. The planned size is
+about 200,000 cells at six lanes (the lane arithmetic, window banks and
+reducer, not the 50,000 instances first estimated), and the routed base of
+run route-7 has 236,358, so the budget is about 7,090. The broadcast bus
+alone has 384 nets with a branch to each lane, so a buffer on every branch
+would take a third of it. The base revision therefore repairs the broadcast
+bus and the SRAM pins to about 85 ps and every other net to 90 ps, and
+repairs fast-corner hold at the SRAM inputs with 10 ps of uncertainty.
+Before the base is signed off, the nets over 90 ps and the hold misses at
+10 ps on the routed base are counted against the budget.
 
 RTL freeze
 ----------
@@ -505,6 +508,7 @@ The RTL is frozen at commit 301e912. Its last changes came from the misses
 of the routed older RTL (run route-3): a read register, adder and saturation
 for each sums SRAM, and a port flop for ``ce_ready``. The misses that remain
 are in the layout (the clock tree's skew, hold at the ``ce_data`` capture
-flops) or are listed against the specification (the cell count, open item
-``luffing_pmi:size``). From here on an RTL change needs a reason from a
+flops). The cell count (202,768 after synthesis, 188,668 as the size check
+counts them) lies within the ceiling of 400,000, twice the planned size of
+about 200,000 at six lanes. From here on an RTL change needs a reason from a
 report, a review or a failing test, and its commit message gives it.

@@ -3,7 +3,7 @@
 include = "signoff/luffing_pmi.limits.toml"
 design = "design.json"
 
-# A flat 50,000-instance block with twelve SRAMs runs past the default time-outs
+# A flat block of about 236,000 cells with twelve SRAMs runs past the default time-outs
 patience = 3
 
 # The flow's work folder; a trial run can point elsewhere with -D work=...

@@ -1,0 +1,126 @@
+# Luffing-PMI sign-off configuration for the ECO revision
+
+include = "signoff/luffing_pmi.limits.toml"
+design = "design.json"
+patience = 3
+
+# The ECO's work folder, and a copy of the base's final database and netlist.
+# The ECO writes its result into the base's results folder, and the final
+# stage after it overwrites 6_final.odb and 6_final.v there, so the base's
+# files must be copied to $base before the ECO runs.
+[vars]
+work = "build/flow"
+base = "build/base"
+
+# flow/eco.mk writes 5_4_eco.odb and copies it over 5_route.odb, from which
+# 'make final FLOW_ECO=1' writes these
+[files]
+synth = "$base/6_final.v"
+odb = "$work/results/asap7/luffing_pmi/base/6_final.odb"
+gds = "$work/results/asap7/luffing_pmi/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/luffing_pmi_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/luffing_pmi_eco_shift.sdc"]
+
+# ECO margins
+[timing]
+max_slew_ns = 0.090
+
+[[timing.clock]]
+name = "clk"
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "ctrl_clk"
+uncertainty_ns = [0.010, 0.027]
+
+# Scan ports, in both modes, against the clock of their chain
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 40]
+
+# Functional ports in scan shift keep their functional shares of the period
+[[timing.port]]
+name = "ce_*"
+modes = ["shift"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Clocks, resets and test controls
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge of the register port, each level through a pmi_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write", "u_regs.held_address", "u_regs.held_wdata", "u_regs.read_data"]
+reason = "the access fields are held on ctrl_clk while the request is up, and the read data on clk while the acknowledge is up. Each is taken only after the other side has seen that level through its synchronizer"
+
+# Resets assert asynchronously and are released through pmi_reset_sync in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+reason = "rst_n and ctrl_rst_n are asynchronous inputs, and each reaches only its own two-flop reset synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[0]", "rpt_data[1]", "rpt_data[2]", "rpt_data[3]", "rpt_data[4]", "rpt_data[5]", "rpt_data[6]", "rpt_data[7]"]
+reason = "bits 7 to 0 are 0 in both the header and the subband beats (interface document, report link), so synthesis ties them low"
+
+# The base's final netlist already holds the scan chains, so equiv compares them too
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops and chains are inserted after floorplan and global placement of the base, and scan_en is 0 in functional mode"
+
+# Changes since the base
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "logic"]
+
+# Instances that the ECO touches: 3% of the base's 236,358 standard cells
+# (run route-7), as the specification's ECO margins give it
+[[goal]]
+figure = "eco_touched_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 7090
+
+[power]
+workload = "test=workload"
