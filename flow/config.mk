@@ -87,10 +87,12 @@ export ABC_AREA = 0
 # places macros and pins. ORFS skips its own pin placement when FOOTPRINT_TCL is set.
 export CORE_UTILIZATION = 53
 
-# Repair buffers from placement, in percent of the synthesized and scan cell
-# area, as run place-1 measured them (7.8%). floorplan.tcl sizes the core for
-# them, so that the placed design sits at CORE_UTILIZATION.
-export REPAIR_AREA_GROWTH = 8
+# Growth of the cell area from the scan netlist to the routed design, in
+# percent of the synthesized and scan cell area: repair buffers, the clock
+# tree and hold buffers. floorplan.tcl sizes the core for it, so that the
+# routed design sits at CORE_UTILIZATION. Run route-7 grew 13.6% (27,845 to
+# 31,637 um2) and ended at 54.86% with 8% allowed.
+export REPAIR_AREA_GROWTH = 13.5
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -175,8 +175,11 @@ foreach row {north south} {
 # one net the tree builder took only 76 of the 486 as sinks and left the
 # west column hanging from one leaf, whose wire repair then chained 13
 # repeaters (run route-5: the ce_ inputs missed setup by 220.6 ps and hold
-# by 150.3 ps). On nets of their own it took all of them. The west branch
-# holds the port registers within 30 um of the core's west edge.
+# by 150.3 ps). On nets of their own it took all of them. A first split at
+# 30 um from the core's west edge put the reset synchronizer's last stage,
+# which lies between the groups, on the east branch far from its leaves, 98 ps
+# from the mean at SS in run route-7. Each register therefore goes to the
+# branch whose centre lies nearest, starting from that split.
 set west_limit [expr {[$core xMin] + 30 * [$block getDbUnitsPerMicron]}]
 set west_pins {}
 set east_pins {}
@@ -185,6 +188,22 @@ foreach iterm $port_pins {
     lappend west_pins $iterm
   } else {
     lappend east_pins $iterm
+  }
+}
+for {set pass 0} {$pass < 5 && [llength $west_pins] && [llength $east_pins]} {incr pass} {
+  lassign [pins_center $west_pins] west_x west_y
+  lassign [pins_center $east_pins] east_x east_y
+  set west_pins {}
+  set east_pins {}
+  foreach iterm $port_pins {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $west_x) + abs($y - $west_y) <= abs($x - $east_x) + abs($y - $east_y)} {
+      lappend west_pins $iterm
+    } else {
+      lappend east_pins $iterm
+    }
   }
 }
 if {[llength $west_pins] < 400} {

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 
 # The flow's first outline counts cells and macros only. We size the core
 # again with the scan flops that the swap after this step brings, the repair
-# buffers that placement will add (REPAIR_AREA_GROWTH) and the taps. Tapcell
+# growth through repair, the tree and hold buffers (REPAIR_AREA_GROWTH) and the taps. Tapcell
 # puts a tap at both ends of every row piece and one every 50 um inside the
 # rows of the middle band. Rows beside the macros come in five pieces: the
 # west strip, three channels and the stretch between the bank and the sums.

@@ -14,7 +14,9 @@ PLATFORM = FLOW_HOME / "platforms/asap7"
 SRAM_LIBS = [PLATFORM / "lib/NLDM/fakeram_256x128.lib", PLATFORM / "lib/NLDM/fakeram7_256x32.lib"]
 
 TRANSITION_LIMIT_PS = 60.0
-SRAM_EARLY_PS = 45.0
+# The flow's window starts here: route-7 kept 34.8 ps of SRAM-input hold at FF
+# with 10 ps of uncertainty at 56.5 ps of offset, which scripts/check_eco_budget.py holds
+SRAM_EARLY_PS = 36.0
 EXPECTED_SRAMS = 12
 
 NUMBER = r"-?\d+(?:\.\d+)?"
