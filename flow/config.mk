@@ -136,7 +136,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LUFFING_REPAIR_SETUP ?= 1
-export CTS_BUF_DISTANCE = 60
+export CTS_BUF_DISTANCE = 30
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 30
+export LUFFING_CLOCK_WIRE_LENGTH = 60
 export FETCH_CLOCK_DELAY = 8
 
 # The tree builder picked BUFx24 for every level, and leaf nets with ten of

@@ -100,8 +100,10 @@ estimate_parasitics -placement
 # with them every 35 um, flops of one branch came up to 230 ps apart (cts-4),
 # and a chain of ten repeaters stood on the clock pin's own net. Only wires
 # over 100 um, such as the SRAMs' rows and the nets to the clock gates, get
-# them now; the tree builder's own wire repair stays.
-repair_clock_nets -max_wire_length 100
+# them now; the tree builder's own wire repair stays. At 100 um the sparse
+# leaves of the ungated flops kept 120 ps of transition in run route-7, so
+# the limit is 60 um, and the branch balance below runs after it.
+repair_clock_nets -max_wire_length $::env(LUFFING_CLOCK_WIRE_LENGTH)
 
 # Depth of each flop branch: the tree builder gives all sinks of a branch the
 # same number of levels, and the wire repair adds a few. Run route-5's port

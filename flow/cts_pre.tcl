@@ -265,6 +265,11 @@ foreach iterm $gate_pins {
   lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
 # Clustered four to a leaf across 110 um, the SRAM clock pins saw 229 ps of
-# transition, so their clusters are kept to 40 um.
+# transition, so their clusters are kept to 40 um. With buffers every 60 um
+# and clusters of up to 50 um, 444 clock pins of route-7's placement were
+# over 60 ps at SS on estimated wires (worst 132 ps). Buffers every 30 um and
+# flop clusters of 10 within 30 um took that to 205 pins, and the 60 um wire
+# repair after the tree to 147 (worst 77 ps).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_max_diameter 40 -buf_list $::env(LUFFING_CTS_BUFFERS) -clk_nets $branch_nets]
