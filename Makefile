@@ -35,6 +35,7 @@ test-layout: flow-ci
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Sign-off from a clean checkout: the whole flow to GDS, every signoff check
 # in both modes, then the project's own checks. Both parts always run.
