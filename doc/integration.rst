@@ -1,0 +1,397 @@
+Luffing-PMI integration
+=======================
+
+Luffing-PMI is a hard block of 240.300 x 359.640 um in ASAP7 with twelve SRAM
+macros and about 236,000 standard cells. It takes channel samples on a 408-bit
+link on the west edge, returns 64-bit report beats on the east edge, and is
+configured through a 32-bit register port beside the report link. The core
+runs on ``clk`` at 1105.92 MHz and the register port on ``ctrl_clk`` at
+245.76 MHz. This page gives what the chip needs to place, connect, time and
+test the block. The ports' function is in the Luffing-PMI interface document.
+
+The design of record is run route-7 (RTL of commit 301e912), and every figure
+below comes from it unless another run is named. Route-7 is routed and was run
+through sign-off, but it is not signed off: setup misses by 11.6 ps at SS and
+hold by 4.1 ps at FF inside the block (section "Open items and estimates").
+
+Outline and pins
+----------------
+
+The die is 240.300 um wide (west to east) and 359.640 um tall, with the core
+1.080 um inside it on every side. Every signal pin is one shape on the die
+edge, 0.084 x 0.024 um on M4 on the west and east edges and 0.024 x 0.084 um on
+M5 on the south edge. Nothing is placed on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - West
+     - M4
+     - ``ce_data[407:0]``, with ``ce_valid`` and ``ce_ready`` in the middle (410)
+     - y = 1.500 to 358.140
+   * - East
+     - M4
+     - From north to south: ``ctrl_clk``, ``ctrl_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``rpt_ready``, ``rpt_valid``, ``rpt_data[63:0]`` (147)
+     - y = 269.724 to 89.676
+   * - South
+     - M5
+     - ``scan_en``, ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 8 (20)
+     - x = 1.404 to 13.788
+   * - South
+     - M5
+     - ``rst_n`` and ``clk``
+     - x = 99.612 and 110.556
+
+The ``ce_data`` bits do not run in index order. Each bit faces the SRAM word
+that it is written into (Luffing-PMI floorplan, section "Pins"), so the
+estimator's bus should be ordered to match. ``luffing_pmi_pins.tsv`` gives
+every pin's edge, order along the edge, layer and centre, read from the
+final database. West and east pins are listed from north to south, south pins
+from west to east. For example, the first west pin is ``ce_data[127]`` at
+(0.042, 358.140) and the last east pin is ``rpt_data[0]`` at
+(240.258, 89.676).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Scan shift
+     - Mean arrival at the registers (SS, TT, FF)
+   * - ``clk``
+     - 904.2 ps (1105.92 MHz)
+     - 10 ns
+     - 506.3, 380.0, 309.1 ps
+   * - ``ctrl_clk``
+     - 4,069 ps (245.76 MHz)
+     - 10 ns
+     - 83.4, 61.3, 49.2 ps
+
+The two clocks are asynchronous, and every path between them ends in the
+block's own synchronizers, so the chip needs no phase relation between them.
+The constraints carry 27 ps of setup and 6 ps of hold uncertainty on each
+clock.
+
+The mean arrival is the clock's insertion delay from the pin to the block's
+registers, as sign-off measured it. The port budgets below count from it, so
+the chip's clock tree must balance the ``clk`` pin as a sink that is already
+about 506 ps deep at SS (309 ps at FF). The block's own tree is not balanced
+to the chip's, and ``clk`` reaches its registers over a range of 476.7 to
+604.5 ps at SS and 283.9 to 365.8 ps at FF (scripts/check_clock.py).
+
+``rst_n`` resets everything on ``clk`` and ``ctrl_rst_n`` the control side of
+the register port. Each asserts asynchronously and is released through a
+two-flop synchronizer in its own domain, so the chip can drive them from any
+source. Each must be held low for at least 4 cycles of its own clock. The
+constraints bound the path from ``rst_n`` to 904.2 ps and from ``ctrl_rst_n``
+to 4,069 ps, with no hold check.
+
+Port budgets
+------------
+
+Each port's budget is a share of its clock's period that the block leaves to
+its neighbour. An input delay is the time that the neighbour takes to bring
+the data to the pin, and an output delay the time that the neighbour needs
+from the pin to its own capture. Both count from the block's mean clock
+arrival, and every minimum delay is 0, so the neighbour must hold each input
+until that arrival and may sample an output no earlier. Inputs are driven
+through a ``BUFx2_ASAP7_75t_L`` in the constraints, every output drives 5 fF,
+and transitions are limited to 120 ps on data and 60 ps on clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Share of period
+     - Outside the block, function
+     - Outside the block, shift
+     - Left inside the block
+   * - ``ce_valid``, ``ce_data`` in, ``ce_ready`` out
+     - ``clk``
+     - 65%
+     - 587.7 ps
+     - 6,500 ps
+     - 904 - 588 - 27 = 289 ps
+   * - ``rpt_ready`` in, ``rpt_valid``, ``rpt_data`` out
+     - ``clk``
+     - 45%
+     - 406.9 ps
+     - 4,500 ps
+     - 904 - 407 - 27 = 470 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``ctrl_clk``
+     - 40%
+     - 1,627.6 ps
+     - 4,000 ps
+     - about 2.4 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 40%
+     - 361.7 ps
+     - 4,000 ps
+     -
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ctrl_clk``
+     - 40%
+     - 1,627.6 ps
+     - 4,000 ps
+     -
+
+In the block's own flow, each budget is moved by its corner's offset of the
+reference register from the mean (``flow/budget_offsets.tcl``), so that the
+flow times the ports as sign-off does. The constraints handed over are the
+unmoved ones that sign-off read. The offsets were +16.76 ps at SS and
++10.21 ps at FF on ``clk``, and under 0.3 ps on ``ctrl_clk``.
+
+Power
+-----
+
+The block has one supply, VDD with ground VSS, and no power switch. Its pins
+are the M7 straps of its grid, which run north to south over the whole die
+height. The chip's grid must land on them from M8. Nothing of the block is
+drawn on M8 or M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Straps
+     - First strap (x, um)
+   * - M7, VSS
+     - 0.544
+     - 10.8
+     - 22
+     - 3.508 to 4.052
+   * - M7, VDD
+     - 0.544
+     - 10.8
+     - 22
+     - 4.820 to 5.364
+
+Each VDD strap lies 0.768 um east of its VSS strap. Below M7 the grid has
+straps on M6 and M5 at 5.4 um and rails on M1 and M2, and each SRAM joins the
+M5 straps through its M4 supply pins.
+
+Sign-off limits the static drop inside the block, from the M7 pins to the
+cells with the pins held at the supply, to 2.5% (17.5 mV at the TT supply of
+0.7 V). Route-7 used 0.93% (6.53 mV) at 181.4 mW on the sustained workload
+at TT, an average of about 259 mA. Both are estimates, since the SRAMs'
+power is what their typical Liberty states (73.4 mW of the total). The chip's
+own drop down to the M7 straps comes on top of this and must fit the chip's
+budget.
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M7 over the whole die (``write_abstract_lef
+-bloat_occupied_layers``), so the chip may route over the block only on M8
+and M9. The signal pins are reached from outside the die on M4 and M5. The
+obstructions reach the die edge, and the M7 straps end on it, so the chip's
+router keeps its own spacing from the edge. No halo is defined around the
+block. Its rows stop 1.080 um inside the die and end in taps.
+
+The GDS holds the twelve SRAMs (``fakeram_256x128`` and
+``fakeram7_256x32``) as empty cells, because the kit's fake SRAMs have LEF and
+Liberty views only. Sign-off's LVS treated them as black boxes, and the
+SRAMs' own layouts must be merged in at the chip.
+
+Test
+----
+
+The block has nine scan chains of muxed scan flops. In scan shift
+``scan_en`` and ``test_mode`` are held at 1, both clocks run at up to
+100 MHz, and ``test_mode`` holds both synchronized resets released.
+``scan_en`` also opens both clock gates. In functional operation both ports
+must be held at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 7 (``scan_in[k]`` to ``scan_out[k]``)
+     - ``clk``
+     - 3,526 (chains 2, 5, 7) or 3,527 (chains 0, 1, 3, 4, 6)
+   * - 8
+     - ``ctrl_clk``
+     - 81
+
+Every flop is on a chain except the four reset synchronizer flops and the
+``ce_ready`` port flop, which keep their asynchronous reset. The chain order
+is in ``luffing_pmi_scan_chains.tsv``, one line a flop with its chain, its
+place from ``scan_in`` (1 first), its instance and the parity of the
+inversions from ``scan_in`` to its output. Shift through every chain was
+simulated on the final database (``scripts/scan_shift_sim.py``). Note that
+only shift is constrained. No mode holds ``test_mode`` at 1 with ``scan_en`` at 0,
+so capture with ``test_mode`` high has not been timed.
+
+Views
+-----
+
+``make handoff`` writes the views of the base revision and of the ECO
+revision into ``HANDOFF_DIR`` (default ``build/flow/handoff``), one folder
+each. ``make handoff-base`` and ``make handoff-eco`` write one. The inputs are
+the flow's results in ``HANDOFF_WORK_base`` and ``HANDOFF_WORK_eco`` (default
+``FLOW_WORK``) and the sign-off runs named in ``HANDOFF_SIGNOFF_base`` and
+``HANDOFF_SIGNOFF_eco``, the first of which must hold the timing group. The
+views of route-7 were written with
+
+.. code-block:: text
+
+   make handoff-base FLOW_WORK=<route-7's flow folder> HANDOFF_DIR=<output folder> \
+     HANDOFF_SIGNOFF_base="<signoff>/timing <signoff>/layout <signoff>/decks <signoff>/logic <signoff>/gatesim"
+
+because route-7 was signed off in groups. ``make signoff`` writes one run,
+``build/signoff/full``, which is the default. Every view is made again when
+the final database, the GDS, the parasitics, the scan chains or a sign-off
+report changes, and the target fails when one of them is missing or a tool
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``luffing_pmi.gds``
+     - Layout
+     - Copied from the flow's ``6_final.gds``
+   * - ``luffing_pmi.lef``
+     - Abstract with the M7 straps as VDD and VSS pins
+     - ``write_abstract_lef -bloat_occupied_layers`` on ``6_final.odb``, then checked (below)
+   * - ``luffing_pmi_SS.lib``, ``luffing_pmi_FF.lib``
+     - Timing models of the functional mode
+     - ``write_timing_model``, one OpenROAD session for each corner (below)
+   * - ``luffing_pmi.v``
+     - Netlist without taps, fillers and decaps
+     - ``write_verilog -remove_cells`` with every master that has no signal pin
+   * - ``luffing_pmi_physical.v``
+     - Netlist of every cell, with VDD and VSS connected
+     - ``write_verilog -include_pwr_gnd``
+   * - ``luffing_pmi_SS.spef``, ``luffing_pmi_FF.spef``
+     - Parasitics
+     - The flow's extraction (``6_final.spef``, OpenRCX with the platform's rules), copied for each corner
+   * - ``sdc/luffing_pmi_func.sdc``, ``sdc/luffing_pmi_shift.sdc``
+     - Constraints of each mode
+     - Copied from ``constraints/``, after their SHA-256 is found equal to the one in sign-off's report
+   * - ``sdc/luffing_pmi_MODE_CORNER_effective.sdc``
+     - The constraints as sign-off applied them at SS and FF, with each port budget on its reference register
+     - Copied from sign-off's timing folder
+   * - ``luffing_pmi_pins.tsv``, ``luffing_pmi_scan_chains.tsv``
+     - Pin order and scan chains
+     - Read from ``6_final.odb``, copied from the flow's ``scan_chains.tsv``
+   * - ``signoff/RUN/report.json``, ``summary.txt``
+     - Sign-off report of each run, and its checks and figures as text
+     - Copied, and written from the report
+   * - ``revision.txt``, ``logs/``
+     - The inputs' paths, sizes and dates, the flow's stamps, and the tools' logs
+     - ``make handoff``
+
+The committed constraints source sign-off's ``/opt/signoff/sdc.tcl`` and
+resolve each budget to the register nearest the mean clock arrival at load
+time, so they need the block's netlist and parasitics. The effective files
+hold the result and read without it.
+
+ASAP7 has one set of RC rules, so the SS and FF parasitics are the same
+extraction. For route-7 it equals sign-off's own SS and FF extraction apart
+from the header and the escaped slashes in the clock tree's net names.
+
+The abstract check reads the written LEF back. VDD must be an INOUT pin of
+USE POWER and VSS of USE GROUND, both with shapes on M7 alone, and their
+full-height M7 shapes must match the STRIPE wires on M7 of the database one
+for one. Every signal port must be a pin of the same direction on the same
+layer. Route-7's abstract passed (``luffing_pmi_lef_check.txt``):
+
+.. code-block:: text
+
+   VDD: USE POWER, DIRECTION INOUT, layers M7, 22 full-height M7 straps in the abstract, 22 M7 straps in the database
+   VSS: USE GROUND, DIRECTION INOUT, layers M7, 22 full-height M7 straps in the abstract, 22 M7 straps in the database
+   signals: 579 ports in the database, 579 signal pins in the abstract, by layer M4 557 M5 22
+
+The timing models are written from the functional constraints with the
+``set_driving_cell`` line taken out (``model/luffing_pmi_func.sdc``), because
+``write_timing_model`` counts the clock port's driving cell into every arc.
+On route-7 the ``BUFx2_ASAP7_75t_L`` of the constraints added about 5 ps to
+every clock-to-output arc of ``clk`` and 10 ps to those of ``ctrl_clk`` at FF.
+Each corner is written in an OpenROAD session of its own with only that
+corner's Liberty loaded. With both corners loaded, the FF model of route-7
+took the SS clock-to-output (``rpt_valid`` 943.9 ps, against 570.9 ps with FF
+alone) while its input constraints stayed those of FF, which would hide hold
+misses at the chip level. A fresh OpenSTA
+session then reads both models, finds every port of the pin table in each,
+and requires every clock-to-output arc to be faster at FF
+(``luffing_pmi_models_check.txt``). Route-7's 200 clock-to-output arcs are
+0.535 to 0.608 times as long at FF as at SS. The arcs include the clock's
+insertion delay, as in these examples at the smallest load (1.44 fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Clock to output at SS (ps)
+     - At FF (ps)
+   * - ``ce_ready``
+     - 627.3
+     - 361.4
+   * - ``rpt_valid``
+     - 945.8
+     - 570.9
+   * - ``reg_ack``
+     - 242.2
+     - 139.6
+   * - ``scan_out[8]``
+     - 976.9
+     - 528.5
+
+Note that the models list VDD and VSS as plain input pins, as
+``write_timing_model`` writes them, and that the constraint arcs of the
+inputs are single values that do not depend on the input transition.
+
+The ECO revision is finished into the same ``6_final`` files as the base
+(``make eco``, then ``make final FLOW_ECO=1``). ``make handoff`` therefore
+tells the revisions apart by the flow's stamps: the final stamp must carry
+the hash of the route stamp for the base and of the ECO stamp for the ECO
+revision, and the ECO's ``5_4_eco.odb`` must exist. Both revisions can be
+handed off in one call only when the ECO is built in a flow folder of its
+own. No ECO revision of route-7 has been built, so ``make handoff-eco`` on
+route-7's folder stops at the missing ``5_4_eco.odb``, and no ECO views exist.
+
+Open items and estimates
+------------------------
+
+These results of route-7 matter at the chip. The full list is in the README
+and ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Setup, functional mode
+     - -11.6 ps at SS on 52 endpoints (TNS -0.204 ns), all on the sums SRAMs' write data inside the block; met at TT and FF and in shift
+   * - Hold
+     - -4.1 ps at FF on 5 endpoints (scan inputs of lane flops), in both modes; met at SS and TT
+   * - Transition
+     - 89 pins over 120 ps at SS, worst 181.9 ps
+   * - Port registers' clock arrival
+     - up to 98.2 ps from their mean at SS (6 of 499 over 45.2 ps), worst the reset synchronizer's last stage
+   * - Clock pin transition at TT
+     - 94.2 ps (55 pins over 60 ps)
+   * - Power and static drop at TT
+     - 181.4 mW and 0.93% (estimates)
+
+The SRAMs have a typical view only (0.7 V, 25 C), and sign-off derates them
+by 10%. Every figure that rests on them is an estimate: the worst setup path
+above, every path into or out of an SRAM, the power, the static drop and the
+timing models' arcs wherever they pass an SRAM.
