@@ -58,6 +58,8 @@ def cases(work, gcd, threads):
     python = sys.executable
     final = str(gcd / "6_final.odb")
     bad_mix = work / "bad_mix.odb"
+    stray_holds = work / "stray_holds.odb"
+    unmarked_holds = work / "unmarked_holds.odb"
     ss_libs = platform_libraries("WC_NLDM_LIB_FILES", work / "vars")
     ff_libs = platform_libraries("BC_NLDM_LIB_FILES", work / "vars")
     clock_base = [python, str(SCRIPTS / "check_clock.py"), "--ss-libs", ss_libs, "--ff-libs", ff_libs,
@@ -71,6 +73,15 @@ def cases(work, gcd, threads):
          [["openroad", "-python", "-exit", str(HERE / "cells/make_bad_mix.py"), final, str(bad_mix)],
           [python, str(SCRIPTS / "check_cells.py"), "--odb", str(bad_mix), "--macros", "0"]],
          ["FAIL SLVT share", "FAIL hold buffers"]),
+        ("cells, hold buffers marked as the floorplan's",
+         [["openroad", "-python", "-exit", str(HERE / "cells/make_bad_origin.py"), final, str(stray_holds), "stray"],
+          [python, str(SCRIPTS / "check_cells.py"), "--odb", str(stray_holds), "--macros", "0"]],
+         ["FAIL hold origins: 3 of 3 hold buffers of unknown origin", "FAIL hold marks", "FAIL hold buffers"]),
+        ("cells, unmarked hold buffers without stage databases",
+         [["openroad", "-python", "-exit", str(HERE / "cells/make_bad_origin.py"), final, str(unmarked_holds),
+           "unmarked"],
+          [python, str(SCRIPTS / "check_cells.py"), "--odb", str(unmarked_holds), "--macros", "0"]],
+         ["FAIL hold origins: cannot be told: 3 unmarked, and no stage database", "FAIL hold buffers"]),
         ("cells, no macros in gcd",
          [[python, str(SCRIPTS / "check_cells.py"), "--odb", final]], ["FAIL macros"]),
         ("cells, missing database",

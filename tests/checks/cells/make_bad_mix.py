@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Turn a routed database into one that breaks both cell-mix limits: every RVT cell becomes its SLVT twin and every buffer is renamed hold<N>."""
+"""Turn a routed database into one that breaks both cell-mix limits: every RVT cell becomes its SLVT twin and every buffer is renamed hold<N> and marked as the tree stage's."""
 
 import os
 import sys
@@ -25,7 +25,10 @@ for inst in list(block.getInsts()):
         swapped += 1
     if name.startswith("BUF"):
         inst.rename(f"hold{renamed}")
+        odb.dbStringProperty.create(inst, "hold_origin", "cts")
         renamed += 1
 
+# Marked as flow/hold_origin.tcl would, so that only the area limit fails
+odb.dbIntProperty.create(block, "hold_buffers_cts", renamed)
 odb.write_db(database, target)
 print(f"make_bad_mix: {swapped} cells made SLVT, {renamed} buffers renamed hold<N>, written to {target}")
