@@ -237,7 +237,7 @@ apply there. The stage runs in this order:
    SPEF at both corners, and the violations are reported.
 #. Fillers are removed, then ``repair_design``, setup repair and hold repair
    run. Instances added, resized or removed count
-   against ``ECO_MAX_INSTANCES`` (1,500 by default, the budget of the
+   against ``ECO_MAX_INSTANCES`` (7,090 by default, 3% of route-7's standard cells, the budget of the
    specification's section ECO margins), and the stage fails above it before
    any routing.
 #. Detailed placement legalizes the new cells, and the fillers go back.

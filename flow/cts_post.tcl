@@ -187,6 +187,8 @@ if {$::env(LUFFING_REPAIR_SETUP)} {
 } else {
   repair_timing_helper -hold
 }
+source $::env(LUFFING_FLOW_DIR)/hold_origin.tcl
+tag_hold_buffers cts
 detailed_placement
 check_placement -verbose
 global_connect

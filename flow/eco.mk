@@ -2,12 +2,13 @@
 #
 # Included after flow.mk, whose ORFS call, stamps and ROUTE_HASH it uses.
 
-ECO_MAX_INSTANCES ?= 1500
+# 3% of the base's standard-cell instances (route-7: 236,358)
+ECO_MAX_INSTANCES ?= 7090
 # The limits that the ECO repairs to: those after sign-off by default, or
 # flow/eco_closure_targets.tcl for the last misses of sign-off itself
 ECO_TARGETS ?= $(FLOW_ROOT)/flow/eco_targets.tcl
 ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES),\
-             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl budget_offsets.tcl) $(ECO_TARGETS))
+             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl budget_offsets.tcl hold_origin.tcl) $(ECO_TARGETS))
 
 .PHONY: eco
 

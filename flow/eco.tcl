@@ -268,6 +268,8 @@ set ::env(HOLD_SLACK_MARGIN) 0
 if { [catch { repair_timing_helper {*}$hold_args } message] && $message != "RSZ-0060" } {
   error $message
 }
+source $::env(LUFFING_FLOW_DIR)/hold_origin.tcl
+tag_hold_buffers eco
 
 # Budget
 set changes [instance_changes $instances_before [instance_states]]

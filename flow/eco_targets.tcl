@@ -4,7 +4,7 @@
 # everywhere, and HOLD_SLACK_MARGIN on top of the SDC's 6 ps), so that the ECO
 # finds little to do. The ECO itself repairs only to its own limits: on the
 # routed design of run route-4 the base's figures asked for 1,624 instances,
-# over the budget of 1,500 (runs/route-4.rst).
+# over the budget of 1,500 that the specification then gave (runs/route-4.rst).
 
 # Data transition: 90 ps after sign-off, in place of 120
 set_max_transition 90 [current_design]

@@ -185,7 +185,8 @@ def main():
     parser.add_argument("--ss-libs", required=True, help="the platform's WC_NLDM_LIB_FILES, space separated")
     parser.add_argument("--ff-libs", required=True, help="the platform's BC_NLDM_LIB_FILES, space separated")
     parser.add_argument("--spef", help="parasitics; default: estimated from placement")
-    parser.add_argument("--budget", type=int, default=1500, help="instances the ECO may touch")
+    parser.add_argument("--budget", type=int, default=7090,
+                        help="instances the ECO may touch (3%% of route-7's 236,358 standard cells)")
     parser.add_argument("--slew-limit", type=float, default=90.0, help="ps, the ECO's transition limit at SS")
     parser.add_argument("--hold-uncertainty", type=float, default=10.0, help="ps, the ECO's hold uncertainty at FF")
     parser.add_argument("--srams", type=int, default=EXPECTED_SRAMS, help="SRAM macros expected")
