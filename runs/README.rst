@@ -306,3 +306,25 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 0
      - Built from an empty folder; port budgets moved to each corner's mean: the ce_data inputs pass, setup misses only on the sums SRAMs' write data
+   * - route-7-hold-buffers
+     - reading of route-7's stage databases
+     - 6
+     - 236,358 routed
+     - 31,636.7
+     -
+     -
+     -
+     -
+     -
+     - 10,963 hold buffers (799.2 um2, 2.53%), not the 6,260 that the tree stage's last pass reported; the cell check now counts them by origin
+   * - cts-8
+     - tree step alone on route-7's placement, estimated wires
+     - 6
+     - 236,358 placed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock pins over 60 ps at SS from 444 to 147 (worst 132 to 77 ps) with buffers every 30 um, clusters of 10 within 30 um and the wire repair at 60 um
