@@ -74,7 +74,7 @@ sign-off command at once, is given where it differs, and run eco-6
 | Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 58 min at 8 threads); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-7 |
 | Max transition 120 ps | 89 pins over at SS (27 at TT, 21 at FF), worst 181.9 ps (route-6: 99 pins, worst 166.4 ps) | route-7, sign-off electrical check |
 | Clock transition 60 ps, SRAMs at least 45 ps before the flops at FF | SRAMs 56.5 ps early at FF, met (107.9 at SS); worst clock transition 120.7 ps at SS and 112.8 at FF, skew 127.7 and 81.9 ps, the same across the port registers, missed; sign-off clocks check: port registers up to 98.2 ps from their mean at SS (6 of 499 over 45.2 ps, worst the reset synchronizer's last stage), clock-pin slew 94.2 ps at TT (55 pins) | route-7, scripts/check_clock.py, sign-off clocks check |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.78% SLVT; 2,753 cells named hold*, 0.63% of the cell area (the own check counts only cells so named) | route-7, scripts/check_cells.py |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.78% SLVT; 10,963 hold buffers, 799.2 um2, 2.53% of the cell area, counted by origin from the stage databases (10,503 from the tree stage, less 23 removed, and 483 from global routing; runs/route-7-hold-buffers.rst) | route-7, scripts/check_cells.py |
 | ECO budget: nets over 90 ps and hold misses at 10 ps within 1,500 instances | 204 + 54 = 258 on the routed design, met; 154 SRAM-input nets and 1 bus net over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+34.8 ps). The ECO stage was run only on route-6: with these limits it touched 1,080 instances and took the sums SRAMs' write data to -45.8 ps of setup (stopped in routing); with sign-off's limits, 742 instances (routing stopped by DRT-1231) | route-7, scripts/check_eco_budget.py; eco-6 |
 | Power on the sustained workload, IR drop 2.5% | 181.4 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states); static drop 0.93%, fed at the M7 pins (an estimate) | route-7, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,526 to 3,527 flops and 81; 1,383 cycles after reset) | route-7, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
