@@ -62,7 +62,7 @@ include $(FLOW_ROOT)/flow/eco.mk
 FINAL_HASH = $(if $(filter 1,$(FLOW_ECO)),$(ECO_HASH),$(ROUTE_HASH))
 FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco.$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH))
 
-.PHONY: synth floorplan place congestion cts grt route final flow-ci picture
+.PHONY: synth floorplan place congestion cts grt route final flow-ci picture picture-layout
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -132,7 +132,14 @@ $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
 flow-ci: place
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG)
 
-# Layout picture of the routed block for the README
-picture: final
-	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_ROOT)/doc/images/layout.png PICTURE_NETS=0 \
+# Pictures of the routed block for the README: the layout from the GDS, and
+# the placement density map from the database
+picture: picture-layout
+	PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb PICTURE_PNG=$(FLOW_ROOT)/doc/images/placement_density.png PICTURE_NETS=0 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -no_init -threads $(FLOW_NUM_CORES) $(FLOW_ROOT)/flow/picture.tcl
+
+# The SRAM cells are empty in the GDS, so the macro outlines come from the
+# platform's fakeram LEFs
+picture-layout: final
+	klayout -zz -r $(FLOW_ROOT)/flow/picture_layout.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lefs="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)" -rd png=$(FLOW_ROOT)/doc/images/layout.png
