@@ -18,7 +18,7 @@ HANDOFF_SIGNOFF_base ?= $(FLOW_ROOT)/build/signoff/full
 HANDOFF_SIGNOFF_eco ?= $(FLOW_ROOT)/build/signoff/eco
 
 handoff_results = $(HANDOFF_WORK_$(1))/results/asap7/luffing_pmi/base
-handoff_libraries = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+handoff_libraries = $$(MAKEFLAGS= $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,revision.txt luffing_pmi.gds luffing_pmi.lef \
   luffing_pmi.v luffing_pmi_physical.v luffing_pmi_pins.tsv luffing_pmi_scan_chains.tsv \
   luffing_pmi_SS.spef luffing_pmi_FF.spef model/luffing_pmi_func.sdc luffing_pmi_SS.lib luffing_pmi_FF.lib \
@@ -40,7 +40,6 @@ handoff-force:
 # run changes, so that the views are made again only then. A failed check
 # stops the revision before any view is written.
 $(HANDOFF_DIR)/%/revision.txt: handoff-force
-	@mkdir -p $(@D)/logs
 	@if [ "$*" = eco ]; then \
 	  test -f $(call handoff_results,$*)/5_4_eco.odb \
 	    || { echo "Error: no ECO database $(call handoff_results,$*)/5_4_eco.odb (make eco, then make final FLOW_ECO=1)"; exit 1; }; \
@@ -60,6 +59,7 @@ $(HANDOFF_DIR)/%/revision.txt: handoff-force
 	@for run in $(HANDOFF_SIGNOFF_$*); do \
 	  test -f $$run/report.json || { echo "Error: no sign-off report $$run/report.json"; exit 1; }; \
 	done
+	@mkdir -p $(@D)/logs
 	@{ echo "revision $*"; \
 	  echo "work $(HANDOFF_WORK_$*)"; \
 	  ls $(HANDOFF_WORK_$*)/stamps | sed 's/^/stamp /'; \
@@ -142,7 +142,8 @@ $(HANDOFF_DIR)/%/model/luffing_pmi_func.sdc: $(HANDOFF_DIR)/%/sdc/luffing_pmi_fu
 define handoff_model
 $(HANDOFF_DIR)/%/luffing_pmi_$(1).lib: $(HANDOFF_DIR)/%/luffing_pmi_$(1).spef $(HANDOFF_DIR)/%/model/luffing_pmi_func.sdc \
     $(FLOW_ROOT)/flow/handoff_model.tcl
-	libraries="$$(call handoff_libraries,$(2))"; \
+	@echo "Timing model at $(1): $$@"
+	@libraries="$$(call handoff_libraries,$(2))"; \
 	test -n "$$$$libraries" || { echo "Error: ORFS gives no $(2)"; exit 1; }; \
 	HANDOFF_LIBERTY="$$$$libraries" HANDOFF_ODB=$$(call handoff_results,$$*)/6_final.odb \
 	  HANDOFF_SPEF=$$(@D)/luffing_pmi_$(1).spef HANDOFF_SDC=$$(@D)/model/luffing_pmi_func.sdc \

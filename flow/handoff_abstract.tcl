@@ -50,9 +50,9 @@ set check [open $::env(HANDOFF_CHECK) w]
 set failures {}
 
 # Supply pins
-# pdngen writes each strap as a pin shape over its whole length and a
-# sliver at each die edge, so a strap is a shape from the bottom edge of the
-# die to the top. The straps must match those of the database one for one.
+# Each strap comes out as a shape over its whole length and a sliver at each
+# die edge, so we count the shapes from the bottom edge of the die to the top.
+# They must match the database's M7 stripes one for one.
 foreach {net_name use} {VDD POWER VSS GROUND} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {

@@ -1,6 +1,4 @@
-# Reads a sign-off report.json: the summary of the run, or the hash of one input
-# tclsh handoff_report.tcl summary REPORT
-# tclsh handoff_report.tcl input REPORT NAME FILE
+# Summary of a sign-off report.json, or a check of one input against its hash there
 
 package require json
 package require sha256
