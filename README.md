@@ -9,12 +9,13 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Placement density of the routed design of run route-7 at six lanes: bank A and sums 0, 1 in the north row, bank B and sums 2, 3 in the south row, the lanes and reducer in the middle band](doc/images/layout.png)
+![Layout of run route-7 at six lanes: SRAM macros of bank A and sums 0, 1 in the north row and of bank B and sums 2, 3 in the south row, the logic in the middle band, the M7 VDD and VSS straps, and the signal pins on the west, east and south edges](doc/images/layout.png)
 
-The picture is written by `make picture` (`flow/picture.tcl`) from the final
-database of run route-7, as a placement density map, since the routed wires
-are too dense to draw at this scale. The global-routing congestion map of run
-place-3 (`doc/images/congestion.png`) comes from `flow/congestion.tcl`.
+The picture is drawn by `make picture-layout` (`flow/picture_layout.py`)
+from the final GDS of run route-7. `make picture` also writes the placement
+density map of the same run to `doc/images/placement_density.png`. The
+global-routing congestion map of run place-3 (`doc/images/congestion.png`)
+comes from `flow/congestion.tcl`.
 
 **Status: routed and run through sign-off at the current RTL, not signed
 off; RTL frozen at commit 301e912.** The RTL, its testbench, constraints
