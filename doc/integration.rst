@@ -74,13 +74,13 @@ Clocks and resets
      - 10 ns
      - 83.4, 61.3, 49.2 ps
 
-The two clocks are asynchronous, and every path between them ends in the
-block's own synchronizers, so the chip needs no phase relation between them.
+The two clocks are asynchronous. Every crossing between them is handled
+inside the block, so the chip needs no phase relation between them.
 The constraints carry 27 ps of setup and 6 ps of hold uncertainty on each
 clock.
 
 The mean arrival is the clock's insertion delay from the pin to the block's
-registers, as sign-off measured it. The port budgets below count from it, so
+registers, as sign-off measured it on route-7. The port budgets below count from it, so
 the chip's clock tree must balance the ``clk`` pin as a sink that is already
 about 506 ps deep at SS (309 ps at FF). The block's own tree is not balanced
 to the chip's, and ``clk`` reaches its registers over a range of 476.7 to
@@ -100,8 +100,8 @@ Each port's budget is a share of its clock's period that the block leaves to
 its neighbour. An input delay is the time that the neighbour takes to bring
 the data to the pin, and an output delay the time that the neighbour needs
 from the pin to its own capture. Both count from the block's mean clock
-arrival, and every minimum delay is 0, so the neighbour must hold each input
-until that arrival and may sample an output no earlier. Inputs are driven
+arrival. Every minimum delay is 0, so an input must not change before that
+arrival, and an output may change right after it. Inputs are driven
 through a ``BUFx2_ASAP7_75t_L`` in the constraints, every output drives 5 fF,
 and transitions are limited to 120 ps on data and 60 ps on clocks.
 
@@ -328,12 +328,12 @@ Each corner is written in an OpenROAD session of its own with only that
 corner's Liberty loaded. With both corners loaded, the FF model of route-7
 took the SS clock-to-output (``rpt_valid`` 943.9 ps, against 570.9 ps with FF
 alone) while its input constraints stayed those of FF, which would hide hold
-misses at the chip level. A fresh OpenSTA
-session then reads both models, finds every port of the pin table in each,
-and requires every clock-to-output arc to be faster at FF
-(``luffing_pmi_models_check.txt``). Route-7's 200 clock-to-output arcs are
-0.535 to 0.608 times as long at FF as at SS. The arcs include the clock's
-insertion delay, as in these examples at the smallest load (1.44 fF):
+misses at the chip level. A fresh OpenSTA session then reads both models,
+finds every port of the pin table in each, and requires every
+clock-to-output arc to be faster at FF (``luffing_pmi_models_check.txt``).
+Route-7's 200 clock-to-output arcs are 0.535 to 0.608 times as long at FF as
+at SS. The arcs include the clock's insertion delay, as in these examples at
+the smallest load (1.44 fF):
 
 .. list-table::
    :header-rows: 1
@@ -360,9 +360,9 @@ inputs are single values that do not depend on the input transition.
 
 The ECO revision is finished into the same ``6_final`` files as the base
 (``make eco``, then ``make final FLOW_ECO=1``). ``make handoff`` therefore
-tells the revisions apart by the flow's stamps: the final stamp must carry
-the hash of the route stamp for the base and of the ECO stamp for the ECO
-revision, and the ECO's ``5_4_eco.odb`` must exist. Both revisions can be
+tells the revisions apart by the flow's stamps. The final stamp must carry
+the hash of the route stamp for the base and that of the ECO stamp for the
+ECO revision, and the ECO's ``5_4_eco.odb`` must exist. Both revisions can be
 handed off in one call only when the ECO is built in a flow folder of its
 own. No ECO revision of route-7 has been built, so ``make handoff-eco`` on
 route-7's folder stops at the missing ``5_4_eco.odb``, and no ECO views exist.
