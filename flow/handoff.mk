@@ -115,9 +115,9 @@ $(HANDOFF_DIR)/%/sdc/luffing_pmi_func.sdc $(HANDOFF_DIR)/%/sdc/luffing_pmi_shift
 	mkdir -p $(@D)
 	for mode in func shift; do \
 	  tclsh $(FLOW_ROOT)/flow/handoff_report.tcl input $(firstword $(HANDOFF_SIGNOFF_$*))/report.json \
-	    constraints/luffing_pmi_$$mode.sdc $(FLOW_ROOT)/constraints/luffing_pmi_$$mode.sdc && \
-	  cp $(FLOW_ROOT)/constraints/luffing_pmi_$$mode.sdc $(@D)/ || exit 1; \
+	    constraints/luffing_pmi_$$mode.sdc $(FLOW_ROOT)/constraints/luffing_pmi_$$mode.sdc || exit 1; \
 	done
+	cp $(FLOW_ROOT)/constraints/luffing_pmi_func.sdc $(FLOW_ROOT)/constraints/luffing_pmi_shift.sdc $(@D)/
 
 # Sign-off resolves at_mean_arrival at each corner to a register's clock pin
 $(addprefix $(HANDOFF_DIR)/%/,$(handoff_effective_sdc)): $(HANDOFF_DIR)/%/revision.txt
