@@ -358,6 +358,12 @@ Note that the models list VDD and VSS as plain input pins, as
 ``write_timing_model`` writes them, and that the constraint arcs of the
 inputs are single values that do not depend on the input transition.
 
+Two reads of route-7's views were tried by hand and are not part of
+``make handoff``. The abstract reads into OpenROAD after the kit's technology
+LEF as one block master with 581 pins and obstructions on 13 layers, and the
+logical netlist links in OpenSTA against the SS Liberty with 236,370
+instances and 579 ports.
+
 The ECO revision is finished into the same ``6_final`` files as the base
 (``make eco``, then ``make final FLOW_ECO=1``). ``make handoff`` therefore
 tells the revisions apart by the flow's stamps. The final stamp must carry
