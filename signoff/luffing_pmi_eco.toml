@@ -2,12 +2,13 @@
 
 include = "signoff/luffing_pmi.limits.toml"
 design = "design.json"
+
+# The routed block runs past the default time-outs
 patience = 3
 
-# The ECO's work folder, and a copy of the base's final database and netlist.
-# The ECO writes its result into the base's results folder, and the final
-# stage after it overwrites 6_final.odb and 6_final.v there, so the base's
-# files must be copied to $base before the ECO runs.
+# The ECO's work folder, and the base's final database and netlist. The ECO's
+# final stage overwrites both in the work folder, so they are copied to $base
+# before the ECO runs.
 [vars]
 work = "build/flow"
 base = "build/base"
@@ -31,6 +32,10 @@ sdc = ["constraints/luffing_pmi_eco_shift.sdc"]
 [timing]
 max_slew_ns = 0.090
 
+# Sign-off puts the limits file's clock entries ahead of these, so its 6 ps of
+# hold uncertainty binds and these entries do not. The 10 ps comes from the
+# ECO's constraint files alone, and is confirmed only by the hold uncertainty
+# in timing/MODE/CORNER/effective.sdc of the run.
 [[timing.clock]]
 name = "clk"
 uncertainty_ns = [0.010, 0.027]
@@ -116,7 +121,7 @@ start = "$base/6_final.odb"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "logic"]
 
 # Instances that the ECO touches: 3% of the base's 236,358 standard cells
-# (run route-7), as the specification's ECO margins give it
+# (run route-7), from the specification's section ECO margins
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_resized + cells_moved"
