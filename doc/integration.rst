@@ -244,16 +244,16 @@ revision into ``HANDOFF_DIR`` (default ``build/flow/handoff``), one folder
 each. ``make handoff-base`` and ``make handoff-eco`` write one. The inputs are
 the flow's results in ``HANDOFF_WORK_base`` and ``HANDOFF_WORK_eco`` (default
 ``FLOW_WORK``) and the sign-off runs named in ``HANDOFF_SIGNOFF_base`` and
-``HANDOFF_SIGNOFF_eco``, the first of which must hold the timing group. The
-views of route-7 were written with
+``HANDOFF_SIGNOFF_eco`` (default ``build/signoff/full`` and
+``build/signoff/luffing_pmi_eco``), the first of which must hold the timing
+group. The views of route-7 were written with
 
 .. code-block:: text
 
    make handoff-base FLOW_WORK=<route-7's flow folder> HANDOFF_DIR=<output folder> \
      HANDOFF_SIGNOFF_base="<signoff>/timing <signoff>/layout <signoff>/decks <signoff>/logic <signoff>/gatesim"
 
-because route-7 was signed off in groups. ``make signoff`` writes one run,
-``build/signoff/full``, which is the default. Every view is made again when
+because route-7 was signed off in groups. Every view is made again when
 the final database, the GDS, the parasitics, the scan chains or a sign-off
 report changes, and the target fails when one of them is missing or a tool
 fails.
@@ -282,9 +282,9 @@ fails.
    * - ``luffing_pmi_SS.spef``, ``luffing_pmi_FF.spef``
      - Parasitics
      - The flow's extraction (``6_final.spef``, OpenRCX with the platform's rules), copied for each corner
-   * - ``sdc/luffing_pmi_func.sdc``, ``sdc/luffing_pmi_shift.sdc``
-     - Constraints of each mode
-     - Copied from ``constraints/``, after their SHA-256 is found equal to the one in sign-off's report
+   * - ``sdc/*.sdc``, ``sdc/inputs.txt``
+     - Constraints of each mode, and for each file whether sign-off recorded it with the same SHA-256 or which mode file sources it
+     - Copied from ``constraints/`` after the check, which fails on a mode file that differs from the one sign-off read
    * - ``sdc/luffing_pmi_MODE_CORNER_effective.sdc``
      - The constraints as sign-off applied them at SS and FF, with each port budget on its reference register
      - Copied from sign-off's timing folder
@@ -298,6 +298,13 @@ fails.
      - The inputs' paths, sizes and dates, the flow's stamps, and the tools' logs
      - ``make handoff``
 
+The base revision's mode files are ``luffing_pmi_func.sdc`` and
+``luffing_pmi_shift.sdc``. The ECO revision is signed off with
+``signoff/luffing_pmi_eco.toml``, whose mode files
+``luffing_pmi_eco_func.sdc`` and ``luffing_pmi_eco_shift.sdc`` source the
+base's and tighten the hold uncertainty to 10 ps and the data transition to
+90 ps, so its folder holds all four. Sign-off records only the mode files, so
+the sourced base files are found by their ``source`` line and not by a hash.
 The committed constraints source sign-off's ``/opt/signoff/sdc.tcl`` and
 resolve each budget to the register nearest the mean clock arrival at load
 time, so they need the block's netlist and parasitics. The effective files
@@ -320,7 +327,7 @@ layer. Route-7's abstract passed (``luffing_pmi_lef_check.txt``):
    signals: 579 ports in the database, 579 signal pins in the abstract, by layer M4 557 M5 22
 
 The timing models are written from the functional constraints with the
-``set_driving_cell`` line taken out (``model/luffing_pmi_func.sdc``), because
+``set_driving_cell`` lines taken out (the copies in ``model/``), because
 ``write_timing_model`` counts the clock port's driving cell into every arc.
 On route-7 the ``BUFx2_ASAP7_75t_L`` of the constraints added about 5 ps to
 every clock-to-output arc of ``clk`` and 10 ps to those of ``ctrl_clk`` at FF.

@@ -15,15 +15,19 @@ HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS
 HANDOFF_WORK_base ?= $(FLOW_WORK)
 HANDOFF_WORK_eco ?= $(FLOW_WORK)
 HANDOFF_SIGNOFF_base ?= $(FLOW_ROOT)/build/signoff/full
-HANDOFF_SIGNOFF_eco ?= $(FLOW_ROOT)/build/signoff/eco
+HANDOFF_SIGNOFF_eco ?= $(FLOW_ROOT)/build/signoff/luffing_pmi_eco
+
+# Constraint files of each revision: its functional and shift mode files as
+# its sign-off configuration names them, then the files that they source
+HANDOFF_SDC_base ?= luffing_pmi_func.sdc luffing_pmi_shift.sdc
+HANDOFF_SDC_eco ?= luffing_pmi_eco_func.sdc luffing_pmi_eco_shift.sdc luffing_pmi_func.sdc luffing_pmi_shift.sdc
 
 handoff_results = $(HANDOFF_WORK_$(1))/results/asap7/luffing_pmi/base
 handoff_libraries = $$(MAKEFLAGS= $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/,revision.txt luffing_pmi.gds luffing_pmi.lef \
   luffing_pmi.v luffing_pmi_physical.v luffing_pmi_pins.tsv luffing_pmi_scan_chains.tsv \
-  luffing_pmi_SS.spef luffing_pmi_FF.spef model/luffing_pmi_func.sdc luffing_pmi_SS.lib luffing_pmi_FF.lib \
-  luffing_pmi_models_check.txt \
-  sdc/luffing_pmi_func.sdc sdc/luffing_pmi_shift.sdc $(handoff_effective_sdc) signoff/runs.txt)
+  luffing_pmi_SS.spef luffing_pmi_FF.spef model/stripped.txt luffing_pmi_SS.lib luffing_pmi_FF.lib \
+  luffing_pmi_models_check.txt sdc/inputs.txt $(handoff_effective_sdc) signoff/runs.txt)
 handoff_effective_sdc = sdc/luffing_pmi_func_SS_effective.sdc sdc/luffing_pmi_func_FF_effective.sdc \
   sdc/luffing_pmi_shift_SS_effective.sdc sdc/luffing_pmi_shift_FF_effective.sdc
 
@@ -110,14 +114,13 @@ $(HANDOFF_DIR)/%/luffing_pmi_SS.spef $(HANDOFF_DIR)/%/luffing_pmi_FF.spef: $(HAN
 	done
 
 # Constraints of each mode, checked against the files that sign-off read
-$(HANDOFF_DIR)/%/sdc/luffing_pmi_func.sdc $(HANDOFF_DIR)/%/sdc/luffing_pmi_shift.sdc: $(HANDOFF_DIR)/%/revision.txt \
-    $(FLOW_ROOT)/constraints/luffing_pmi_func.sdc $(FLOW_ROOT)/constraints/luffing_pmi_shift.sdc $(FLOW_ROOT)/flow/handoff_report.tcl
+$(HANDOFF_DIR)/%/sdc/inputs.txt: $(HANDOFF_DIR)/%/revision.txt $(wildcard $(FLOW_ROOT)/constraints/*.sdc) \
+    $(FLOW_ROOT)/flow/handoff_report.tcl
 	mkdir -p $(@D)
-	for mode in func shift; do \
-	  tclsh $(FLOW_ROOT)/flow/handoff_report.tcl input $(firstword $(HANDOFF_SIGNOFF_$*))/report.json \
-	    constraints/luffing_pmi_$$mode.sdc $(FLOW_ROOT)/constraints/luffing_pmi_$$mode.sdc || exit 1; \
-	done
-	cp $(FLOW_ROOT)/constraints/luffing_pmi_func.sdc $(FLOW_ROOT)/constraints/luffing_pmi_shift.sdc $(@D)/
+	cd $(FLOW_ROOT) && tclsh flow/handoff_report.tcl inputs $(abspath $(firstword $(HANDOFF_SIGNOFF_$*)))/report.json \
+	  $(addprefix constraints/,$(HANDOFF_SDC_$*)) > $(abspath $@).part
+	cp $(addprefix $(FLOW_ROOT)/constraints/,$(HANDOFF_SDC_$*)) $(@D)/
+	mv $@.part $@
 
 # Sign-off resolves at_mean_arrival at each corner to a register's clock pin
 $(addprefix $(HANDOFF_DIR)/%/,$(handoff_effective_sdc)): $(HANDOFF_DIR)/%/revision.txt
@@ -132,21 +135,22 @@ $(addprefix $(HANDOFF_DIR)/%/,$(handoff_effective_sdc)): $(HANDOFF_DIR)/%/revisi
 # so the models are written from the functional constraints without
 # set_driving_cell. With several corners loaded the fast model took the slow
 # corner's clock-to-output, which hid hold misses at the top.
-$(HANDOFF_DIR)/%/model/luffing_pmi_func.sdc: $(HANDOFF_DIR)/%/sdc/luffing_pmi_func.sdc
+$(HANDOFF_DIR)/%/model/stripped.txt: $(HANDOFF_DIR)/%/sdc/inputs.txt
+	rm -rf $(@D)
 	mkdir -p $(@D)
-	test $$(grep -c '^set_driving_cell' $<) -eq 1
-	sed '/^set_driving_cell/d' $< > $@.part
-	! grep -q set_driving_cell $@.part
+	grep -n '^set_driving_cell' $(addprefix $(<D)/,$(HANDOFF_SDC_$*)) > $@.part
+	for file in $(HANDOFF_SDC_$*); do sed '/^set_driving_cell/d' $(<D)/$$file > $(@D)/$$file || exit 1; done
+	! grep -n set_driving_cell $(addprefix $(@D)/,$(HANDOFF_SDC_$*))
 	mv $@.part $@
 
 define handoff_model
-$(HANDOFF_DIR)/%/luffing_pmi_$(1).lib: $(HANDOFF_DIR)/%/luffing_pmi_$(1).spef $(HANDOFF_DIR)/%/model/luffing_pmi_func.sdc \
+$(HANDOFF_DIR)/%/luffing_pmi_$(1).lib: $(HANDOFF_DIR)/%/luffing_pmi_$(1).spef $(HANDOFF_DIR)/%/model/stripped.txt \
     $(FLOW_ROOT)/flow/handoff_model.tcl
 	@echo "Timing model at $(1): $$@"
 	@libraries="$$(call handoff_libraries,$(2))"; \
 	test -n "$$$$libraries" || { echo "Error: ORFS gives no $(2)"; exit 1; }; \
 	HANDOFF_LIBERTY="$$$$libraries" HANDOFF_ODB=$$(call handoff_results,$$*)/6_final.odb \
-	  HANDOFF_SPEF=$$(@D)/luffing_pmi_$(1).spef HANDOFF_SDC=$$(@D)/model/luffing_pmi_func.sdc \
+	  HANDOFF_SPEF=$$(@D)/luffing_pmi_$(1).spef HANDOFF_SDC=$$(@D)/model/$$(firstword $$(HANDOFF_SDC_$$*)) \
 	  HANDOFF_CORNER=$(1) HANDOFF_MODEL=$$@.part \
 	  $(HANDOFF_OPENROAD) -log $$(@D)/logs/model_$(1).log $(FLOW_ROOT)/flow/handoff_model.tcl
 	mv $$@.part $$@

@@ -1,4 +1,4 @@
-# Summary of a sign-off report.json, or a check of one input against its hash there
+# Summary of a sign-off report.json, or a check of constraint files against its hashes
 
 package require json
 package require sha256
@@ -30,17 +30,39 @@ switch -- $action {
     puts "figures: [join [lmap {name value} [dict get $report figures] { string cat $name = $value }] { }]"
     puts "verdict: [dict get $report verdict]"
   }
-  input {
-    lassign [lrange $argv 2 3] name file
-    if {![dict exists $report inputs $name]} {
-      puts stderr "Error: $report_file records no input $name"
-      exit 1
-    }
-    set recorded [dict get $report inputs $name]
-    set actual [sha2::sha256 -hex -file $file]
-    if {$recorded ne $actual} {
-      puts stderr "Error: $file is not the $name that sign-off read ($report_file)"
-      exit 1
+  inputs {
+    # The two mode files must be those that sign-off read. A further file
+    # is one that they source, which sign-off does not record.
+    set files [lrange $argv 2 end]
+    set recorded {}
+    foreach file $files {
+      if {[dict exists $report inputs $file]} {
+        if {[dict get $report inputs $file] ne [sha2::sha256 -hex -file $file]} {
+          puts stderr "Error: $file is not the file that sign-off read ($report_file)"
+          exit 1
+        }
+        puts "$file: SHA-256 equal to sign-off's"
+        lappend recorded $file
+      } elseif {[lsearch -exact [lrange $files 0 1] $file] >= 0} {
+        puts stderr "Error: $report_file records no input $file"
+        exit 1
+      } else {
+        set sources {}
+        foreach other $recorded {
+          set channel [open $other]
+          foreach line [split [read $channel] \n] {
+            if {[string match "source *[file tail $file]*" [string trim $line]]} {
+              lappend sources $other
+            }
+          }
+          close $channel
+        }
+        if {![llength $sources]} {
+          puts stderr "Error: $file is neither recorded in $report_file nor sourced by a recorded file"
+          exit 1
+        }
+        puts "$file: sourced by [join $sources {, }], not recorded by sign-off"
+      }
     }
   }
   default {
