@@ -303,12 +303,13 @@ The base revision's mode files are ``luffing_pmi_func.sdc`` and
 ``signoff/luffing_pmi_eco.toml``, whose mode files
 ``luffing_pmi_eco_func.sdc`` and ``luffing_pmi_eco_shift.sdc`` source the
 base's and tighten the hold uncertainty to 10 ps and the data transition to
-90 ps, so its folder holds all four. Sign-off records only the mode files, so
-the sourced base files are found by their ``source`` line and not by a hash.
+90 ps, so its folder holds all four. Route-7's sign-off report records the
+hashes of the mode files and of no other constraint file, so a sourced base
+file is accepted by the ``source`` line that names it and not by a hash.
 The committed constraints source sign-off's ``/opt/signoff/sdc.tcl`` and
 resolve each budget to the register nearest the mean clock arrival at load
 time, so they need the block's netlist and parasitics. The effective files
-hold the result and read without it.
+hold the result and need only the netlist.
 
 ASAP7 has one set of RC rules, so the SS and FF parasitics are the same
 extraction. For route-7 it equals sign-off's own SS and FF extraction apart
