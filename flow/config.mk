@@ -82,6 +82,10 @@ export SYNTH_ARGS = -noabc
 # The area script gave 18% more cells than the speed script (run synth-3)
 export ABC_AREA = 0
 
+# Every RTL register stays a flip-flop of its own name, which the sign-off rtl
+# check needs (run synth-4)
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
+
 # Floorplan
 # floorplan.tcl redoes the outline that ORFS draws from CORE_UTILIZATION and
 # places macros and pins. ORFS skips its own pin placement when FOOTPRINT_TCL is set.
