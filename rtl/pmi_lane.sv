@@ -501,8 +501,8 @@ module pmi_lane #(
         end
     end
 
-    // Output job queue, in rotator order
-    logic [1:0] job_queue [4];
+    // Output job queue, in rotator order, with the bank of each job
+    logic       job_queue [4];
     logic [2:0] job_write_pointer;
     logic [2:0] job_read_pointer;
     logic [2:0] job_count;
@@ -528,7 +528,7 @@ module pmi_lane #(
 
     always_ff @(posedge clk) begin
         if (job_push) begin
-            job_queue[job_write_pointer[1:0]] <= {!(rotation_rot45[4] && HAS_ROT45), rotation_bank[4]};
+            job_queue[job_write_pointer[1:0]] <= rotation_bank[4];
         end
     end
 
@@ -556,8 +556,28 @@ module pmi_lane #(
     logic [5:0] job_last_column;
     logic       job_end;
 
-    assign job_from_bank = job_queue[job_read_pointer[1:0]][1];
-    assign job_head_bank = job_queue[job_read_pointer[1:0]][0];
+    assign job_head_bank = job_queue[job_read_pointer[1:0]];
+
+    // Every job reads a window bank except the rot45 step of a lane with 4-port
+    // jobs, so only those lanes queue the source of each job. In the other lanes
+    // that register would only ever load a 1 and synthesis would tie it off,
+    // which the sign-off rtl check cannot follow from a free start.
+    generate
+        if (HAS_ROT45) begin : gen_job_source
+            logic job_source [4];
+
+            always_ff @(posedge clk) begin
+                if (job_push) begin
+                    job_source[job_write_pointer[1:0]] <= !rotation_rot45[4];
+                end
+            end
+
+            assign job_from_bank = job_source[job_read_pointer[1:0]];
+        end else begin : gen_bank_jobs
+            assign job_from_bank = 1'b1;
+        end
+    endgenerate
+
     assign job_end = job_active && job_column == job_last_column;
     assign job_take = job_count != 3'd0 && (!job_active || job_end);
 
