@@ -206,6 +206,46 @@ for {set pass 0} {$pass < 5 && [llength $west_pins] && [llength $east_pins]} {in
     }
   }
 }
+# A port register with no other within 30 um of it gets only a long leaf of
+# its own on a port branch, as the reset synchronizer's last stage did in the
+# trial of these branches on route-7's netlist (110 ps after the flops' mean
+# at SS). It goes on the ungated flops' tree, whose leaves cover the core and
+# arrive at the flops' common time.
+set stray_limit [expr {30 * [$block getDbUnitsPerMicron]}]
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set stray_pins {}
+foreach group {west_pins east_pins} {
+  set kept {}
+  foreach iterm [set $group] {
+    lassign [pin_point $iterm] x y
+    set alone 1
+    foreach other [set $group] {
+      if {$other eq $iterm} {
+        continue
+      }
+      lassign [pin_point $other] other_x other_y
+      if {abs($x - $other_x) + abs($y - $other_y) <= $stray_limit} {
+        set alone 0
+        break
+      }
+    }
+    if {$alone} {
+      lappend stray_pins $iterm
+    } else {
+      lappend kept $iterm
+    }
+  }
+  set $group $kept
+}
+foreach iterm $stray_pins {
+  $iterm disconnect
+  $iterm connect $free_net
+  lappend flop_pins $iterm
+  utl::info FLW 955 "Port register [[$iterm getInst] getName] lies apart from the other port registers and goes on clk_free."
+}
 if {[llength $west_pins] < 400} {
   utl::error FLW 954 "Found [llength $west_pins] port registers along the west edge, expected at least the 408 ce_data flops."
 }
