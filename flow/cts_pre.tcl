@@ -208,7 +208,7 @@ for {set pass 0} {$pass < 5 && [llength $west_pins] && [llength $east_pins]} {in
 }
 # A port register with no other within 30 um of it gets only a long leaf of
 # its own on a port branch, as the reset synchronizer's last stage did in the
-# trial of these branches on route-7's netlist (110 ps after the flops' mean
+# trial of these branches on route-7's netlist (106 ps after the flops' mean
 # at SS). It goes on the ungated flops' tree, whose leaves cover the core and
 # arrive at the flops' common time.
 set stray_limit [expr {30 * [$block getDbUnitsPerMicron]}]

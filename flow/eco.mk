@@ -4,11 +4,16 @@
 
 # 3% of the base's standard-cell instances (route-7: 236,358)
 ECO_MAX_INSTANCES ?= 7090
-# The limits that the ECO repairs to: those after sign-off by default, or
-# flow/eco_closure_targets.tcl for the last misses of sign-off itself
+
+# The base's own closure (make eco, then make final FLOW_ECO=1) repairs the
+# last sign-off misses of the routed base to sign-off's limits with a margin.
+# The ECO revision (make eco-revision) starts from the base's final database
+# and repairs to the limits after sign-off. It runs in a folder of its own,
+# so that the base's final files stay for its sign-off and hand-off.
+CLOSURE_TARGETS ?= $(FLOW_ROOT)/flow/eco_closure_targets.tcl
 ECO_TARGETS ?= $(FLOW_ROOT)/flow/eco_targets.tcl
-ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES),\
-             $(addprefix $(FLOW_ROOT)/flow/,eco.tcl budget_offsets.tcl hold_origin.tcl) $(ECO_TARGETS))
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl budget_offsets.tcl hold_origin.tcl)
+ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES),$(ECO_SCRIPTS) $(CLOSURE_TARGETS))
 
 .PHONY: eco
 
@@ -21,8 +26,36 @@ eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 $(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_RESULTS)/5_4_eco*
 	$(ORFS) do-5_route do-5_route.sdc
-	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(ECO_TARGETS) $(ORFS) run \
+	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(CLOSURE_TARGETS) $(ORFS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
+
+# ECO revision
+ECO_WORK    ?= $(FLOW_WORK)_eco
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/luffing_pmi/base
+ECO_STAMPS   = $(ECO_WORK)/stamps
+ECO_REVISION_HASH = $(call flow_hash,$(FINAL_HASH) $(ECO_MAX_INSTANCES),$(ECO_SCRIPTS) $(ECO_TARGETS))
+ORFS_ECO = $(subst WORK_HOME=$(FLOW_WORK) ,WORK_HOME=$(ECO_WORK) ,$(ORFS))
+
+.PHONY: eco-revision
+
+eco-revision: $(ECO_STAMPS)/final.$(ECO_REVISION_HASH)
+
+# The base's routed database (its closure's, where that ran) stands in for
+# every routed stage file that the ECO and ORFS's finish read
+$(ECO_STAMPS)/final.$(ECO_REVISION_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_STAMPS) $(ECO_WORK)/objects $(ECO_WORK)/logs $(ECO_WORK)/reports
+	cp -a $(FLOW_WORK)/objects/. $(ECO_WORK)/objects/
+	for file in 5_1_grt.sdc 5_route.sdc scan_chains.tsv; do cp $(FLOW_RESULTS)/$$file $(ECO_RESULTS)/; done
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_3_fillcell.odb
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb
+	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(ECO_TARGETS) $(ORFS_ECO) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) do-finish
+	$(ORFS_ECO) do-gds
+	touch $(ECO_STAMPS)/eco.$(ECO_REVISION_HASH) $@

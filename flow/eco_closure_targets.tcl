@@ -1,6 +1,6 @@
 # Limits of the closure ECO: the last sign-off misses of the routed base
 #
-# Chosen with ECO_TARGETS=flow/eco_closure_targets.tcl (flow/eco.mk). Where
+# The default CLOSURE_TARGETS of make eco (flow/eco.mk). Where
 # flow/eco_targets.tcl holds the limits of the ECO after sign-off (90 ps, and
 # 10 ps of hold uncertainty), this one repairs to sign-off's own limits with a
 # margin. With the 90 ps limit, run eco-6's repair_design put 380 buffers on

@@ -58,9 +58,9 @@ CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tc
 # Post-route repair (flow/eco.mk) runs ahead of final only with FLOW_ECO = 1,
 # since it fails above its instance budget.
 FLOW_ECO ?= 0
-include $(FLOW_ROOT)/flow/eco.mk
 FINAL_HASH = $(if $(filter 1,$(FLOW_ECO)),$(ECO_HASH),$(ROUTE_HASH))
 FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco.$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH))
+include $(FLOW_ROOT)/flow/eco.mk
 
 .PHONY: synth floorplan place congestion cts grt route final flow-ci picture picture-layout
 

@@ -8,12 +8,10 @@ HANDOFF_THREADS = 2
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
 # Flow folder and sign-off runs of each revision
-# The ECO revision is finished into the same 6_final files as the base
-# (make eco, then make final FLOW_ECO=1), so both revisions can only be handed
-# off in one call when the ECO is built in a flow folder of its own.
+# The ECO revision is built in a flow folder of its own (make eco-revision)
 # The first sign-off folder of a revision must hold its timing group.
 HANDOFF_WORK_base ?= $(FLOW_WORK)
-HANDOFF_WORK_eco ?= $(FLOW_WORK)
+HANDOFF_WORK_eco ?= $(ECO_WORK)
 HANDOFF_SIGNOFF_base ?= $(FLOW_ROOT)/build/signoff/full
 HANDOFF_SIGNOFF_eco ?= $(FLOW_ROOT)/build/signoff/luffing_pmi_eco
 
@@ -46,17 +44,17 @@ handoff-force:
 $(HANDOFF_DIR)/%/revision.txt: handoff-force
 	@if [ "$*" = eco ]; then \
 	  test -f $(call handoff_results,$*)/5_4_eco.odb \
-	    || { echo "Error: no ECO database $(call handoff_results,$*)/5_4_eco.odb (make eco, then make final FLOW_ECO=1)"; exit 1; }; \
+	    || { echo "Error: no ECO database $(call handoff_results,$*)/5_4_eco.odb (make eco-revision)"; exit 1; }; \
 	fi
 	@for file in 6_final.odb 6_final.gds 6_final.spef scan_chains.tsv; do \
 	  test -f $(call handoff_results,$*)/$$file \
 	    || { echo "Error: revision $* has no $(call handoff_results,$*)/$$file"; exit 1; }; \
 	done
 	@stamps=$(HANDOFF_WORK_$*)/stamps; \
-	kind=$$([ "$*" = eco ] && echo eco || echo route); \
 	final=$$(cd $$stamps 2>/dev/null && ls final.* 2>/dev/null); \
 	test $$(echo $$final | wc -w) -eq 1 \
 	  || { echo "Error: $$stamps does not hold exactly one final stamp ($$final)"; exit 1; }; \
+	kind=$$([ "$*" = eco ] && echo eco || { [ -f $$stamps/eco.$${final#final.} ] && echo eco || echo route; }); \
 	test -f $$stamps/$$kind.$${final#final.} \
 	  || { echo "Error: the final database in $(HANDOFF_WORK_$*) is not of revision $*: no $$kind stamp beside $$final"; exit 1; }
 	@test -n "$(HANDOFF_SIGNOFF_$*)" || { echo "Error: HANDOFF_SIGNOFF_$* names no sign-off run"; exit 1; }

@@ -6,15 +6,12 @@ design = "design.json"
 # The routed block runs past the default time-outs
 patience = 3
 
-# The ECO's work folder, and the base's final database and netlist. The ECO's
-# final stage overwrites both in the work folder, so they are copied to $base
-# before the ECO runs.
+# The ECO revision's flow folder (make eco-revision), and the base's results
 [vars]
-work = "build/flow"
-base = "build/base"
+work = "build/flow_eco"
+base = "build/flow/results/asap7/luffing_pmi/base"
 
-# flow/eco.mk writes 5_4_eco.odb and copies it over 5_route.odb, from which
-# 'make final FLOW_ECO=1' writes these
+# make eco-revision finishes its own copy of the base's routed database
 [files]
 synth = "$base/6_final.v"
 odb = "$work/results/asap7/luffing_pmi/base/6_final.odb"

@@ -127,16 +127,19 @@ Detailed routing held up to
 file of about 40 GB before `make route` (`fallocate -l 40G FILE`,
 `mkswap FILE`, `swapon FILE`).
 
-`make eco` runs the post-route repair (`flow/eco.tcl`) on the routed
-database, and `make final FLOW_ECO=1` finishes from its result, with the
-same `ECO_TARGETS`. `ECO_TARGETS` chooses its limits: `flow/eco_targets.tcl`
-(the default: 90 ps and 10 ps of hold uncertainty, the ECO after sign-off)
-or `flow/eco_closure_targets.tcl` (sign-off's limits with a margin: 110 ps
-and 9 ps). It moves each port budget by its corner's offset of the
+The post-route repair (`flow/eco.tcl`) serves two purposes. `make eco`
+repairs the routed base's last sign-off misses to sign-off's limits with a
+margin (`CLOSURE_TARGETS`, `flow/eco_closure_targets.tcl`: 110 ps and 9 ps
+of hold uncertainty), and `make final FLOW_ECO=1` finishes the base from
+its result. `make eco-revision` builds the ECO revision from the base's
+final routed database in a flow folder of its own (`build/flow_eco`), to
+the limits after sign-off (`ECO_TARGETS`, `flow/eco_targets.tcl`: 90 ps and
+10 ps), so that the base's final files stay for its sign-off and hand-off;
+`signoff/luffing_pmi_eco.toml` signs it off. The stage moves each port budget by its corner's offset of the
 reference register from the mean, measured again on the extracted
 parasitics (`flow/budget_offsets.tcl`), gives the hold
 buffers on failing input paths the SLVT cell of their footprint where hold
-allows, and repairs slew, setup and hold within 1,500 touched instances. Its
+allows, and repairs slew, setup and hold within 7,090 touched instances (3% of route-7's standard cells). Its
 detailed routing loads the whole routed block: in run eco-6 it was killed
 for lack of memory with 40 GB of swap while a sign-off run shared the
 machine, and it ran with 64 GB of swap. Where detailed routing stops
@@ -163,7 +166,7 @@ Runs eco-6 and route-4 describe it.
 | `flow/` | ORFS configuration and hooks: floorplan, pins, power grid, scan swap and stitch, placement, clock tree, repair targets, post-route ECO; `checks.mk` for the own checks |
 | `scripts/` | own checks: floorplan and scan, cell mix, clock tree, reset X, scan shift simulation, ECO budget |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, floorplan, design review |
+| `doc/` | specification, interface, floorplan, design review, integration (hand-off views and what chip integration needs) |
 | `runs/` | run table and records |
 
 ## Make targets
@@ -173,7 +176,9 @@ Runs eco-6 and route-4 describe it.
 | `make test` | CI checks (above) |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `ECO_TARGETS` the ECO's limits, `FLOW_ECO=1` a final from the ECO |
+| `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `CLOSURE_TARGETS` the closure's limits, `FLOW_ECO=1` a final from the closure |
+| `make eco-revision` | the ECO revision under `build/flow_eco`, from the base's final routed database, to `ECO_TARGETS` |
+| `make handoff` | the hand-off views of both revisions (`flow/handoff.mk`, listed in `doc/integration.rst`) |
+| `make picture` | the layout picture from the final GDS and the placement density map |
 | `make signoff` | the flow to GDS, the full sign-off run and the own checks |
-| `make picture` | the layout picture of the final database |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and on their bad inputs |
