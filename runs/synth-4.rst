@@ -136,8 +136,9 @@ The testbench passes (15 of 15 items) with the same figures as before
 queue and compare every report beat with the model. The sign-off gatesim
 check, with the synthesized netlist standing in for the final one as well,
 passed 22 of 22 items (every run from three random starts and from all ones,
-738 s). The size check counts 189,090 cells on the new netlist (route-7:
-188,668).
+738 s). On the changed RTL the coverage check passed 3 of 3 items and the
+mutants check 2 of 2. The size check counts 189,090 cells on the new netlist
+(route-7: 188,668).
 
 .. list-table::
    :header-rows: 1
