@@ -123,6 +123,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export PLACE_DENSITY = 0.60
 
+# The placed design sits below CORE_UTILIZATION by the tree, repair and hold
+# buffers still to come (route-7: 53.17% placed, 54.86% routed), and the
+# floorplan check of the placed database judges it against this
+export PLACED_UTILIZATION = 51.3
+
 # Global routing of a timing-driven placement without the routability mode
 # had no overflow at 20.5% use (run place-3), and the mode doubled the time.
 export GPL_ROUTABILITY_DRIVEN = 0

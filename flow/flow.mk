@@ -44,7 +44,7 @@ flow_hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 config_until = $(shell sed '/^. $(1)$$/,$$d' $(FLOW_CONFIG) | sha256sum | cut -c1-16)
 config_all = $(shell sha256sum < $(FLOW_CONFIG) | cut -c1-16)
 SYNTH_HASH      = $(call flow_hash,$(LANES) $(FLOW_DONT_USE) $(call config_until,Floorplan),\
-                    $(FLOW_RTL) $(FLOW_SDC) $(FUNC_SDC) $(FLOW_ROOT)/flow/cell_count.tcl)
+                    $(FLOW_RTL) $(FLOW_SDC) $(FUNC_SDC) $(FLOW_ROOT)/flow/cell_count.tcl $(FLOW_ROOT)/flow/synth_registers.tcl)
 FLOORPLAN_HASH  = $(call flow_hash,$(SYNTH_HASH) $(call config_until,Placement),\
                     $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl floorplan_post.tcl repair_targets.tcl pins.tcl pdn.tcl) \
                     $(FLOW_SCAN_SWAP))
@@ -130,7 +130,7 @@ $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
 
 # Continuous integration: the flow through placement, then the floorplan check
 flow-ci: place
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG) --placed
 
 # Pictures of the routed block for the README: the layout from the GDS, and
 # the placement density map from the database

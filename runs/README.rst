@@ -328,3 +328,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - Clock pins over 60 ps at SS from 444 to 147 (worst 132 to 77 ps) with buffers every 30 um, clusters of 10 within 30 um and the wire repair at 60 um
+   * - synth-4
+     - synthesis and floorplan with the sign-off rtl check
+     - 6
+     - 203,304 synthesized
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl check passes on the synthesized netlist (0 of 28,601 registers differ) with flops kept by name and job_queue's source bit only in lanes 4 and 5; not yet routed

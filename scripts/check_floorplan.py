@@ -39,7 +39,7 @@ PIN_RULES = [
     (r"(clk|rst_n|scan_en|test_mode|scan_in\[\d\]|scan_out\[\d\])", "south", "M5"),
 ]
 
-SETTINGS = ["CORE_UTILIZATION", "CORE_ASPECT_RATIO", "MIN_ROUTING_LAYER",
+SETTINGS = ["CORE_UTILIZATION", "PLACED_UTILIZATION", "CORE_ASPECT_RATIO", "MIN_ROUTING_LAYER",
             "MAX_ROUTING_LAYER", "MACRO_PLACE_HALO"]
 
 
@@ -135,16 +135,16 @@ def is_repeater(inst):
     return re.match(r"(BUF|INV|HB)", inst.getMaster().getName()) is not None
 
 
-def check_outline(report, block, settings, dbu):
+def check_outline(report, block, settings, dbu, target_name):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
     # Fillers and decaps on a routed database are no part of the utilization
     used = sum(area(inst.getMaster()) for inst in block.getInsts()
                if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
     utilization = 100.0 * used / core_area
-    target = number(settings, "CORE_UTILIZATION")
+    target = number(settings, target_name)
     report.result(abs(utilization - target) <= UTILIZATION_TOLERANCE, "utilization",
-                  f"{utilization:.2f}% of the core (cells, taps and macros), target {target:.0f}% "
+                  f"{utilization:.2f}% of the core (cells, taps and macros), target {target:g}% ({target_name}) "
                   f"+/- {UTILIZATION_TOLERANCE}")
 
     aspect = core.dy() / core.dx()
@@ -439,6 +439,8 @@ def main():
     parser.add_argument("--work", required=True, help="the flow's work folder (build/flow)")
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--odb", help="placed database; default: the flow's 3_place.odb")
+    parser.add_argument("--placed", action="store_true",
+                        help="judge utilization against PLACED_UTILIZATION, for a placed database")
     parser.add_argument("--top-layer", default=TOP_LAYER, help="top routing layer of the block")
     args = parser.parse_args()
 
@@ -460,7 +462,7 @@ def main():
 
     pending_path = os.path.join(os.path.dirname(os.path.abspath(args.config)), "..", "signoff", "pending")
     report = Report(read_pending(pending_path))
-    check_outline(report, block, settings, dbu)
+    check_outline(report, block, settings, dbu, "PLACED_UTILIZATION" if args.placed else "CORE_UTILIZATION")
     check_macros(report, block, settings, dbu)
     check_pins(report, block, dbu)
     check_scan(report, block)
