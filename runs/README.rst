@@ -339,3 +339,14 @@ the diagnosis and the fix, is the file of the same name.
      -
      -
      - rtl check passes on the synthesized netlist (0 of 28,601 registers differ) with flops kept by name and job_queue's source bit only in lanes 4 and 5; not yet routed
+   * - route-8
+     - GDS and sign-off in groups
+     - 6
+     - 235,619 routed
+     - 31,883.0
+     - -14.3 (sign-off)
+     - -89 (sign-off)
+     - -10.3 at SS, -7.2 at FF (sign-off)
+     - none
+     - 0
+     - Utilization 53.34% met, clock transition 88.4 ps (from 120.7), pins over 120 ps 24 (from 89); skew and port skew worse; setup still on the sums SRAMs' write data
