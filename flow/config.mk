@@ -162,6 +162,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # Hooks must be present
 FLOW_HOOKS = $(FOOTPRINT_TCL) $(FLOW_DIR)/pins.tcl $(PDN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_SWAP_TCL) \
              $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(POST_DETAIL_PLACE_TCL) \
-             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/cts_balance.tcl $(FLOW_DIR)/budget_offsets.tcl \
+             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/cts_subtree.tcl $(FLOW_DIR)/cts_balance.tcl $(FLOW_DIR)/budget_offsets.tcl \
              $(FLOW_DIR)/repair_targets.tcl $(FLOW_DIR)/hold_origin.tcl $(POST_GLOBAL_ROUTE_TCL)
 $(foreach hook,$(FLOW_HOOKS),$(if $(wildcard $(hook)),,$(error flow hook $(hook) is missing)))

@@ -105,6 +105,16 @@ estimate_parasitics -placement
 # the limit is 60 um, and the branch balance below runs after it.
 repair_clock_nets -max_wire_length $::env(LUFFING_CLOCK_WIRE_LENGTH)
 
+# The port budgets count from the registers' mean clock arrival, so the SDC is
+# read again now that the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(LUFFING_SDC)
+source $::env(LUFFING_FLOW_DIR)/repair_targets.tcl
+estimate_parasitics -placement
+
+# Subtrees that the repeaters made late get their siblings padded
+source $::env(LUFFING_FLOW_DIR)/cts_subtree.tcl
+
 # Depth of each flop branch: the tree builder gives all sinks of a branch the
 # same number of levels, and the wire repair adds a few. Run route-5's port
 # branch spread from 2 to 14 buffers, since the builder had left 411 of its
@@ -159,13 +169,6 @@ dict for {name branch} $::luffing_branches {
   }
 }
 close $depth_report
-
-# The port budgets count from the registers' mean clock arrival, so the SDC is
-# read again now that the tree exists.
-set ::clock_tree_built 1
-read_sdc $::env(LUFFING_SDC)
-source $::env(LUFFING_FLOW_DIR)/repair_targets.tcl
-estimate_parasitics -placement
 
 # Branch balance and the SRAM offset, then legal places for the new buffers
 source $::env(LUFFING_FLOW_DIR)/cts_balance.tcl
