@@ -11,6 +11,7 @@
 # front of its own buffer. A subtree is padded as high up as it can be, so
 # few buffers do it.
 #
+# ORFS sources hooks inside a procedure, so the settings are global.
 # Needs ::luffing_branches from flow/cts_pre.tcl, the SDC read with the built
 # tree, and estimated parasitics. The SRAMs' branch is left to the root
 # balance, which sets their offset.
@@ -20,20 +21,20 @@ if {![info exists ::luffing_branches]} {
 }
 
 # A child subtree this much earlier than its latest sibling is padded (ps, SS)
-set subtree_tolerance 15.0
+set ::subtree_tolerance 15.0
 # First guess of one delay buffer's delay at SS (ps): on route-8's tree a
 # BUFx4 in front of a leaf buffer took 40 ps, and the leaf buffer itself,
 # with the sharper edge, 7 ps less than before. Each pass measures what the
 # last one's buffers gave and pads with that. The guess leans high, to pad
 # too little rather than too much.
-set subtree_step 35.0
+set ::subtree_step 35.0
 set subtree_master_name BUFx4_ASAP7_75t_L
 set subtree_passes 3
 # At most this many buffers in front of one subtree, over all passes
-set subtree_node_limit 8
+set ::subtree_node_limit 8
 
-set subtree_master [[ord::get_db] findMaster $subtree_master_name]
-if {$subtree_master eq "NULL"} {
+set ::subtree_master [[ord::get_db] findMaster $subtree_master_name]
+if {$::subtree_master eq "NULL"} {
   utl::error FLW 981 "No cell $subtree_master_name for the subtree balance."
 }
 
@@ -168,7 +169,7 @@ for {set pass 1} {$pass <= $subtree_passes} {incr pass} {
     }
     set before $::luffing_subtree_pass_count
     lassign [subtree_balance $branch_net] low high
-    puts $subtree_report [format "pass %d %-40s sinks %7.1f to %7.1f ps at SS before this pass, %d buffers added" \
+    puts $subtree_report [format "pass %d %-40s sinks %7.1f to %7.1f ps at SS with this pass's buffers as modelled, %d added" \
       $pass $name $low $high [expr {$::luffing_subtree_pass_count - $before}]]
   }
   if {[llength $::luffing_subtree_steps]} {
