@@ -22,8 +22,8 @@ check-lock:
 	signoff lock
 
 # CI: function checks, the own checks on their bad inputs, and the flow
-# through placement with the floorplan and scan check and the early sign-off
-# of the placed database, side by side
+# through global placement with the floorplan and scan check and the early
+# sign-off of that database, side by side
 test:
 	$(MAKE) -j3 test-function own-checks-selftest test-layout
 
@@ -31,7 +31,7 @@ test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 test-layout: flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 include flow/flow.mk
 include flow/checks.mk

@@ -206,7 +206,10 @@ and the read-data pins facing the band, every port on its edge and layer, the
 nine scan chains traced from ``scan_in`` to ``scan_out`` (eight on clk of
 equal length within 2%, one on ctrl_clk, every scan flop on one chain, none
 ending on a synchronizer's first stage), routing layers M2 to M7 and nothing
-above, and every supply pin on VDD or VSS with the supply pins on M7.
+above, and every supply pin on VDD or VSS with the supply pins on M7. CI
+gives it the global placement (``--global-placement``): utilization is then
+judged against the placed target, and the keep-outs and supply pins, which
+need a legal placement, are printed as skipped.
 
 Post-route repair
 -----------------

@@ -62,11 +62,12 @@ FINAL_HASH = $(if $(filter 1,$(FLOW_ECO)),$(ECO_HASH),$(ROUTE_HASH))
 FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco.$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH))
 include $(FLOW_ROOT)/flow/eco.mk
 
-.PHONY: synth floorplan place congestion cts grt route final flow-ci picture picture-layout
+.PHONY: synth floorplan place gp congestion cts grt route final flow-ci picture picture-layout
 
 synth: $(FLOW_STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(FLOW_STAMPS)/place.$(PLACE_HASH)
+gp: $(FLOW_STAMPS)/gp.$(PLACE_HASH)
 congestion: $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH)
 cts: $(FLOW_STAMPS)/cts.$(CTS_HASH)
 grt: $(FLOW_STAMPS)/grt.$(ROUTE_HASH)
@@ -92,6 +93,14 @@ $(FLOW_STAMPS)/place.$(PLACE_HASH): $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	rm -f $(FLOW_STAMPS)/place.*
 	$(ORFS) clean_place
 	$(ORFS) do-place
+	touch $@
+
+# Global placement alone (CI); a placement of the same hash has it already
+$(FLOW_STAMPS)/gp.$(PLACE_HASH): $(FLOW_STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	rm -f $(FLOW_STAMPS)/gp.*
+	if [ ! -f $(FLOW_STAMPS)/place.$(PLACE_HASH) ]; then \
+	  $(ORFS) clean_place && $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
+	fi
 	touch $@
 
 $(FLOW_STAMPS)/cts.$(CTS_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
@@ -128,9 +137,13 @@ $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
 	  openroad -gui -no_splash -no_init -threads $(FLOW_NUM_CORES) -log $(FLOW_WORK)/congestion/congestion.log $(FLOW_ROOT)/flow/congestion.tcl
 	touch $@
 
-# Continuous integration: the flow through placement, then the floorplan check
-flow-ci: place
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG) --placed
+# Continuous integration: the flow through global placement, then the
+# floorplan check of that database (legality and supplies are judged on the
+# placed and routed databases). Detailed placement and its repair took 4.5
+# of CI's 25 minutes.
+flow-ci: gp
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG) \
+	  --global-placement --odb $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Pictures of the routed block for the README: the layout from the GDS, and
 # the placement density map from the database

@@ -64,6 +64,9 @@ class Report:
             print(f"FAIL {name}: {text}")
             self.failures += 1
 
+    def skip(self, name, text):
+        print(f"SKIP {name}: {text}")
+
     def finish(self):
         for key in sorted(set(self.pending) - self.open_keys):
             print(f"NOTE {key}: listed in signoff/pending but nothing fails; remove the row")
@@ -154,7 +157,7 @@ def check_outline(report, block, settings, dbu, target_name):
                   f"{aspect:.3f}, target {target} with the long edges west and east")
 
 
-def check_macros(report, block, settings, dbu):
+def check_macros(report, block, settings, dbu, legal=True):
     core = block.getCoreArea()
     site = block.getRows()[0].getSite()
     halo_setting = number(settings, "MACRO_PLACE_HALO")
@@ -226,6 +229,10 @@ def check_macros(report, block, settings, dbu):
     report.result(not overlaps, "macro spacing",
                   "no two macros closer than their halos" if not overlaps else f"too close: {overlaps}")
 
+    if not legal:
+        report.skip("keep-outs", "a global placement is not legalized; judged on the placed and routed databases")
+        report.result(len(soft) >= 6, "channel blockages", f"{len(soft)} soft placement blockages over the channels")
+        return
     intruders = 0
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
@@ -412,17 +419,21 @@ def check_layers(report, block, settings, top_layer):
                   else f"above the top layer: {sorted(high)[:5]}")
 
 
-def check_supply(report, block):
+def check_supply(report, block, legal=True):
     unconnected = []
+    if not legal:
+        report.skip("supply pins", "a global placement's repair buffers are joined to the supplies later; "
+                    "judged on the placed and routed databases")
     for inst in block.getInsts():
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
                 net = iterm.getNet()
                 if net is None or net.getSigType() != iterm.getSigType():
                     unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
-    report.result(not unconnected, "supply pins",
-                  "every supply pin on VDD or VSS" if not unconnected
-                  else f"{len(unconnected)} unconnected, first: {unconnected[:3]}")
+    if legal:
+        report.result(not unconnected, "supply pins",
+                      "every supply pin on VDD or VSS" if not unconnected
+                      else f"{len(unconnected)} unconnected, first: {unconnected[:3]}")
     for name in ("VDD", "VSS"):
         net = block.findNet(name)
         layers = set()
@@ -441,6 +452,9 @@ def main():
     parser.add_argument("--odb", help="placed database; default: the flow's 3_place.odb")
     parser.add_argument("--placed", action="store_true",
                         help="judge utilization against PLACED_UTILIZATION, for a placed database")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the database is a global placement (CI): utilization against PLACED_UTILIZATION, "
+                             "keep-outs and supply pins skipped")
     parser.add_argument("--top-layer", default=TOP_LAYER, help="top routing layer of the block")
     args = parser.parse_args()
 
@@ -462,12 +476,14 @@ def main():
 
     pending_path = os.path.join(os.path.dirname(os.path.abspath(args.config)), "..", "signoff", "pending")
     report = Report(read_pending(pending_path))
-    check_outline(report, block, settings, dbu, "PLACED_UTILIZATION" if args.placed else "CORE_UTILIZATION")
-    check_macros(report, block, settings, dbu)
+    legal = not args.global_placement
+    check_outline(report, block, settings, dbu,
+                  "PLACED_UTILIZATION" if args.placed or args.global_placement else "CORE_UTILIZATION")
+    check_macros(report, block, settings, dbu, legal)
     check_pins(report, block, dbu)
     check_scan(report, block)
     check_layers(report, block, settings, args.top_layer)
-    check_supply(report, block)
+    check_supply(report, block, legal)
     report.finish()
     print(f"check_floorplan: {report.failures} failed" if report.failures else "check_floorplan: all passed")
     sys.exit(1 if report.failures else 0)

@@ -92,16 +92,19 @@ make test
 runs, side by side, the sign-off command's function checks
 (`signoff run signoff/luffing_pmi.toml --only lock,design,bench,coverage,mutants`),
 the project's own sign-off checks on their bad inputs (each must fail), and the
-flow through placement at six lanes (synthesis, floorplan with macros, pins,
-power grid, taps and the scan swap, global placement, scan stitching, repair
-and detailed placement). On the placed database it then runs
-`scripts/check_floorplan.py` and `signoff run --early`. CI calls it from
-`.ci/run`. It took 25 minutes in a clean clone of commit 61a0b6b with an
-empty HOME on this machine, while the tree stage of run route-7 ran beside
-it (39 minutes for commit a23ee89 on a busier machine), over the 20 minutes
-aimed at, because synthesis and placement handle about 226,000 cells. Its
-placement, the same as route-6's and route-7's, met at +3.0 ps (TNS 0) and
-53.17% utilization.
+flow through global placement at six lanes (synthesis, floorplan with macros,
+pins, power grid, taps and the scan swap, global placement and scan
+stitching). On the globally placed database it then runs
+`scripts/check_floorplan.py --global-placement` (utilization against the
+placed target; keep-outs and supply pins are skipped there, since that
+database is not legalized, and are judged on the placed and routed ones) and
+`signoff run --early`. CI calls it from `.ci/run`. Through detailed
+placement it took 25 minutes in a clean clone of commit 61a0b6b with an empty
+HOME on this machine, while the tree stage of run route-7 ran beside it (39
+minutes for commit a23ee89 on a busier machine), over the 20 minutes aimed
+at, because synthesis and placement handle about 226,000 cells. Stopping
+after global placement leaves out repair and detailed placement, 4.5 minutes
+in run route-9 (synthesis 7.5, floorplan 1.2, global placement 9.0 minutes).
 
 `make signoff` rebuilds the whole flow to GDS, runs the full
 `signoff run` in both modes and then the project's own checks
