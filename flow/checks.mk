@@ -15,7 +15,7 @@ CHECKS_GCD ?=
 # The platform's library list of one corner, as the flow reads it
 orfs_libraries = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: own-checks own-checks-selftest check-cells check-clock check-eco-budget check-reset-x check-floorplan-final check-scan-shift
+.PHONY: own-checks own-checks-selftest check-cells check-clock check-eco-budget check-eco-revision check-reset-x check-floorplan-final check-scan-shift
 
 # Every check runs, and the target fails if any of them does
 own-checks:
@@ -40,6 +40,17 @@ check-eco-budget:
 	python3 $(FLOW_ROOT)/scripts/check_eco_budget.py --odb $(CHECKS_ODB) --sdc $(FUNC_SDC) \
 	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF)) --ss-libs "$$ss_libs" --ff-libs "$$ff_libs" \
 	  --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/eco_budget
+
+# The ECO revision at its own limits: no net over 90 ps at SS and no hold
+# miss at FF with 10 ps. Sign-off's run of the ECO configuration takes the
+# locked limits' 6 ps clock entries first, so the 10 ps is held here.
+check-eco-revision:
+	mkdir -p $(CHECKS_WORK)/eco_revision
+	ss_libs="$(call orfs_libraries,WC_NLDM_LIB_FILES)"; \
+	ff_libs="$(call orfs_libraries,BC_NLDM_LIB_FILES)"; \
+	python3 $(FLOW_ROOT)/scripts/check_eco_budget.py --revision --odb $(ECO_RESULTS)/6_final.odb \
+	  --sdc $(FLOW_ROOT)/constraints/luffing_pmi_eco_func.sdc --spef $(ECO_RESULTS)/6_final.spef \
+	  --ss-libs "$$ss_libs" --ff-libs "$$ff_libs" --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/eco_revision
 
 check-reset-x:
 	python3 $(FLOW_ROOT)/scripts/check_reset_x.py --lanes $(LANES) --work $(CHECKS_WORK)/reset_x

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Count what the post-sign-off ECO would repair, at its tighter transition and hold figures, against its budget."""
+"""Count what the post-sign-off ECO would repair, at its tighter transition and hold figures, against its budget.
+
+With --revision it judges the ECO revision instead: no net over the ECO's transition limit and no hold miss at FF
+with the ECO's uncertainty. Sign-off's own run of the ECO revision takes the locked limits' clock entries first,
+so this check is where the 10 ps of hold uncertainty is held."""
 
 import argparse
 import os
@@ -120,9 +124,14 @@ def check_transition(report, found, args):
     if nets == 0:
         report.result(False, "SS transition", "no signal net with a sink was measured")
         return None
-    report.result(True, "SS transition",
-                  f"{over} of {nets} nets have a sink over {limit}, {constant} of them held constant in this "
-                  f"mode, all counted against the budget")
+    if args.revision:
+        report.result(over == 0, "SS transition",
+                      f"{over} of {nets} nets have a sink over {limit}, {constant} of them held constant in this "
+                      f"mode; the ECO revision allows none")
+    else:
+        report.result(True, "SS transition",
+                      f"{over} of {nets} nets have a sink over {limit}, {constant} of them held constant in this "
+                      f"mode, all counted against the budget")
     for match in found["slew_worst"]:
         value = match.group(4)
         note = f", constant {value}" if value in ("0", "1") else ""
@@ -148,8 +157,14 @@ def check_hold(report, found, args):
         report.result(False, "FF hold", f"no timed hold endpoint among {endpoints}")
     else:
         missing = violations
-        report.result(True, "FF hold", f"{violations} of {endpoints} endpoints with negative slack, worst "
-                                       f"{float(worst):.1f} ps at {worst_pin}, counted against the budget")
+        if args.revision:
+            report.result(violations == 0, "FF hold",
+                          f"{violations} of {endpoints} endpoints with negative slack at "
+                          f"{args.hold_uncertainty:.0f} ps of uncertainty, worst {float(worst):.1f} ps at "
+                          f"{worst_pin}; the ECO revision allows none")
+        else:
+            report.result(True, "FF hold", f"{violations} of {endpoints} endpoints with negative slack, worst "
+                                           f"{float(worst):.1f} ps at {worst_pin}, counted against the budget")
         for match in found["hold_worst"]:
             print(f"    {float(match.group(1)):7.1f} ps  {match.group(2)}")
 
@@ -191,6 +206,9 @@ def main():
     parser.add_argument("--hold-uncertainty", type=float, default=10.0, help="ps, the ECO's hold uncertainty at FF")
     parser.add_argument("--srams", type=int, default=EXPECTED_SRAMS, help="SRAM macros expected")
     parser.add_argument("--no-bus", action="store_true", help="the design has no broadcast bus")
+    parser.add_argument("--revision", action="store_true",
+                        help="judge the ECO revision itself: no net over the transition limit and no hold miss "
+                             "at FF with the ECO's uncertainty, the budget line left out")
     parser.add_argument("--work", required=True, help="folder for the logs")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each openroad session")
@@ -216,7 +234,9 @@ def main():
                 continue
             counts[corner] = check(report, found, args)
 
-    if counts.get("ss") is None or counts.get("ff") is None:
+    if args.revision:
+        pass
+    elif counts.get("ss") is None or counts.get("ff") is None:
         report.result(False, "ECO budget", "cannot be counted without both corners")
     else:
         total = counts["ss"] + counts["ff"]
