@@ -186,13 +186,17 @@ builder builds. The SRAMs get a clock that the tree builder does not touch: a
 root buffer in the middle of the core and one buffer beside each row of six.
 The fetch gate takes eight delay buffers in front of its clock pin. After the
 tree, ``flow/cts_post.tcl`` moves any sink of a root that the tree builder
-cloned to the nearest leaf net of its own branch, and
-``flow/cts_balance.tcl`` measures each branch's mean clock arrival and puts
-delay buffers in front of the early roots until the flop branches and the
-port registers arrive within 10 ps of the latest branch at SS and the SRAMs
-48 to 60 ps before the flops at FF. Repeaters go only on clock wires over
-100 um. Runs cts-1, cts-3 and cts-4 give the trials behind this. Clock wires
-are estimated on M5.
+cloned to the nearest leaf net of its own branch and puts repeaters on clock
+wires over 60 um. ``flow/cts_subtree.tcl`` then visits each flop branch from
+the leaves up and puts delay buffers in front of any subtree whose latest
+flop comes more than 15 ps before its latest sibling's, since the repeaters
+make some subtrees late. Last, ``flow/cts_balance.tcl`` measures each
+branch's mean clock arrival and puts delay buffers in front of the early
+roots until the flop branches and the port registers arrive within 10 ps of
+the latest branch at SS and the SRAMs 36 to 46 ps before the flops at FF.
+The tree builder places buffers every 30 um and clusters the flops by ten
+within 30 um. Runs cts-1, cts-3, cts-4, cts-8 and route-9 give the trials
+behind this. Clock wires are estimated on M5.
 
 Checks
 ------

@@ -177,9 +177,10 @@ Runs eco-6 and route-4 describe it.
 | `make test` | CI checks (above) |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `CLOSURE_TARGETS` the closure's limits, `FLOW_ECO=1` a final from the closure |
+| `make synth`, `make floorplan`, `make gp` (global placement alone, for CI), `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `CLOSURE_TARGETS` the closure's limits, `FLOW_ECO=1` a final from the closure |
 | `make eco-revision` | the ECO revision under `build/flow_eco`, from the base's final routed database, to `ECO_TARGETS` |
 | `make handoff` | the hand-off views of both revisions (`flow/handoff.mk`, listed in `doc/integration.rst`) |
 | `make picture` | the layout picture from the final GDS and the placement density map |
 | `make signoff` | the flow to GDS, the full sign-off run and the own checks |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and on their bad inputs |
+| `make check-eco-revision` | the ECO revision at its own limits (no net over 90 ps at SS, no hold miss at FF with 10 ps) |
