@@ -77,6 +77,17 @@ buffers on 68 nets (6 slew misses left of 167), and setup on those
 estimated wires fell from -49.2 to -84.1 ps. So buffering by length or
 slew alone costs setup before routing too; it is not in the flow.
 
+Estimated against extracted wires
+---------------------------------
+
+Over the whole block the flow's wire estimate holds: route-8's SPEF carries
+238.1 pF on 237,167 nets over 1,388,848 um of routed wire (0.171 fF/um,
+47% of it on M3), and the platform estimates 0.173 fF/um. The misses are
+local. The sums SRAM write-data net ``new_sum[13]`` (an AOI21x1 into
+``u_sums_0`` ``wd_in[13]``, 55.9 um apart) carries 17.4 fF in the SPEF,
+about twice the 9.7 fF that its half-perimeter gives, and sign-off reads
+196.3 ps of transition at the pin, where the flow repaired to 85 ps.
+
 What it shows
 -------------
 
