@@ -42,8 +42,9 @@ check-eco-budget:
 	  --threads $(CHECKS_THREADS) --work $(CHECKS_WORK)/eco_budget
 
 # The ECO revision at its own limits: no net over 90 ps at SS and no hold
-# miss at FF with 10 ps. Sign-off's run of the ECO configuration takes the
-# locked limits' 6 ps clock entries first, so the 10 ps is held here.
+# miss at FF with 10 ps. Sign-off times the ECO revision with its constraint
+# files' 10 ps, but its sdc check holds them only to the locked limits' 6 ps
+# (the first clock entry that matches binds), so the 10 ps is held here.
 check-eco-revision:
 	mkdir -p $(CHECKS_WORK)/eco_revision
 	ss_libs="$(call orfs_libraries,WC_NLDM_LIB_FILES)"; \

@@ -2,8 +2,9 @@
 """Count what the post-sign-off ECO would repair, at its tighter transition and hold figures, against its budget.
 
 With --revision it judges the ECO revision instead: no net over the ECO's transition limit and no hold miss at FF
-with the ECO's uncertainty. Sign-off's own run of the ECO revision takes the locked limits' clock entries first,
-so this check is where the 10 ps of hold uncertainty is held."""
+with the ECO's uncertainty. Sign-off times the ECO revision with its constraint files' 10 ps, but its sdc check
+holds those files only to the locked limits' 6 ps, since the first clock entry that matches binds; this check holds
+the 10 ps itself."""
 
 import argparse
 import os
