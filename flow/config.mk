@@ -72,7 +72,13 @@ KEEP_SRAMS = $(foreach k,0 1 2 3,pmi_sram_256x128$$luffing_pmi.u_reducer.u_sums_
                pmi_sram_256x32$$luffing_pmi.u_store.u_bank_$(bank)_noise)
 KEEP_LANES = $(foreach k,$(LANE_INDICES),pmi_lane$$luffing_pmi.gen_lane[$(k)].u_lane \
                pmi_sinr$$luffing_pmi.gen_lane[$(k)].u_lane.u_sinr)
-export SYNTH_KEEP_MODULES = $(KEEP_UNITS) $(KEEP_SRAMS) $(KEEP_LANES)
+# The sums SRAMs' write-data adders are mapped on their own: inside the
+# reducer, ABC made each of them a ripple of 11 MAJ cells (330 ps at SS, run
+# route-8's worst setup path), since nothing told it of the SRAMs' early
+# clock and setup; alone, it maps the same RTL to 232 ps
+KEEP_SUMS = $(foreach m,0 1 2 3,$(foreach f,0 1 2 3 4 5 6 7,\
+              pmi_reducer_sum$$luffing_pmi.u_reducer.gen_macro_sum[$(m)].gen_field_sum[$(f)].u_sum))
+export SYNTH_KEEP_MODULES = $(KEEP_UNITS) $(KEEP_SRAMS) $(KEEP_LANES) $(KEEP_SUMS)
 
 # The stock adder map (FAx1, HAxp5) and the second ABC pass inside synth
 # give slow arithmetic at this clock, so we leave both out.
