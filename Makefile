@@ -37,15 +37,23 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
 
-# Sign-off from a clean checkout: the whole flow to GDS, every signoff check
-# in both modes, then the project's own checks. Both parts always run.
-# SIGNOFF_ARGS passes options to signoff run: '--record' after a change that
-# moves the figures, '-j N' to leave cores to other work.
+# Sign-off from a clean checkout: the whole flow to GDS for the base, the ECO
+# revision from the base's final database, every signoff check of each
+# revision in both modes, then the project's own checks on each. Every part
+# always runs, and the target fails if any does. SIGNOFF_ARGS passes options
+# to signoff run: '--record' after a change that moves the figures, '-j N' to
+# leave cores to other work.
 SIGNOFF_ARGS ?=
-signoff: final
+SIGNOFF_ECO_CONFIG := signoff/luffing_pmi_eco.toml
+signoff: final eco-revision
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(FLOW_WORK) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D work=$(ECO_WORK) -D base=$(FLOW_RESULTS) --out build/signoff/eco \
+	  $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CHECKS_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_WORK=$(ECO_WORK)/checks || status=1; \
+	$(MAKE) --no-print-directory check-eco-revision || status=1; \
 	exit $$status
 
 clean:

@@ -106,14 +106,18 @@ at, because synthesis and placement handle about 226,000 cells. Stopping
 after global placement leaves out repair and detailed placement, 4.5 minutes
 in run route-9 (synthesis 7.5, floorplan 1.2, global placement 9.0 minutes).
 
-`make signoff` rebuilds the whole flow to GDS, runs the full
-`signoff run` in both modes and then the project's own checks
-(`flow/checks.mk`): cell mix (SLVT share, hold-buffer area, areas and
+`make signoff` rebuilds the whole flow to GDS, then the ECO revision from
+the base's final database (`make eco-revision`), runs the full `signoff run`
+of each revision in both modes (`signoff/luffing_pmi.toml`,
+`signoff/luffing_pmi_eco.toml`) and then the project's own checks
+(`flow/checks.mk`) on each: cell mix (SLVT share, hold-buffer area, areas and
 outlines), clock tree (transition, insertion delay, skew at the flops and at
 the port registers, SRAM branch offset, each at SS and FF), a four-state reset
 simulation, the floorplan and scan check on the final database and the scan
 shift simulation, and the ECO-budget count (nets over 90 ps and hold misses
-at FF with 10 ps, against 1,500 instances). `SIGNOFF_ARGS` passes options to
+at FF with 10 ps, against 7,090 instances), and on the ECO revision
+`make check-eco-revision` (no net over 90 ps, no hold miss at FF with 10 ps).
+The two-revision target has not yet run as a whole. `SIGNOFF_ARGS` passes options to
 `signoff run` (`--record`, `-j N`). Its last whole run, in a clean clone of
 commit 3d73988 with an empty HOME and `FLOW_WORK` set to route-6's folder,
 found every stage up to date by its content hashes, so only the sign-off
@@ -181,6 +185,6 @@ Runs eco-6 and route-4 describe it.
 | `make eco-revision` | the ECO revision under `build/flow_eco`, from the base's final routed database, to `ECO_TARGETS` |
 | `make handoff` | the hand-off views of both revisions (`flow/handoff.mk`, listed in `doc/integration.rst`) |
 | `make picture` | the layout picture from the final GDS and the placement density map |
-| `make signoff` | the flow to GDS, the full sign-off run and the own checks |
+| `make signoff` | both revisions to GDS (the base, then the ECO revision from its final database), the full sign-off run of each and the own checks on each, with `make check-eco-revision` |
 | `make own-checks`, `make own-checks-selftest` | the own checks on the final database, and on their bad inputs |
 | `make check-eco-revision` | the ECO revision at its own limits (no net over 90 ps at SS, no hold miss at FF with 10 ps) |
