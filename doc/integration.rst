@@ -9,10 +9,15 @@ runs on ``clk`` at 1105.92 MHz and the register port on ``ctrl_clk`` at
 245.76 MHz. This page gives what the chip needs to place, connect, time and
 test the block. The ports' function is in the Luffing-PMI interface document.
 
-The design of record is run route-7 (RTL of commit 301e912), and every figure
-below comes from it unless another run is named. Route-7 is routed and was run
-through sign-off, but it is not signed off: setup misses by 11.6 ps at SS and
-hold by 4.1 ps at FF inside the block (section "Open items and estimates").
+Every figure below comes from run route-7 (RTL of commit 301e912) unless
+another run is named, since the views were last written from it. Route-7 is
+routed and was run through sign-off, but it is not signed off: setup misses
+by 11.6 ps at SS and hold by 4.1 ps at FF inside the block (section "Open
+items and estimates"). The design of record is now run route-9 (RTL of
+commit dd8558a: die 244.350 x 365.580 um, setup -9.1 ps at SS and hold
+-1.1 ps at FF inside the block, runs/route-9.rst); its views have not been
+written, since ``make handoff`` takes the sign-off report of a whole run and
+route-9 was signed off in groups.
 
 Outline and pins
 ----------------

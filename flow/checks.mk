@@ -61,7 +61,7 @@ check-floorplan-final:
 
 check-scan-shift:
 	python3 $(FLOW_ROOT)/scripts/scan_shift_sim.py --odb $(CHECKS_ODB) --chains $(FLOW_RESULTS)/scan_chains.tsv \
-	  --jobs $(CHECKS_THREADS) --work $(CHECKS_WORK)/scan_shift
+	  --jobs $(CHECKS_THREADS) --timeout 3600 --work $(CHECKS_WORK)/scan_shift
 
 # Every check on its bad input, each of which it must fail
 own-checks-selftest:

@@ -350,3 +350,36 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 0
      - Utilization 53.34% met, clock transition 88.4 ps (from 120.7), pins over 120 ps 24 (from 89); skew and port skew worse; setup still on the sums SRAMs' write data
+   * - eco-8
+     - closure stage on route-8's routed database, stopped in detailed routing
+     - 6
+     - 235,619 routed
+     -
+     - -14.3 before, -52.1 after slew repair, -7.8 after setup repair (the stage's view)
+     - -89 before
+     - -22.7 before with 9 ps, -5.0 after
+     -
+     - not reached
+     - The stage reads setup as sign-off does; slew repair on routed wires costs setup; its detailed routing needs 42 GB
+   * - synth-5
+     - synthesis alone
+     - 6
+     - 205,281 synthesized
+     - 26,038.1 (synthesis)
+     -
+     -
+     -
+     -
+     -
+     - The 32 sums write-data adders mapped on their own: 232.8 ps at SS instead of an 11-MAJ ripple (488 ps on route-8's worst path); 0.6% more area
+   * - route-9
+     - GDS and sign-off in groups
+     - 6
+     - 234,542 routed
+     - 31,807.6
+     - -9.1 (sign-off)
+     - -201 (sign-off)
+     - -1.1 at FF (sign-off)
+     - none
+     - 0
+     - rtl check passes; port registers 47.4 ps at SS (from 104.1), skew 114.0 ps (from 156.1), hold only -1.1 ps at FF; setup on the sums SRAM inputs, the maximum tree and register-port bits; 45 pins over 120 ps
