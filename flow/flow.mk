@@ -7,6 +7,9 @@
 LANES ?= 6
 FLOW_NUM_CORES = 8
 
+# OpenROAD-flow-scripts as installed on this machine, unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
+
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
 FLOW_CONFIG   = $(FLOW_ROOT)/flow/config.mk
