@@ -383,3 +383,14 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 0
      - rtl check passes; port registers 47.4 ps at SS (from 104.1), skew 114.0 ps (from 156.1), hold only -1.1 ps at FF; setup on the sums SRAM inputs, the maximum tree and register-port bits; 45 pins over 120 ps
+   * - route-10
+     - global routing (stopped there)
+     - 6
+     - 205,281 synthesized
+     -
+     - +0.003 (flow, global routing)
+     - 0.0 (flow)
+     - -2.0 with 10 ps margin (flow)
+     - none
+     -
+     - Sums write data 154 to 184 ps of setup after global routing (route-9: 0.2 to 15.3 ps); not yet routed

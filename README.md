@@ -49,8 +49,10 @@ the whole `signoff run` from a clean clone (`make signoff`): **SIGNOFF OPEN,
 22 checks passed, open: size, rtl, slack, clocks, electrical**. The base's
 closure stage was tried on route-8 (runs/eco-8.rst) and, up to routing, on
 route-9; no closure or ECO revision has been routed or signed off. The next
-base run maps the sums adders on their own (runs/synth-5.rst). Open items
-stand in `signoff/pending` with their figures.
+base run, route-10, maps the sums adders on their own (runs/synth-5.rst):
+after global routing its sums SRAMs' write data keep 154 to 184 ps of setup
+(route-9: 0.2 to 15.3 ps); it has not been routed yet (runs/route-10.rst).
+Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
