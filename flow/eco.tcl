@@ -186,6 +186,47 @@ set wires_before [wire_signatures]
 set terminals_before [net_terminals]
 set instances_before [instance_states]
 
+# Tie cells beside their loads
+# A tie cell stays where the floorplan's repair put it, before placement. In
+# runs route-8 and route-9 the TIEHI on u_ingress/ce_ready_port's SETN stood
+# 193 um from its flop, and sign-off read 181 ps of transition on that
+# constant net. A tie cell with one load farther than ECO_TIE_DISTANCE (um)
+# moves onto its load's place, legalization puts it beside it, and its net is
+# routed again with the other moved cells' nets. Tried on route-9's routed
+# database up to legalization (runs/route-9.rst).
+set tie_distance [expr { [env_var_exists_and_non_empty ECO_TIE_DISTANCE] ? $::env(ECO_TIE_DISTANCE) : 20 }]
+set dbu [$block getDbUnitsPerMicron]
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^TIE(HI|LO)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] != "OUTPUT" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other getIoType] == "INPUT" } {
+        lappend loads [$other getInst]
+      }
+    }
+  }
+  # A macro's pin is not at its origin, and nothing there missed
+  if { [llength $loads] != 1 || [[[lindex $loads 0] getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set load_box [[lindex $loads 0] getBBox]
+  set distance [expr { (abs([$box xMin] - [$load_box xMin]) + abs([$box yMin] - [$load_box yMin])) / double($dbu) }]
+  if { $distance > $tie_distance } {
+    $inst setLocation [$load_box xMin] [$load_box yMin]
+    incr moved_ties
+    report_line [format "tie cell %s moved %.1f um onto its load %s" [$inst getName] $distance [[lindex $loads 0] getName]]
+  }
+}
+report_line "tie cells moved $moved_ties (farther than $tie_distance um from their one load)"
+
 # Hold buffers behind the input ports
 # The base flow of run route-6 read the inputs' hold 11 ps worse than
 # sign-off, before its port budgets followed each corner's mean

@@ -259,3 +259,11 @@ beside the sign-off runs. Run again with six jobs and a time-out of
    scan shift: PASS, chain lengths 3530, 3530, 3530, 3530, 3530, 3530, 3530, 3529, 81
 
 ``make check-scan-shift`` now gives the tool 3,600 s.
+
+A second try of the same stage with a step that moves each tie cell with
+one standard-cell load farther than 20 um onto its load (flow/eco.tcl, run
+up to legalization, not routed): it moved ``ce_ready_port``'s TIEHI by
+192.9 um (and, before macro loads were left out, eight ties of the noise
+SRAM by 33 to 37 um), and incremental legalization placed them with 16
+cells moved in all. The transition of the tie's net can only be read once
+it is routed again.
