@@ -112,6 +112,11 @@ minutes for commit a23ee89 on a busier machine), over the 20 minutes aimed
 at, because synthesis and placement handle about 226,000 cells. Stopping
 after global placement leaves out repair and detailed placement, 4.5 minutes
 in run route-9 (synthesis 7.5, floorplan 1.2, global placement 9.0 minutes).
+A replica of CI in a clean clone of commit 5143a7a with an empty HOME
+passed in 32 minutes (synthesis 10.1 and global placement 11.0 of them,
+slowed by the function checks and the own checks' self-test beside them,
+and by a closure-stage trial for its first six minutes), so the 20 minutes
+aimed at are not met.
 
 `make signoff` rebuilds the whole flow to GDS, then the ECO revision from
 the base's final database (`make eco-revision`), runs the full `signoff run`
