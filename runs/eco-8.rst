@@ -67,7 +67,7 @@ beside it, did not swap. So this trial gives no routed figures.
 Long nets before detailed routing
 ---------------------------------
 
-A scratch session on route-8's global-routing database (5_1_grt.odb, wires
+A scratch openroad run on route-8's global-routing database (5_1_grt.odb, wires
 estimated from placement, four threads) counted the signal nets by
 half-perimeter: 2,075 from 50 to 75 um, 493 from 75 to 100, 652 from 100
 to 125, 195 from 125 to 150, 19 from 150 to 175 and 2 over 175 um. Among

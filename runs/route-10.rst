@@ -6,9 +6,8 @@ f0efd8a, whose one change to the design is run synth-5's: the 32 sums
 write-data adders are synthesized as modules of their own. Synthesis came
 from run synth-5's scratch build, whose stage hash equals this commit's
 (the same content); the floorplan onward ran in a clean clone at 8 threads,
-beside route-9's sign-off runs, and stopped after global routing, since
-detailed routing (about 1.5 hours at 48 GB) could not finish within this
-working period.
+beside route-9's sign-off runs, and stopped after global routing; detailed
+routing (about 1.5 hours at 48 GB) is still to run.
 
 .. code-block:: text
 
@@ -25,8 +24,8 @@ The die would be 244.890 x 366.120 um (89,659.1 um2, under the 90,000 um2
 goal). Placement took 18.5 minutes, the tree stage 16.3 and global routing
 32.6.
 
-Setup into the sums SRAMs after global routing, in a scratch session on
-each run's 5_1_grt.odb with wires estimated from placement (the same
+Setup into the sums SRAMs after global routing, in a scratch openroad run
+on each run's 5_1_grt.odb with wires estimated from placement (the same
 script for both):
 
 .. list-table::

@@ -108,7 +108,7 @@ Detailed routing and final
 Detailed routing reached 0 violations after seven iterations (53,474,
 5,951, 3,305, 65, 1, 1, 0) in 1 h 34 min at 8 threads, with a peak of
 48.8 GB (up to 19 GB of it in swap; nothing else ran beside it but a
-synthesis trial and two short analysis sessions in its first half hour).
+synthesis trial and two short analysis runs in its first half hour).
 Fill, the GDS and the final report took about 12 minutes. The tree to GDS
 took 2 h 31 min (route-8: 3 h 16 min).
 
