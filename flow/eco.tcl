@@ -139,8 +139,25 @@ proc touched_count { changes } {
   return $count
 }
 
+# Extracted parasitics for every corner
+# read_spef without -corner annotates the first corner only: in run
+# route-10's closure the fast corner kept the placement estimates, and the
+# stage read hold at FF 5.6 ps worse than the extraction gave (-5.53 against
+# +0.07 ps on u_ingress/bank_write_data[69] with 9 ps of uncertainty, in a
+# scratch openroad run on its result), so it added hold buffers on a wrong
+# view. Each corner reads the one extraction.
+proc read_spef_all_corners { spef } {
+  set corners [sta::scenes]
+  if { [llength $corners] == 0 } {
+    utl::error FLW 957 "No timing corner to read $spef into"
+  }
+  foreach corner $corners {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
 estimate_parasitics -placement
-log_cmd read_spef $spef
+read_spef_all_corners $spef
 
 # Port budgets at each corner's own mean arrival on the routed clock tree
 # The tree stage moved each port budget by its corner's offset of the
@@ -285,7 +302,7 @@ report_line "\nInput hold buffers on setup misses [llength $candidates]: $swappe
 # (EST-0104 in repair_design, run eco-6, second attempt): read them again.
 if { $swapped > 0 } {
   estimate_parasitics -placement
-  log_cmd read_spef $spef
+  read_spef_all_corners $spef
 }
 report_violations "After the input hold buffers"
 
@@ -604,5 +621,5 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef_all_corners $::env(RESULTS_DIR)/5_4_eco.spef
 report_violations "After repair"
