@@ -226,8 +226,8 @@ reads ``5_route.odb`` and ``5_route.sdc`` (routed, fillers placed), writes
 routed base back from ORFS's ``5_3_fillcell.odb`` and ``5_1_grt.sdc``, so a
 second run never starts from its own result. ``flow/eco.tcl`` is the stage
 and ``flow/eco.mk`` its make target ``eco``. The finishing stage reads its
-result only when the flow runs with ``FLOW_ECO=1``, since the stage fails
-above its instance budget.
+result unless the flow runs with ``FLOW_ECO=0``; the stage fails above its
+instance budget.
 
 The targets are the ECO's own limits (``flow/eco_targets.tcl``), or those of
 the file named by ``ECO_TARGETS_TCL``: a data transition of 90 ps, and 10 ps

@@ -377,14 +377,14 @@ LEF as one block master with 581 pins and obstructions on 13 layers, and the
 logical netlist links in OpenSTA against the SS Liberty with 236,370
 instances and 579 ports.
 
-The ECO revision is finished into the same ``6_final`` files as the base
-(``make eco``, then ``make final FLOW_ECO=1``). ``make handoff`` therefore
-tells the revisions apart by the flow's stamps. The final stamp must carry
-the hash of the route stamp for the base and that of the ECO stamp for the
-ECO revision, and the ECO's ``5_4_eco.odb`` must exist. Both revisions can be
-handed off in one call only when the ECO is built in a flow folder of its
-own. No ECO revision of route-7 has been built, so ``make handoff-eco`` on
-route-7's folder stops at the missing ``5_4_eco.odb``, and no ECO views exist.
+The base is finished from its closure stage (``make eco`` runs ahead of
+``make final`` unless ``FLOW_ECO=0``), and the ECO revision is built from
+the base's final database in a flow folder of its own (``make
+eco-revision``, ``build/flow_eco``). ``make handoff`` checks each folder's
+stamps: the final stamp must stand beside the route or closure stamp of the
+same hash, and the ECO revision's folder must hold its ``5_4_eco.odb``. No
+ECO revision of any run has been built, so ``make handoff-eco`` stops at the
+missing ``5_4_eco.odb``, and no ECO views exist.
 
 Open items and estimates
 ------------------------

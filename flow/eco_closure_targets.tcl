@@ -17,3 +17,11 @@ set_max_transition 110 [current_design]
 foreach clock [all_clocks] {
   set_clock_uncertainty -hold 9 $clock
 }
+
+# Setup margin: repair (and hold repair's guard on setup) aims 8 ps above
+# zero. In run route-10 the closure met setup at +0.7 ps before routing, and
+# routing the 753 changed nets took it to -5.0 ps at sign-off. With this
+# margin the same stage, run on route-10's routed base up to legalization,
+# reached +8.1 ps of setup and -1.6 ps of hold at 9 ps (5 endpoints),
+# touching 141 instances (runs/route-10.rst).
+set ::env(SETUP_SLACK_MARGIN) 8

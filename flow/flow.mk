@@ -58,9 +58,11 @@ CTS_HASH        = $(call flow_hash,$(PLACE_HASH) $(call config_until,Routing) $(
 ROUTE_HASH      = $(call flow_hash,$(CTS_HASH) $(config_all) $(FLOW_SETTINGS),$(FLOW_CONFIG) $(FLOW_ROOT)/flow/global_route_post.tcl)
 CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tcl)
 
-# Post-route repair (flow/eco.mk) runs ahead of final only with FLOW_ECO = 1,
-# since it fails above its instance budget.
-FLOW_ECO ?= 0
+# The base's closure (flow/eco.mk) runs between route and final unless
+# FLOW_ECO = 0, which gives the routed design unrepaired. Run route-10's
+# base was closed this way (runs/route-10.rst); the stage fails above its
+# instance budget.
+FLOW_ECO ?= 1
 FINAL_HASH = $(if $(filter 1,$(FLOW_ECO)),$(ECO_HASH),$(ROUTE_HASH))
 FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco.$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH))
 include $(FLOW_ROOT)/flow/eco.mk
