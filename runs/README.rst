@@ -384,13 +384,13 @@ the diagnosis and the fix, is the file of the same name.
      - 0
      - rtl check passes; port registers 47.4 ps at SS (from 104.1), skew 114.0 ps (from 156.1), hold only -1.1 ps at FF; setup on the sums SRAM inputs, the maximum tree and register-port bits; 45 pins over 120 ps
    * - route-10
-     - global routing (stopped there)
+     - GDS after the closure stage, sign-off in groups
      - 6
-     - 205,281 synthesized
-     -
-     - +0.003 (flow, global routing)
-     - 0.0 (flow)
-     - -2.0 with 10 ps margin (flow)
+     - 238,349 routed
+     - 32,093.0
+     - -5.0 (sign-off)
+     - -10 (sign-off)
+     - +4.0 at FF (sign-off)
      - none
-     -
-     - Sums write data 154 to 184 ps of setup after global routing (route-9: 0.2 to 15.3 ps); not yet routed
+     - 0
+     - Only setup open (6 endpoints: 2 from the port register u_ingress/first, 4 into the maximum tree); clocks and electrical pass (port registers 39.3 ps, worst transition 109.2 ps); the closure's 321 hold buffers rested on a fast corner without the extraction (fixed after the run)

@@ -9,57 +9,54 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Layout of run route-9 at six lanes: SRAM macros of bank A and sums 0, 1 in the north row and of bank B and sums 2, 3 in the south row, the logic in the middle band, the M7 VDD and VSS straps, and the signal pins on the west, east and south edges](doc/images/layout.png)
+![Layout of run route-10 at six lanes: SRAM macros of bank A and sums 0, 1 in the north row and of bank B and sums 2, 3 in the south row, the logic in the middle band, the M7 VDD and VSS straps, and the signal pins on the west, east and south edges](doc/images/layout.png)
 
 The picture is drawn by `make picture-layout` (`flow/picture_layout.py`)
-from the final GDS of run route-9. `make picture` also writes the placement
+from the final GDS of run route-10. `make picture` also writes the placement
 density map, last written for run route-7, to `doc/images/placement_density.png`. The
 global-routing congestion map of run place-3 (`doc/images/congestion.png`)
 comes from `flow/congestion.tcl`.
 
-**Status: routed and run through sign-off at the current RTL, not signed
-off; RTL frozen at commit 301e912, with one change after freeze (commit
-dd8558a).** The RTL, its testbench, constraints and the whole flow to GDS
-run at six lanes. Run route-9 built the RTL of commit dd8558a with the flow
-of commit 0e096c4 from synthesis, in a clean clone, through detailed
-routing (0 violations after seven iterations) to a GDS (runs/route-9.rst).
-Its synthesis keeps every register by name, so the sign-off rtl check now
-passes on the routed netlist; its isolated port registers sit on the
-ungated flops' tree; and its clock tree pads the siblings of subtrees that
-the wire repair made late, which took the skew over the flops from 156.1 to
-114.0 ps at SS and from 97.2 to 57.8 ps at FF. The sign-off command ran on
-its final database group by group (`--only`, each with its own `--out`):
-setup at SS misses by 9.1 ps (56 endpoints, TNS -0.201 ns: sums SRAM
-inputs, the reducer's maximum tree and a few register-port bits), hold by
-1.1 ps at FF on one endpoint; 45 pins exceed the 120 ps transition limit at
-SS, the worst a constant net from a tie cell placed far from its flop;
-the port registers lie up to 47.4 ps from their mean at SS (10 of 499
-over 45.2 ps; route-8: 104.1 ps, 57 over), within the limit at TT and FF.
-Placement, grid, macros, power, IR, routing, DRC, LVS, parasitics, corners,
-size, structure, equiv, rtl, crossings, gatesim, sdc, constrained and
-exceptions passed.
-The own checks miss the clock tree's transition (82.2 ps at SS)
-and skew (114.0 ps at SS) and 93 SRAM-input and 2 bus nets over 90 ps;
-utilization (53.26%), die area (89,329.5 um2), SLVT, hold buffers and the
-reset check pass, and the scan shift check passes on all nine chains
-(run again with six jobs after its first start timed out beside sign-off).
-The function checks were not rerun on this commit; CI runs them. Run
-route-6 went through
-the whole `signoff run` from a clean clone (`make signoff`): **SIGNOFF OPEN,
-22 checks passed, open: size, rtl, slack, clocks, electrical**. The base's
-closure stage was tried on route-8 (runs/eco-8.rst) and, up to routing, on
-route-9; no closure or ECO revision has been routed or signed off. The next
-base run, route-10, maps the sums adders on their own (runs/synth-5.rst):
-after global routing its sums SRAMs' write data keep 154 to 184 ps of setup
-(route-9: 0.2 to 15.3 ps); it has not been routed yet (runs/route-10.rst).
+**Status: routed, closed and run through sign-off at the current RTL; one
+sign-off item open (setup at SS, -5.0 ps); RTL frozen at commit 301e912,
+with one change after freeze (commit dd8558a).** The RTL, its testbench,
+constraints and the whole flow to GDS run at six lanes. Run route-10 built
+the RTL of commit dd8558a with the flow of commit f0efd8a (the sums adders
+mapped as modules of their own) in a clean clone: detailed routing (0
+violations after seven iterations), the closure stage on the routed
+database (346 instances touched, routed again with 0 violations) and the
+final stage to a GDS (runs/route-10.rst). The sign-off command ran on its
+final database group by group (`--only`, each with its own `--out`): setup
+at SS in the functional mode misses by 5.0 ps on 6 endpoints (TNS
+-0.010 ns): two from the port register `u_ingress/first` (worst) and four into the reducer's maximum tree (-2.3 ps at most); setup at TT and
+FF, the shift mode and hold at every corner are met (+4.0 ps at FF). The
+clocks check passes (port registers within 39.3 ps of their mean at SS),
+as does the electrical check (worst transition 109.2 ps). Placement, grid,
+macros, power, IR, routing, DRC, LVS, parasitics, corners, size,
+structure, equiv, rtl, crossings, gatesim, sdc, constrained and exceptions
+passed. The own checks miss the clock tree's transition (95.4 ps at SS,
+77.2 at FF), skew at SS (72.6 ps; 43.5 at FF, met), the port-register
+spread at SS (58.9 ps) and 52 SRAM-input and 2 bus nets over 90 ps;
+utilization (53.39%), die area (89,659.1 um2), SLVT, hold buffers, reset,
+scan shift and the ECO budget pass. The function checks were not rerun on
+this commit; CI runs them. After the run, the closure stage was corrected:
+it read the fast corner on placement estimates (route-10's 321 hold buffers
+rest on that view), and it now repairs setup to an 8 ps margin, since
+routing its changes cost 5.7 ps; on route-10's routed base up to
+legalization the corrected stage reached +8.1 ps of setup and touched 141
+instances. That build has not been routed. Run route-6 was the last to go
+through the whole `signoff run` at once from a clean clone (`make
+signoff`). No ECO revision has been built, so no ECO sign-off and no
+release exist.
 Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Routed figures come from run route-9: the RTL of commit dd8558a with the
-flow of commit 0e096c4, built from synthesis in a clean clone, and the
-sign-off command run on its final database in groups with `--only`
-(runs/route-9.rst). Run route-8 (runs/route-8.rst) is given where it
+Routed figures come from run route-10: the RTL of commit dd8558a with the
+flow of commit f0efd8a, built from the floorplan on (synthesis from run
+synth-5, of the same content) in a clean clone, closed by the closure stage,
+and the sign-off command run on its final database in groups with `--only`
+(runs/route-10.rst). Run route-9 (runs/route-9.rst) is given where it
 differs, run route-6 (runs/route-6.rst) was the last design run through
 the whole sign-off command at once, and runs eco-6 and eco-8
 (runs/eco-6.rst, runs/eco-8.rst) are the post-route repairs tried.
@@ -67,24 +64,24 @@ the whole sign-off command at once, and runs eco-6 and eco-8
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit 34a35d1 |
-| Lanes 6 to 12, planned size about 200,000 cells at six lanes | 6 lanes; 234,542 standard cells routed (route-8: 235,619) | route-9 |
-| Synthesized cells at most 400,000 (twice the planned size) | 203,304 (189,090 as the size check counts them), met | route-9 synthesis, sign-off size check |
-| Die area at most 90,000 um2 | 89,329.5 um2 (244.350 x 365.580 um), met (route-8: 89,348.8 um2) | route-9, scripts/check_cells.py |
-| Worst setup slack after placement no worse than -45 ps | -1.3 ps after placement (TNS -1.9 ps): met (route-8: +2.8 ps) | route-9 |
-| Setup and hold slack of the routed design, both modes, SS and FF | setup -9.1 ps at SS in the functional mode (56 endpoints, TNS -0.201 ns: 14 sums SRAM inputs, 34 in the reducer's maximum tree, 7 register-port bits, 1 other), met in the shift mode; hold -1.1 ps at FF in both modes (1 endpoint), met at SS and TT; paths through the SRAMs are estimates (route-8: setup -14.3 ps over 16 endpoints, hold -10.3 ps at SS, -7.2 ps at TT and FF) | route-9, sign-off slack check |
-| Utilization 53%, aspect 1.5:1 | 53.26% routed, aspect 1.501, met (route-8: 53.34%) | route-9, scripts/check_floorplan.py |
-| Die and core outline of the routed design | die 244.350 x 365.580 um, core 242.190 x 363.420 um at (1.080, 1.080) | route-9, scripts/check_cells.py |
-| Areas of the routed design | standard cells 31,807.6 um2 (234,542), taps 326.4 um2 (11,193), macros 14,747.0 um2 (12), fill 37,033.9 um2 | route-9, scripts/check_cells.py |
-| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-9, scripts/check_floorplan.py |
-| Global routing without overflow | no overflow, 20.81% use | route-9 |
-| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 34 min at 8 threads); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-9 |
-| Max transition 120 ps | 45 pins over at SS (11 at TT, 6 at FF), worst 181.0 ps on a constant net from a tie cell 193 um from its flop, then 146.1 ps at a sums SRAM input (route-8: 24 pins, worst 278.1 ps) | route-9, sign-off electrical check |
-| Clock transition 60 ps; SRAM offset chosen from the SRAM-input hold margin (at least 36 ps at FF) | SRAMs 41.4 ps early at FF, met (72.0 at SS); worst clock transition 82.2 ps at SS and 63.3 at FF (208 and 4 pins over 60), skew 114.0 and 57.8 ps, port registers 84.3 and 46.4 ps in the own check, missed at SS (route-8: 88.4 and 76.4 ps, skew 156.1 and 97.2 ps); sign-off clocks check: clock-pin slew passed, port registers up to 47.4 ps from their mean at SS (10 of 499 over 45.2 ps; route-8: 104.1 ps, 57 over), met at TT and FF | route-9, scripts/check_clock.py, sign-off clocks check |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 10.57% SLVT; 9,095 hold buffers, 663.1 um2, 2.08% of the cell area, counted by the stage marks (8,757 from the tree stage, 338 from global routing); route-8: 11.61%, 9,394, 2.15% | route-9, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 3% of the standard cells (7,090) | 137 + 22 = 159 on the routed design, met; 93 SRAM-input nets and 2 bus nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+3.8 ps; route-8: 188, 77 and 6, +16.8 ps). The closure stage on route-9, stopped before routing, touched 225 instances, met hold and left setup at -15.1 ps (runs/route-9.rst); on route-8 it touched 390 (runs/eco-8.rst) | route-9, scripts/check_eco_budget.py; eco-8 |
-| Power on the sustained workload, IR drop 2.5% | 192.6 mW on the sustained workload at TT, 41.2 mW of it in the clock network (an estimate, since SRAM power is what their Liberty states; route-8: 193.0 mW); static drop 0.90%, fed at the M7 pins (an estimate) | route-9, sign-off power and ir checks |
-| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81, 3,562 shifts; no X, Z or non-low output in 1,383 cycles after reset) | route-9, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
-| Final netlist equal to the RTL | passed: the sign-off rtl check finds every register's next state equal on route-9's final netlist (route-8, with older synthesis settings: 5,258 of 28,048 differed); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-9, sign-off rtl, equiv and gatesim checks |
+| Lanes 6 to 12, planned size about 200,000 cells at six lanes | 6 lanes; 238,349 standard cells routed (route-9: 234,542) | route-10 |
+| Synthesized cells at most 400,000 (twice the planned size) | 205,281 (191,060 as the size check counts them), met | route-10 synthesis (synth-5), sign-off size check |
+| Die area at most 90,000 um2 | 89,659.1 um2 (244.890 x 366.120 um), met (route-9: 89,329.5 um2) | route-10, scripts/check_cells.py |
+| Worst setup slack after placement no worse than -45 ps | +1.3 ps after placement, met (route-9: -1.3 ps) | route-10 |
+| Setup and hold slack of the routed design, both modes, SS and FF | setup -5.0 ps at SS in the functional mode (6 endpoints, TNS -0.010 ns: 2 from the port register u_ingress/first into u_store, worst -5.0 ps; 4 from u_control.scan_group[0] into the reducer's maximum tree, -2.3 ps and less), +99.7 ps at TT, +133.8 ps at FF, met in the shift mode; hold met at every corner in both modes (+4.0 ps at FF, +5.1 at TT, +7.7 at SS); paths through the SRAMs are estimates (route-9: setup -9.1 ps over 56 endpoints, hold -1.1 ps at FF) | route-10 after its closure stage, sign-off slack check |
+| Utilization 53%, aspect 1.5:1 | 53.39% routed, aspect 1.499, met (route-9: 53.26%) | route-10, scripts/check_floorplan.py |
+| Die and core outline of the routed design | die 244.890 x 366.120 um, core 242.730 x 363.960 um at (1.080, 1.080) | route-10, scripts/check_cells.py |
+| Areas of the routed design | standard cells 32,093.0 um2 (238,349), taps 326.3 um2 (11,191), macros 14,747.0 um2 (12), fill 37,234.2 um2 | route-10, scripts/check_cells.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-10, scripts/check_floorplan.py |
+| Global routing without overflow | no overflow, 21.12% use | route-10 |
+| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 57 min at 8 threads), and 0 after the closure stage's routing (68 min); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-10 |
+| Max transition 120 ps | met: worst 109.2 ps at SS (a bank B SRAM input), 99.7 at TT, 99.9 at FF; the closure stage repairs to 110 ps (route-9: 45 pins over, worst 181.0 ps) | route-10, sign-off electrical check |
+| Clock transition 60 ps; SRAM offset chosen from the SRAM-input hold margin (at least 36 ps at FF) | SRAMs 41.9 ps early at FF, met (75.3 at SS); worst clock transition 95.4 ps at SS and 77.2 at FF (179 and 30 pins over 60), skew 72.6 ps at SS (missed) and 43.5 at FF (met), port registers 58.9 ps at SS (missed) and 41.2 at FF in the own check (route-9: 82.2 and 63.3 ps, skew 114.0 and 57.8 ps); sign-off clocks check passed: clock-pin slew 40.6 ps at TT, port registers within 39.3 ps of their mean at SS (route-9: 47.4 ps, 10 over) | route-10, scripts/check_clock.py, sign-off clocks check |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 10.91% SLVT; 10,310 hold buffers, 751.8 um2, 2.34% of the cell area, counted by the stage marks (9,498 from the tree stage, 491 from global routing, 321 from the closure); route-9: 10.57%, 9,095, 2.08% | route-10, scripts/check_cells.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 3% of the standard cells (7,090) | 116 + 0 = 116 on the routed design, met; 52 SRAM-input nets and 2 bus nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+4.0 ps); route-9: 159, 93 and 2, +3.8 ps. The closure stage touched 346 instances on route-10 | route-10, scripts/check_eco_budget.py |
+| Power on the sustained workload, IR drop 2.5% | 193.4 mW on the sustained workload at TT, 41.4 mW of it in the clock network (an estimate, since SRAM power is what their Liberty states; route-9: 192.6 mW); static drop 0.90%, fed at the M7 pins (an estimate) | route-10, sign-off power and ir checks |
+| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81; no X, Z or non-low output in 1,383 cycles after reset) | route-10, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
+| Final netlist equal to the RTL | passed: the sign-off rtl check finds every register's next state equal on route-10's final netlist; equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-10, sign-off rtl, equiv and gatesim checks |
 | Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 at commit fc9ffab; 2 of 2 mutant items passed at commit 1821d85 | sign-off mutant check |
 
