@@ -167,7 +167,25 @@ a scratch folder, with the same closure targets:
 Hold with 9 ps of uncertainty ends at -0.5 ps (2 endpoints), that is
 +2.5 ps at sign-off's 6 ps, with a third of route-10's instances touched.
 It has not been routed: route-10's own closure lost 5.7 ps of setup in
-routing (+0.7 to -5.0 ps).
+routing (+0.7 to -5.0 ps). A third run of the stage, with the closure
+targets asking for 8 ps of setup margin as well (``SETUP_SLACK_MARGIN``,
+which also guards setup during hold repair), reached, before routing:
+
+.. code-block:: text
+
+   instances touched 141 of 7090 allowed
+   instances moved by legalization 14
+   After repair and legalization (probe, not routed)
+   worst slack max 8.1
+   worst slack min -1.6
+   setup violations 0
+   hold violations 5
+   max slew violations 0
+
+that is setup +8.1 ps and hold +1.4 ps at sign-off's 6 ps. The margin went
+into flow/eco_closure_targets.tcl; the ECO revision's targets
+(flow/eco_targets.tcl) were left without it, since its hold bar of 10 ps
+leaves less room and no run has measured it there.
 
 Sign-off
 --------
