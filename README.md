@@ -143,9 +143,9 @@ file of about 40 GB before `make route` (`fallocate -l 40G FILE`,
 
 The post-route repair (`flow/eco.tcl`) serves two purposes. `make eco`
 repairs the routed base's last sign-off misses to sign-off's limits with a
-margin (`CLOSURE_TARGETS`, `flow/eco_closure_targets.tcl`: 110 ps and 9 ps
-of hold uncertainty), and `make final FLOW_ECO=1` finishes the base from
-its result. `make eco-revision` builds the ECO revision from the base's
+margin (`CLOSURE_TARGETS`, `flow/eco_closure_targets.tcl`: 110 ps, 9 ps
+of hold uncertainty and 8 ps of setup margin), and `make final` finishes the
+base from its result (`FLOW_ECO=0` finishes the routed design unrepaired). `make eco-revision` builds the ECO revision from the base's
 final routed database in a flow folder of its own (`build/flow_eco`), to
 the limits after sign-off (`ECO_TARGETS`, `flow/eco_targets.tcl`: 90 ps and
 10 ps), so that the base's final files stay for its sign-off and hand-off;
@@ -160,7 +160,8 @@ machine, and it ran with 64 GB of swap. Where detailed routing stops
 with DRT-1231 (a pin without an access point, as in run eco-6), the stage
 takes the wires off that pin's cell's nets and routes again, at most
 `ECO_ROUTE_ROUNDS` (3) times; that retry has not yet run on this block.
-Runs eco-6 and route-4 describe it.
+In run route-10 the closure's routing needed one round, 68 minutes and
+47.3 GB with 56 GB of swap. Runs eco-6, route-4 and route-10 describe it.
 
 ## Required tools
 
@@ -190,7 +191,7 @@ Runs eco-6 and route-4 describe it.
 | `make test` | CI checks (above) |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make gp` (global placement alone, for CI), `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `CLOSURE_TARGETS` the closure's limits, `FLOW_ECO=1` a final from the closure |
+| `make synth`, `make floorplan`, `make gp` (global placement alone, for CI), `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `CLOSURE_TARGETS` the closure's limits, `FLOW_ECO=0` a final without the closure |
 | `make eco-revision` | the ECO revision under `build/flow_eco`, from the base's final routed database, to `ECO_TARGETS` |
 | `make handoff` | the hand-off views of both revisions (`flow/handoff.mk`, listed in `doc/integration.rst`) |
 | `make picture` | the layout picture from the final GDS and the placement density map |
