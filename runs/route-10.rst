@@ -268,3 +268,37 @@ chains and scan shift (all nine chains) passed. Missed: clock transition
 input nets and 2 bus nets over 90 ps. The ECO budget holds: 116 nets over
 90 ps and no FF hold endpoint at 10 ps (worst +0.9 ps; SRAM inputs +4.0).
 The make call returned an error for those missed checks only.
+
+ECO revision, first probe
+-------------------------
+
+The commit's flow/eco.tcl with the ECO revision's targets
+(flow/eco_targets.tcl: 90 ps, 10 ps of hold uncertainty) was run in a
+scratch folder on route-10's final routed database (the closure's result),
+up to legalization. Its reading before repair:
+
+.. code-block:: text
+
+   Before repair
+   worst slack max -5.0
+   worst slack min -1.3
+   setup violations 6
+   hold violations 9
+   max slew violations 211
+   tie cell u_ingress/ce_ready_port$_DFF_PN0__45 moved 195.2 um onto its load u_ingress/ce_ready_port$_DFF_PN0_
+
+Its first repair step then stopped:
+
+.. code-block:: text
+
+   repair_design -verbose
+   [ERROR EST-0104] inconsistent parasitics state
+
+It stopped the same way with the tie-cell move switched off
+(``ECO_TIE_DISTANCE=100000``) and with the stage's own extraction in a
+separate process in place of the closure's SPEF, while the closure
+targets' run on the routed base before the closure (above) went through
+repair_design. So ``make eco-revision`` on route-10's final database would
+stop there; the cause, something that the closure's result holds and the
+routed base does not, is not yet found. The 211 nets over 90 ps and 9 hold
+endpoints at 10 ps fit the budget of 7,090 several times over.
