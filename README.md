@@ -112,8 +112,9 @@ in run route-9 (synthesis 7.5, floorplan 1.2, global placement 9.0 minutes).
 A replica of CI in a clean clone of commit 5143a7a with an empty HOME
 passed in 32 minutes (synthesis 10.1 and global placement 11.0 of them,
 slowed by the function checks and the own checks' self-test beside them,
-and by a closure-stage trial for its first six minutes), so the 20 minutes
-aimed at are not met.
+and by a closure-stage trial for its first six minutes). A replica of
+commit c5c7cc0 (empty HOME, beside a scratch openroad run) passed in 25
+minutes (synthesis 8.1 and global placement 8.9 of them). The 20 minutes aimed at are not met.
 
 `make signoff` rebuilds the whole flow to GDS, then the ECO revision from
 the base's final database (`make eco-revision`), runs the full `signoff run`
