@@ -295,8 +295,9 @@ Its first repair step then stopped:
    [ERROR EST-0104] inconsistent parasitics state
 
 It stopped the same way with the tie-cell move switched off
-(``ECO_TIE_DISTANCE=100000``) and with the stage's own extraction in a
-separate process in place of the closure's SPEF, while the closure
+(``ECO_TIE_DISTANCE=100000``), with the stage's own extraction in a
+separate process in place of the closure's SPEF, and with the global
+routing stage's constraints (5_1_grt.sdc) in place of the closure's, while the closure
 targets' run on the routed base before the closure (above) went through
 repair_design. So ``make eco-revision`` on route-10's final database would
 stop there; the cause, something that the closure's result holds and the
