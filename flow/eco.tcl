@@ -298,12 +298,17 @@ foreach name $candidates {
   }
 }
 report_line "\nInput hold buffers on setup misses [llength $candidates]: $swapped made SLVT, $kept_for_hold kept for hold"
+
+# Parasitics read again ahead of repair
 # Cells swapped outside the resizer leave its parasitics inconsistent
-# (EST-0104 in repair_design, run eco-6, second attempt): read them again.
-if { $swapped > 0 } {
-  estimate_parasitics -placement
-  read_spef_all_corners $spef
-}
+# (EST-0104 in repair_design, run eco-6, second attempt). On route-10's
+# final database the ECO revision's repair_design stopped with EST-0104 with
+# no cell swapped, with the tie move off too, and went through once the
+# parasitics were estimated and read again right before it (scratch runs on
+# that database; which nets were held invalid was not found). The
+# extraction is still that of the routed wires before repair.
+estimate_parasitics -placement
+read_spef_all_corners $spef
 report_violations "After the input hold buffers"
 
 # Rebuffering and buffer removal build their trees from the global routes
