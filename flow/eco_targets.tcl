@@ -25,3 +25,9 @@ if {[llength $sram_cells] != 12} {
   utl::error FLW 942 "Expected 12 SRAMs, found [llength $sram_cells]"
 }
 unset_clock_uncertainty -setup -hold [get_pins -of_objects $sram_cells -filter "name == clk"]
+
+# Setup margin: repair (and hold repair's guard on setup) aims 8 ps above
+# zero, as the closure does. The ECO's repair on route-10's final database
+# met setup at +0.3 ps before routing (scratch run up to legalization), and
+# in run route-10 routing the closure's changed nets cost 5.7 ps of setup.
+set ::env(SETUP_SLACK_MARGIN) 8
