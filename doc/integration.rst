@@ -248,9 +248,9 @@ Views
 revision into ``HANDOFF_DIR`` (default ``build/flow/handoff``), one folder
 each. ``make handoff-base`` and ``make handoff-eco`` write one. The inputs are
 the flow's results in ``HANDOFF_WORK_base`` and ``HANDOFF_WORK_eco`` (default
-``FLOW_WORK``) and the sign-off runs named in ``HANDOFF_SIGNOFF_base`` and
+``FLOW_WORK`` and ``ECO_WORK``) and the sign-off runs named in ``HANDOFF_SIGNOFF_base`` and
 ``HANDOFF_SIGNOFF_eco`` (default ``build/signoff/full`` and
-``build/signoff/luffing_pmi_eco``), the first of which must hold the timing
+``build/signoff/eco``, the folders that ``make signoff`` writes), the first of which must hold the timing
 group. The views of route-7 were written with
 
 .. code-block:: text

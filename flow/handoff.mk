@@ -13,7 +13,7 @@ HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS
 HANDOFF_WORK_base ?= $(FLOW_WORK)
 HANDOFF_WORK_eco ?= $(ECO_WORK)
 HANDOFF_SIGNOFF_base ?= $(FLOW_ROOT)/build/signoff/full
-HANDOFF_SIGNOFF_eco ?= $(FLOW_ROOT)/build/signoff/luffing_pmi_eco
+HANDOFF_SIGNOFF_eco ?= $(FLOW_ROOT)/build/signoff/eco
 
 # Constraint files of each revision: its functional and shift mode files as
 # its sign-off configuration names them, then the files that they source
