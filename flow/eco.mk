@@ -36,7 +36,8 @@ $(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 ECO_WORK    ?= $(FLOW_WORK)_eco
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/luffing_pmi/base
 ECO_STAMPS   = $(ECO_WORK)/stamps
-ECO_REVISION_HASH = $(call flow_hash,$(FINAL_HASH) $(ECO_MAX_INSTANCES),$(ECO_SCRIPTS) $(ECO_TARGETS))
+ECO_REVISION_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_ROOT)/flow/eco_hold_vt.tcl
+ECO_REVISION_HASH = $(call flow_hash,$(FINAL_HASH) $(ECO_MAX_INSTANCES),$(ECO_REVISION_SCRIPTS) $(ECO_TARGETS))
 ORFS_ECO = $(subst WORK_HOME=$(FLOW_WORK) ,WORK_HOME=$(ECO_WORK) ,$(ORFS))
 
 .PHONY: eco-revision
@@ -44,7 +45,9 @@ ORFS_ECO = $(subst WORK_HOME=$(FLOW_WORK) ,WORK_HOME=$(ECO_WORK) ,$(ORFS))
 eco-revision: $(ECO_STAMPS)/final.$(ECO_REVISION_HASH)
 
 # The base's routed database (its closure's, where that ran) stands in for
-# every routed stage file that the ECO and ORFS's finish read
+# every routed stage file that the ECO and ORFS's finish read. After the
+# ECO's repair and routing, hold misses that buffers could not mend take
+# slower threshold-voltage cells on the routed wires (flow/eco_hold_vt.tcl).
 $(ECO_STAMPS)/final.$(ECO_REVISION_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_STAMPS) $(ECO_WORK)/objects $(ECO_WORK)/logs $(ECO_WORK)/reports
@@ -54,7 +57,8 @@ $(ECO_STAMPS)/final.$(ECO_REVISION_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb
 	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(ECO_TARGETS) $(ORFS_ECO) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+	cp $(ECO_RESULTS)/5_4_eco_vt.odb $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
