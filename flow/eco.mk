@@ -32,11 +32,28 @@ $(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 	touch $@
 
+# Swaps of threshold voltage on the closure's routed result (flow/eco_vt.tcl)
+# A stage of its own, so that a change to it leaves the closure's routing
+# standing. It reads 5_4_eco.odb, so a second run starts from the closure's
+# result again.
+VT_SCRIPT = $(FLOW_ROOT)/flow/eco_vt.tcl
+VT_HASH = $(call flow_hash,$(ECO_HASH),$(VT_SCRIPT))
+
+.PHONY: vt
+
+vt: $(FLOW_STAMPS)/vt.$(VT_HASH)
+
+$(FLOW_STAMPS)/vt.$(VT_HASH): $(FLOW_STAMPS)/eco.$(ECO_HASH)
+	rm -f $(FLOW_STAMPS)/vt.* $(FLOW_RESULTS)/5_4_eco_vt*
+	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) $(ORFS) run RUN_SCRIPT=$(VT_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_vt
+	cp $(FLOW_RESULTS)/5_4_eco_vt.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
 # ECO revision
 ECO_WORK    ?= $(FLOW_WORK)_eco
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/luffing_pmi/base
 ECO_STAMPS   = $(ECO_WORK)/stamps
-ECO_REVISION_SCRIPTS = $(ECO_SCRIPTS) $(FLOW_ROOT)/flow/eco_hold_vt.tcl
+ECO_REVISION_SCRIPTS = $(ECO_SCRIPTS) $(VT_SCRIPT)
 ECO_REVISION_HASH = $(call flow_hash,$(FINAL_HASH) $(ECO_MAX_INSTANCES),$(ECO_REVISION_SCRIPTS) $(ECO_TARGETS))
 ORFS_ECO = $(subst WORK_HOME=$(FLOW_WORK) ,WORK_HOME=$(ECO_WORK) ,$(ORFS))
 
@@ -46,8 +63,8 @@ eco-revision: $(ECO_STAMPS)/final.$(ECO_REVISION_HASH)
 
 # The base's routed database (its closure's, where that ran) stands in for
 # every routed stage file that the ECO and ORFS's finish read. After the
-# ECO's repair and routing, hold misses that buffers could not mend take
-# slower threshold-voltage cells on the routed wires (flow/eco_hold_vt.tcl).
+# ECO's repair and routing, the misses left take cells of another threshold
+# voltage on the routed wires (flow/eco_vt.tcl), as in the closure.
 $(ECO_STAMPS)/final.$(ECO_REVISION_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_STAMPS) $(ECO_WORK)/objects $(ECO_WORK)/logs $(ECO_WORK)/reports
@@ -57,7 +74,7 @@ $(ECO_STAMPS)/final.$(ECO_REVISION_HASH): $(FLOW_STAMPS)/final.$(FINAL_HASH)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.odb
 	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(ECO_TARGETS) $(ORFS_ECO) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) $(ORFS_ECO) run RUN_SCRIPT=$(VT_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_vt
 	cp $(ECO_RESULTS)/5_4_eco_vt.odb $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) do-finish

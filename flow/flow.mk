@@ -58,13 +58,14 @@ CTS_HASH        = $(call flow_hash,$(PLACE_HASH) $(call config_until,Routing) $(
 ROUTE_HASH      = $(call flow_hash,$(CTS_HASH) $(config_all) $(FLOW_SETTINGS),$(FLOW_CONFIG) $(FLOW_ROOT)/flow/global_route_post.tcl)
 CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tcl)
 
-# The base's closure (flow/eco.mk) runs between route and final unless
+# The base's closure (flow/eco.mk: its repair and routing, then swaps of
+# threshold voltage on the routed wires) runs between route and final unless
 # FLOW_ECO = 0, which gives the routed design unrepaired. Run route-10's
-# base was closed this way (runs/route-10.rst); the stage fails above its
-# instance budget.
+# base was closed this way (runs/route-10.rst), route-11's with the swaps;
+# the stage fails above its instance budget.
 FLOW_ECO ?= 1
-FINAL_HASH = $(if $(filter 1,$(FLOW_ECO)),$(ECO_HASH),$(ROUTE_HASH))
-FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/eco.$(ECO_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH))
+FINAL_HASH = $(if $(filter 1,$(FLOW_ECO)),$(VT_HASH),$(ROUTE_HASH))
+FINAL_INPUT = $(if $(filter 1,$(FLOW_ECO)),$(FLOW_STAMPS)/vt.$(VT_HASH),$(FLOW_STAMPS)/route.$(ROUTE_HASH))
 include $(FLOW_ROOT)/flow/eco.mk
 
 .PHONY: synth floorplan place gp congestion cts grt route final flow-ci picture picture-layout
@@ -117,13 +118,13 @@ $(FLOW_STAMPS)/cts.$(CTS_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
 # Global routing keeps a database of its own, so detailed routing can start
 # again from it alone
 $(FLOW_STAMPS)/grt.$(ROUTE_HASH): $(FLOW_STAMPS)/cts.$(CTS_HASH)
-	rm -f $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.*
+	rm -f $(FLOW_STAMPS)/grt.* $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/vt.* $(FLOW_STAMPS)/final.*
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 	touch $@
 
 $(FLOW_STAMPS)/route.$(ROUTE_HASH): $(FLOW_STAMPS)/grt.$(ROUTE_HASH)
-	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/final.*
+	rm -f $(FLOW_STAMPS)/route.* $(FLOW_STAMPS)/eco.* $(FLOW_STAMPS)/vt.* $(FLOW_STAMPS)/final.*
 	rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/%/revision.txt: handoff-force
 	final=$$(cd $$stamps 2>/dev/null && ls final.* 2>/dev/null); \
 	test $$(echo $$final | wc -w) -eq 1 \
 	  || { echo "Error: $$stamps does not hold exactly one final stamp ($$final)"; exit 1; }; \
-	kind=$$([ "$*" = eco ] && echo eco || { [ -f $$stamps/eco.$${final#final.} ] && echo eco || echo route; }); \
+	kind=$$([ "$*" = eco ] && echo eco || { [ -f $$stamps/vt.$${final#final.} ] && echo vt || echo route; }); \
 	test -f $$stamps/$$kind.$${final#final.} \
 	  || { echo "Error: the final database in $(HANDOFF_WORK_$*) is not of revision $*: no $$kind stamp beside $$final"; exit 1; }
 	@test -n "$(HANDOFF_SIGNOFF_$*)" || { echo "Error: HANDOFF_SIGNOFF_$* names no sign-off run"; exit 1; }
