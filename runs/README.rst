@@ -394,3 +394,14 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 0
      - Only setup open (6 endpoints: 2 from the port register u_ingress/first, 4 into the maximum tree); clocks and electrical pass (port registers 39.3 ps, worst transition 109.2 ps); the closure's 321 hold buffers rested on a fast corner without the extraction (fixed after the run)
+   * - route-11
+     - route-10's routed base, the corrected closure and the threshold-voltage stage; GDS, sign-off in groups
+     - 6
+     - 238,113 routed
+     - 32,076.3
+     - +2.3 (sign-off)
+     - 0 (sign-off)
+     - +3.1 at FF (sign-off)
+     - none
+     - 0
+     - Every sign-off check passes in groups; setup lost 18.6 ps between the closure's repair and its routed result, and 7 faster-voltage swaps on the routed wires won it back; the own clock-tree figures stay route-10's

@@ -9,45 +9,40 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Layout of run route-10 at six lanes: SRAM macros of bank A and sums 0, 1 in the north row and of bank B and sums 2, 3 in the south row, the logic in the middle band, the M7 VDD and VSS straps, and the signal pins on the west, east and south edges](doc/images/layout.png)
+![Layout of run route-11 at six lanes: SRAM macros of bank A and sums 0, 1 in the north row and of bank B and sums 2, 3 in the south row, the logic in the middle band, the M7 VDD and VSS straps, and the signal pins on the west, east and south edges](doc/images/layout.png)
 
 The picture is drawn by `make picture-layout` (`flow/picture_layout.py`)
-from the final GDS of run route-10. `make picture` also writes the placement
+from the final GDS of run route-11. `make picture` also writes the placement
 density map, last written for run route-7, to `doc/images/placement_density.png`. The
 global-routing congestion map of run place-3 (`doc/images/congestion.png`)
 comes from `flow/congestion.tcl`.
 
-**Status: routed, closed and run through sign-off at the current RTL; one
-sign-off item open (setup at SS, -5.0 ps); RTL frozen at commit 301e912,
-with one change after freeze (commit dd8558a).** The RTL, its testbench,
-constraints and the whole flow to GDS run at six lanes. Run route-10 built
-the RTL of commit dd8558a with the flow of commit f0efd8a (the sums adders
-mapped as modules of their own) in a clean clone: detailed routing (0
-violations after seven iterations), the closure stage on the routed
-database (346 instances touched, routed again with 0 violations) and the
-final stage to a GDS (runs/route-10.rst). The sign-off command ran on its
-final database group by group (`--only`, each with its own `--out`): setup
-at SS in the functional mode misses by 5.0 ps on 6 endpoints (TNS
--0.010 ns): two from the port register `u_ingress/first` (worst) and four into the reducer's maximum tree (-2.3 ps at most); setup at TT and
-FF, the shift mode and hold at every corner are met (+4.0 ps at FF). The
-clocks check passes (port registers within 39.3 ps of their mean at SS),
-as does the electrical check (worst transition 109.2 ps). Placement, grid,
-macros, power, IR, routing, DRC, LVS, parasitics, corners, size,
-structure, equiv, rtl, crossings, gatesim, sdc, constrained and exceptions
-passed. The own checks miss the clock tree's transition (95.4 ps at SS,
-77.2 at FF), skew at SS (72.6 ps; 43.5 at FF, met), the port-register
-spread at SS (58.9 ps) and 52 SRAM-input and 2 bus nets over 90 ps;
-utilization (53.39%), die area (89,659.1 um2), SLVT, hold buffers, reset,
-scan shift and the ECO budget pass. The function checks were not rerun on
-this commit; CI runs them. After the run, the closure stage was corrected:
-it read the fast corner on placement estimates (route-10's 321 hold buffers
-rest on that view), and it now repairs setup to an 8 ps margin, since
-routing its changes cost 5.7 ps; on route-10's routed base up to
-legalization the corrected stage reached +8.1 ps of setup and touched 141
-instances. That build has not been routed. Run route-6 was the last to go
-through the whole `signoff run` at once from a clean clone (`make
-signoff`). No ECO revision has been built, so no ECO sign-off and no
-release exist.
+**Status: routed, closed and signed off group by group at the current RTL:
+every sign-off check passes on run route-11's final database (setup +2.3 ps
+at SS); RTL frozen at commit 301e912, with one change after freeze (commit
+dd8558a). No sign-off run of the whole configuration at once, no ECO
+revision sign-off and no release yet.** The RTL, its testbench,
+constraints and the whole flow to GDS run at six lanes. Run route-11 took
+route-10's stages from synthesis to detailed routing (the same content
+hashes) and ran the corrected closure stage (141 instances touched, routed
+again with 0 violations), the new threshold-voltage stage on the routed
+wires (21 swaps) and the final stage, with the flow of commit 405bedd
+(runs/route-11.rst). The sign-off command ran on its final database group
+by group (`--only`, each with its own `--out`, without `--record` and not
+beside the locked limits): every check passed (slack's only failure was
+its pending row, since removed): setup +2.3 ps at SS, +98.3 at TT, +133.3
+at FF, met in the shift mode; hold +3.1 ps at SS, +1.8 at TT, +3.1 at FF in
+both modes; clocks (port registers within 39.3 ps of their mean at SS,
+clock-pin slew 40.6 ps at TT), electrical (worst transition 109.2 ps),
+placement, grid, macros, power, IR, routing, DRC, LVS, parasitics,
+corners, size, structure, equiv, rtl, crossings, gatesim, sdc, constrained
+and exceptions. The own checks miss the clock tree's transition (95.4 ps
+at SS, 77.2 at FF), skew at SS (72.6 ps; 43.4 at FF, met), the
+port-register spread at SS (58.8 ps) and 52 SRAM-input and 2 bus nets over
+90 ps; utilization (53.37%), die area (89,659.1 um2), SLVT, hold buffers,
+reset, scan shift and the ECO budget pass. The function checks were not
+rerun on this commit; CI runs them. Run route-6 was the last to go through
+the whole `signoff run` at once from a clean clone (`make signoff`).
 Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
@@ -64,24 +59,24 @@ the whole sign-off command at once, and runs eco-6 and eco-8
 | Target (specification) | Result | Run |
 |---|---|---|
 | Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit 34a35d1 |
-| Lanes 6 to 12, planned size about 200,000 cells at six lanes | 6 lanes; 238,349 standard cells routed (route-9: 234,542) | route-10 |
+| Lanes 6 to 12, planned size about 200,000 cells at six lanes | 6 lanes; 238,113 standard cells routed (route-10: 238,349) | route-11 |
 | Synthesized cells at most 400,000 (twice the planned size) | 205,281 (191,060 as the size check counts them), met | route-10 synthesis (synth-5), sign-off size check |
-| Die area at most 90,000 um2 | 89,659.1 um2 (244.890 x 366.120 um), met (route-9: 89,329.5 um2) | route-10, scripts/check_cells.py |
-| Worst setup slack after placement no worse than -45 ps | +1.3 ps after placement, met (route-9: -1.3 ps) | route-10 |
-| Setup and hold slack of the routed design, both modes, SS and FF | setup -5.0 ps at SS in the functional mode (6 endpoints, TNS -0.010 ns: 2 from the port register u_ingress/first into u_store, worst -5.0 ps; 4 from u_control.scan_group[0] into the reducer's maximum tree, -2.3 ps and less), +99.7 ps at TT, +133.8 ps at FF, met in the shift mode; hold met at every corner in both modes (+4.0 ps at FF, +5.1 at TT, +7.7 at SS); paths through the SRAMs are estimates (route-9: setup -9.1 ps over 56 endpoints, hold -1.1 ps at FF) | route-10 after its closure stage, sign-off slack check |
-| Utilization 53%, aspect 1.5:1 | 53.39% routed, aspect 1.499, met (route-9: 53.26%) | route-10, scripts/check_floorplan.py |
-| Die and core outline of the routed design | die 244.890 x 366.120 um, core 242.730 x 363.960 um at (1.080, 1.080) | route-10, scripts/check_cells.py |
-| Areas of the routed design | standard cells 32,093.0 um2 (238,349), taps 326.3 um2 (11,191), macros 14,747.0 um2 (12), fill 37,234.2 um2 | route-10, scripts/check_cells.py |
-| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-10, scripts/check_floorplan.py |
-| Global routing without overflow | no overflow, 21.12% use | route-10 |
-| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 57 min at 8 threads), and 0 after the closure stage's routing (68 min); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-10 |
-| Max transition 120 ps | met: worst 109.2 ps at SS (a bank B SRAM input), 99.7 at TT, 99.9 at FF; the closure stage repairs to 110 ps (route-9: 45 pins over, worst 181.0 ps) | route-10, sign-off electrical check |
-| Clock transition 60 ps; SRAM offset chosen from the SRAM-input hold margin (at least 36 ps at FF) | SRAMs 41.9 ps early at FF, met (75.3 at SS); worst clock transition 95.4 ps at SS and 77.2 at FF (179 and 30 pins over 60), skew 72.6 ps at SS (missed) and 43.5 at FF (met), port registers 58.9 ps at SS (missed) and 41.2 at FF in the own check (route-9: 82.2 and 63.3 ps, skew 114.0 and 57.8 ps); sign-off clocks check passed: clock-pin slew 40.6 ps at TT, port registers within 39.3 ps of their mean at SS (route-9: 47.4 ps, 10 over) | route-10, scripts/check_clock.py, sign-off clocks check |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 10.91% SLVT; 10,310 hold buffers, 751.8 um2, 2.34% of the cell area, counted by the stage marks (9,498 from the tree stage, 491 from global routing, 321 from the closure); route-9: 10.57%, 9,095, 2.08% | route-10, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 3% of the standard cells (7,090) | 116 + 0 = 116 on the routed design, met; 52 SRAM-input nets and 2 bus nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+4.0 ps); route-9: 159, 93 and 2, +3.8 ps. The closure stage touched 346 instances on route-10 | route-10, scripts/check_eco_budget.py |
-| Power on the sustained workload, IR drop 2.5% | 193.4 mW on the sustained workload at TT, 41.4 mW of it in the clock network (an estimate, since SRAM power is what their Liberty states; route-9: 192.6 mW); static drop 0.90%, fed at the M7 pins (an estimate) | route-10, sign-off power and ir checks |
-| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81; no X, Z or non-low output in 1,383 cycles after reset) | route-10, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
-| Final netlist equal to the RTL | passed: the sign-off rtl check finds every register's next state equal on route-10's final netlist; equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-10, sign-off rtl, equiv and gatesim checks |
+| Die area at most 90,000 um2 | 89,659.1 um2 (244.890 x 366.120 um), met (route-10's floorplan) | route-11, scripts/check_cells.py |
+| Worst setup slack after placement no worse than -45 ps | +1.3 ps after placement, met (route-9: -1.3 ps) | route-10 (route-11 took its placement) |
+| Setup and hold slack of the routed design, both modes, SS and FF | met: setup +2.3 ps at SS in the functional mode (u_ingress/first to u_store/noise_enable_a), +98.3 ps at TT, +133.3 ps at FF, met in the shift mode; hold +3.1 ps at SS, +1.8 at TT, +3.1 at FF in both modes; paths through the SRAMs are estimates (route-10: setup -5.0 ps over 6 endpoints) | route-11 after its closure and threshold-voltage stages, sign-off slack check |
+| Utilization 53%, aspect 1.5:1 | 53.37% routed, aspect 1.499, met (route-10: 53.39%) | route-11, scripts/check_floorplan.py |
+| Die and core outline of the routed design | die 244.890 x 366.120 um, core 242.730 x 363.960 um at (1.080, 1.080) | route-11, scripts/check_cells.py |
+| Areas of the routed design | standard cells 32,076.3 um2 (238,113), taps 326.3 um2 (11,191), macros 14,747.0 um2 (12), fill 37,251.0 um2 | route-11, scripts/check_cells.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-11, scripts/check_floorplan.py |
+| Global routing without overflow | no overflow, 21.12% use | route-10 (route-11 took its routing) |
+| Detailed routing, DRC, LVS | 0 violations after seven iterations (1 h 57 min at 8 threads, route-10), and 0 after the closure stage's routing (61.6 minutes, six iterations); sign-off routing, DRC and LVS passed (LVS: metal traced to the cells' pins, SRAMs as black boxes) | route-11 |
+| Max transition 120 ps | met: worst 109.2 ps at SS (a bank B SRAM input), 99.7 at TT, 99.3 at FF; the closure stage repairs to 110 ps | route-11, sign-off electrical check |
+| Clock transition 60 ps; SRAM offset chosen from the SRAM-input hold margin (at least 36 ps at FF) | SRAMs 41.9 ps early at FF, met (75.3 at SS); worst clock transition 95.4 ps at SS and 77.2 at FF (179 and 30 pins over 60), skew 72.6 ps at SS (missed) and 43.4 at FF (met), port registers 58.8 ps at SS (missed) and 41.2 at FF in the own check (route-10's tree, unchanged); sign-off clocks check passed: clock-pin slew 40.6 ps at TT, port registers within 39.3 ps of their mean at SS | route-11, scripts/check_clock.py, sign-off clocks check |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 10.93% SLVT; 10,075 hold buffers, 734.7 um2, 2.29% of the cell area, counted by the stage marks (9,498 from the tree stage, 491 from global routing, 86 from the closure); route-10: 10.91%, 10,310, 2.34% | route-11, scripts/check_cells.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 3% of the standard cells (7,090) | 115 + 6 = 121 on the routed design, met; 52 SRAM-input nets and 2 bus nets over 90 ps, against the base's aim of 85 ps; SRAM inputs' hold at FF with 10 ps met (+0.5 ps); route-10: 116 + 0, 52 and 2, +4.0 ps. The closure touched 141 instances and the threshold-voltage stage swapped 21 | route-11, scripts/check_eco_budget.py |
+| Power on the sustained workload, IR drop 2.5% | 193.3 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states; route-10: 193.4 mW); static drop 0.90% on VDD and 0.81% on VSS, fed at the M7 pins (an estimate) | route-11, sign-off power and ir checks |
+| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81; no X, Z or non-low output in 1,383 cycles after reset) | route-11, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
+| Final netlist equal to the RTL | passed: the sign-off rtl check finds every register's next state equal on route-11's final netlist (1 of 86,778 compare points on 20,000 random cycles); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-11, sign-off rtl, equiv and gatesim checks |
 | Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 at commit fc9ffab; 2 of 2 mutant items passed at commit 1821d85 | sign-off mutant check |
 
@@ -145,11 +140,15 @@ file of about 40 GB before `make route` (`fallocate -l 40G FILE`,
 The post-route repair (`flow/eco.tcl`) serves two purposes. `make eco`
 repairs the routed base's last sign-off misses to sign-off's limits with a
 margin (`CLOSURE_TARGETS`, `flow/eco_closure_targets.tcl`: 110 ps, 9 ps
-of hold uncertainty and 8 ps of setup margin), and `make final` finishes the
+of hold uncertainty and 8 ps of setup margin), `make vt` then swaps cells
+to another threshold voltage on its routed wires where setup or hold still
+miss (`flow/eco_vt.tcl`: the footprint and pins stay, so nothing is routed
+again), and `make final` finishes the
 base from its result (`FLOW_ECO=0` finishes the routed design unrepaired). `make eco-revision` builds the ECO revision from the base's
 final routed database in a flow folder of its own (`build/flow_eco`), to
-the limits after sign-off (`ECO_TARGETS`, `flow/eco_targets.tcl`: 90 ps and
-10 ps), so that the base's final files stay for its sign-off and hand-off;
+the limits after sign-off (`ECO_TARGETS`, `flow/eco_targets.tcl`: 90 ps,
+10 ps and 8 ps of setup margin) and then through the same
+threshold-voltage step, so that the base's final files stay for its sign-off and hand-off;
 `signoff/luffing_pmi_eco.toml` signs it off. The stage moves each port budget by its corner's offset of the
 reference register from the mean, measured again on the extracted
 parasitics (`flow/budget_offsets.tcl`), gives the hold
@@ -162,7 +161,10 @@ with DRT-1231 (a pin without an access point, as in run eco-6), the stage
 takes the wires off that pin's cell's nets and routes again, at most
 `ECO_ROUTE_ROUNDS` (3) times; that retry has not yet run on this block.
 In run route-10 the closure's routing needed one round, 68 minutes and
-47.3 GB with 56 GB of swap. Runs eco-6, route-4 and route-10 describe it.
+47.3 GB with 56 GB of swap; in run route-11, 61.6 minutes and 47.6 GB. In
+route-11 the closure met setup at +8.1 ps in its repair's view and read
+-10.5 ps on its routed result, and seven faster-voltage swaps took it to
++2.3 ps (runs/route-11.rst). Runs eco-6, route-4 and route-10 describe it.
 
 ## Required tools
 
@@ -192,7 +194,7 @@ In run route-10 the closure's routing needed one round, 68 minutes and
 | `make test` | CI checks (above) |
 | `make bench` | sign-off lock, design and bench checks |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make synth`, `make floorplan`, `make gp` (global placement alone, for CI), `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `CLOSURE_TARGETS` the closure's limits, `FLOW_ECO=0` a final without the closure |
+| `make synth`, `make floorplan`, `make gp` (global placement alone, for CI), `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `CLOSURE_TARGETS` the closure's limits, `FLOW_ECO=0` a final without the closure |
 | `make eco-revision` | the ECO revision under `build/flow_eco`, from the base's final routed database, to `ECO_TARGETS` |
 | `make handoff` | the hand-off views of both revisions (`flow/handoff.mk`, listed in `doc/integration.rst`) |
 | `make picture` | the layout picture from the final GDS and the placement density map |
