@@ -13,11 +13,14 @@ Every figure below comes from run route-7 (RTL of commit 301e912) unless
 another run is named, since the views were last written from it. Route-7 is
 routed and was run through sign-off, but it is not signed off: setup misses
 by 11.6 ps at SS and hold by 4.1 ps at FF inside the block (section "Open
-items and estimates"). The design of record is now run route-9 (RTL of
-commit dd8558a: die 244.350 x 365.580 um, setup -9.1 ps at SS and hold
--1.1 ps at FF inside the block, runs/route-9.rst); its views have not been
-written, since ``make handoff`` takes the sign-off report of a whole run and
-route-9 was signed off in groups.
+items and estimates"). The design of record is now run route-11 (RTL of
+commit dd8558a, flow of commit 405bedd: die 244.890 x 366.120 um, about
+238,000 standard cells), on whose final database every sign-off check
+passed group by group (setup +2.3 ps at SS, hold +1.8 ps at TT at worst,
+runs/route-11.rst). Its views have not been written yet (``make
+handoff-base`` with its sign-off groups, as below for route-7), so the
+outline, pins, clock arrivals and port budgets on this page are route-7's
+and differ from route-11's.
 
 Outline and pins
 ----------------
