@@ -186,6 +186,7 @@ route-11 the closure met setup at +8.1 ps in its repair's view and read
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, design review, integration (hand-off views and what chip integration needs) |
 | `runs/` | run table and records |
+| `eco/` | RTL or test patches of the ECO revision (none needed; its README says why) |
 
 ## Make targets
 
