@@ -405,3 +405,14 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 0
      - Every sign-off check passes in groups; setup lost 18.6 ps between the closure's repair and its routed result, and 7 faster-voltage swaps on the routed wires won it back; the own clock-tree figures stay route-10's
+   * - eco-11
+     - ECO revision of route-11: repair, then detailed routing in its second round (stopped with the session)
+     - 6
+     - 238,113 + 130 added
+     - 32,076.3 (base)
+     - +8.4 (repair's view before routing)
+     - 0 (repair's view)
+     - -0.5 at FF with 10 ps (repair's view)
+     - none
+     - 138 after the first round's 1st iteration
+     - Repair touched 155 of 7,090 instances (119 slew buffers, 11 hold buffers); routing's first round stopped with DRT-1231 on an untouched scan-enable pin and the stage's retry started a second round; no final database, no sign-off

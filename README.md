@@ -42,7 +42,12 @@ port-register spread at SS (58.8 ps) and 52 SRAM-input and 2 bus nets over
 90 ps; utilization (53.37%), die area (89,659.1 um2), SLVT, hold buffers,
 reset, scan shift and the ECO budget pass. The function checks were not
 rerun on this commit; CI runs them. Run route-6 was the last to go through
-the whole `signoff run` at once from a clean clone (`make signoff`).
+the whole `signoff run` at once from a clean clone (`make signoff`). The
+ECO revision of route-11 (run eco-11) repaired to its limits in its own
+view (155 instances touched; setup +8.4 ps, hold -0.5 ps at FF with 10 ps,
+nine clock-tree pins still over 90 ps) and stopped in detailed routing's
+second round, so it has no final database and no sign-off
+(runs/eco-11.rst).
 Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
@@ -159,7 +164,9 @@ for lack of memory with 40 GB of swap while a sign-off run shared the
 machine, and it ran with 64 GB of swap. Where detailed routing stops
 with DRT-1231 (a pin without an access point, as in run eco-6), the stage
 takes the wires off that pin's cell's nets and routes again, at most
-`ECO_ROUTE_ROUNDS` (3) times; that retry has not yet run on this block.
+`ECO_ROUTE_ROUNDS` (3) times; it first ran in run eco-11 (the ECO revision
+of route-11), whose first round stopped so after about an hour and whose
+second round had not ended when the session that ran it closed.
 In run route-10 the closure's routing needed one round, 68 minutes and
 47.3 GB with 56 GB of swap; in run route-11, 61.6 minutes and 47.6 GB. In
 route-11 the closure met setup at +8.1 ps in its repair's view and read
