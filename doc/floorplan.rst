@@ -225,9 +225,15 @@ reads ``5_route.odb`` and ``5_route.sdc`` (routed, fillers placed), writes
 ``5_route.sdc``, which the finishing stage reads. Every run first copies the
 routed base back from ORFS's ``5_3_fillcell.odb`` and ``5_1_grt.sdc``, so a
 second run never starts from its own result. ``flow/eco.tcl`` is the stage
-and ``flow/eco.mk`` its make target ``eco``. The finishing stage reads its
-result unless the flow runs with ``FLOW_ECO=0``; the stage fails above its
-instance budget.
+and ``flow/eco.mk`` its make target ``eco``. A second stage, ``make vt``
+(``flow/eco_vt.tcl``), then swaps cells on the routed wires to the next
+faster threshold voltage where setup still misses, and to the next slower
+where hold does, each swap kept only where the other side holds at the
+cell's output; the footprint and pins stay, so nothing is routed again, and
+its stamp stands apart so that a change to it leaves the closure's routing
+standing (run route-11: 21 swaps, setup from -10.5 to +2.3 ps). The
+finishing stage reads its result unless the flow runs with ``FLOW_ECO=0``;
+both stages fail above the instance budget.
 
 The targets are the ECO's own limits (``flow/eco_targets.tcl``), or those of
 the file named by ``ECO_TARGETS_TCL``: a data transition of 90 ps, and 10 ps

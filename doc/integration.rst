@@ -380,14 +380,15 @@ LEF as one block master with 581 pins and obstructions on 13 layers, and the
 logical netlist links in OpenSTA against the SS Liberty with 236,370
 instances and 579 ports.
 
-The base is finished from its closure stage (``make eco`` runs ahead of
-``make final`` unless ``FLOW_ECO=0``), and the ECO revision is built from
-the base's final database in a flow folder of its own (``make
+The base is finished from its closure stage (``make eco`` and ``make vt``
+run ahead of ``make final`` unless ``FLOW_ECO=0``), and the ECO revision is
+built from the base's final database in a flow folder of its own (``make
 eco-revision``, ``build/flow_eco``). ``make handoff`` checks each folder's
-stamps: the final stamp must stand beside the route or closure stamp of the
-same hash, and the ECO revision's folder must hold its ``5_4_eco.odb``. No
-ECO revision of any run has been built, so ``make handoff-eco`` stops at the
-missing ``5_4_eco.odb``, and no ECO views exist.
+stamps: the final stamp must stand beside the route or threshold-voltage
+stamp of the same hash, and the ECO revision's folder must hold its
+``5_4_eco.odb``. No ECO revision of any run has been finished (run eco-11
+stopped in detailed routing), so ``make handoff-eco`` stops at the missing
+``5_4_eco.odb``, and no ECO views exist.
 
 Open items and estimates
 ------------------------
