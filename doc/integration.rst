@@ -15,8 +15,8 @@ routed and was run through sign-off, but it is not signed off: setup misses
 by 11.6 ps at SS and hold by 4.1 ps at FF inside the block (section "Open
 items and estimates"). The design of record is now run route-11 (RTL of
 commit dd8558a, flow of commit 405bedd: die 244.890 x 366.120 um, about
-238,000 standard cells), on whose final database every sign-off check
-passed group by group (setup +2.3 ps at SS, hold +1.8 ps at TT at worst,
+238,000 standard cells), on whose final database every check of the five
+sign-off groups passed (setup +2.3 ps at SS, hold +1.8 ps at TT at worst,
 runs/route-11.rst). Its views have not been written yet (``make
 handoff-base`` with its sign-off groups, as below for route-7), so the
 outline, pins, clock arrivals and port budgets on this page are route-7's

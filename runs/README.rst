@@ -404,7 +404,7 @@ the diagnosis and the fix, is the file of the same name.
      - +3.1 at FF (sign-off)
      - none
      - 0
-     - Every sign-off check passes in groups; setup lost 18.6 ps between the closure's repair and its routed result, and 7 faster-voltage swaps on the routed wires won it back; the own clock-tree figures stay route-10's
+     - Every check of the five sign-off groups passes (the function checks and rebuilt, levels, goals, faults and record not run); setup lost 18.6 ps between the closure's repair and its routed result, and 7 faster-voltage swaps on the routed wires won it back; the own clock-tree figures stay route-10's
    * - eco-11
      - ECO revision of route-11: repair, then detailed routing in its second round (stopped with the session)
      - 6

@@ -89,9 +89,12 @@ then ran on its database group by group, each group with its own
 signoff/luffing_pmi.toml --only timing|layout|decks|logic|gatesim -D
 work=<clone>/build/flow``), from the clean clone at commit 405bedd, without
 ``--record`` and not beside the locked limits, with the own checks beside
-them; all of it took 60 minutes (timing 59, DRC 53). Every check passed.
-The slack check's only failure was its pending row, which this record
-removes:
+them; all of it took 60 minutes (timing 59, DRC 53). Every check of the
+five groups passed; the slack check's only failure was its pending row,
+which this record removes. The function checks (lock, design, bench,
+coverage, mutants: CI runs them on each commit) and rebuilt, levels,
+goals, faults and record, which only a whole run makes, were not run on
+this database:
 
 .. code-block:: text
 

@@ -17,9 +17,9 @@ density map, last written for run route-7, to `doc/images/placement_density.png`
 global-routing congestion map of run place-3 (`doc/images/congestion.png`)
 comes from `flow/congestion.tcl`.
 
-**Status: routed, closed and signed off group by group at the current RTL:
-every sign-off check passes on run route-11's final database (setup +2.3 ps
-at SS); RTL frozen at commit 301e912, with one change after freeze (commit
+**Status: routed and closed at the current RTL: every check of the five
+sign-off groups passes on run route-11's final database (setup +2.3 ps at
+SS); RTL frozen at commit 301e912, with one change after freeze (commit
 dd8558a). No sign-off run of the whole configuration at once, no ECO
 revision sign-off and no release yet.** The RTL, its testbench,
 constraints and the whole flow to GDS run at six lanes. Run route-11 took
@@ -29,8 +29,11 @@ again with 0 violations), the new threshold-voltage stage on the routed
 wires (21 swaps) and the final stage, with the flow of commit 405bedd
 (runs/route-11.rst). The sign-off command ran on its final database group
 by group (`--only`, each with its own `--out`, without `--record` and not
-beside the locked limits): every check passed (slack's only failure was
-its pending row, since removed): setup +2.3 ps at SS, +98.3 at TT, +133.3
+beside the locked limits): every check of the timing, layout, decks, logic
+and gatesim groups passed (slack's only failure was its pending row, since
+removed); the function checks (lock, design, bench, coverage, mutants,
+which CI runs) and rebuilt, levels, goals, faults and record, which only a
+whole run makes, were not run on it: setup +2.3 ps at SS, +98.3 at TT, +133.3
 at FF, met in the shift mode; hold +3.1 ps at SS, +1.8 at TT, +3.1 at FF in
 both modes; clocks (port registers within 39.3 ps of their mean at SS,
 clock-pin slew 40.6 ps at TT), electrical (worst transition 109.2 ps),
@@ -52,14 +55,16 @@ Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Routed figures come from run route-10: the RTL of commit dd8558a with the
-flow of commit f0efd8a, built from the floorplan on (synthesis from run
-synth-5, of the same content) in a clean clone, closed by the closure stage,
-and the sign-off command run on its final database in groups with `--only`
-(runs/route-10.rst). Run route-9 (runs/route-9.rst) is given where it
-differs, run route-6 (runs/route-6.rst) was the last design run through
-the whole sign-off command at once, and runs eco-6 and eco-8
-(runs/eco-6.rst, runs/eco-8.rst) are the post-route repairs tried.
+Routed figures come from run route-11: the RTL of commit dd8558a with the
+flow of commit 405bedd, whose stages from synthesis to detailed routing are
+route-10's (the same content hashes; runs/route-10.rst), closed by the
+closure stage and the threshold-voltage stage, and the sign-off command run
+on its final database in groups with `--only` (runs/route-11.rst). Run
+route-10 is given where it differs, run route-6 (runs/route-6.rst) was the
+last design run through the whole sign-off command at once, and runs eco-6,
+eco-8 and eco-11 (runs/eco-6.rst, runs/eco-8.rst, runs/eco-11.rst) are the
+post-route repairs tried; eco-11 is the ECO revision's first build, not
+finished.
 
 | Target (specification) | Result | Run |
 |---|---|---|
