@@ -13,6 +13,21 @@ threshold-voltage stage (``make vt``, flow/eco_vt.tcl) and the final
 stage, at 8 threads, alone on the machine. A first start of the closure
 was stopped after 12 minutes to take in commit a9c21b0 (below).
 
+The first start
+---------------
+
+The first start ran the closure of commit 6816370. Beside it, a scratch
+run of the ECO revision's repair on route-10's final database (the same
+script with the ECO's targets, up to legalization) found that
+repair_design no longer stopped with EST-0104 (inconsistent parasitics
+state) once the parasitics were estimated and read again right before it:
+119 buffers on 115 nets, then setup +0.3 ps and hold -1.3 ps at 10 ps (9
+endpoints that hold repair could not mend, RSZ-0066) and 21 pins over
+90 ps. Commit a9c21b0 makes that step unconditional. Since the closure and
+the ECO revision share flow/eco.tcl, whose content the closure's stamp
+hashes, the closure was stopped in its routing's pin access and started
+again, so that its result and the commit's scripts agree.
+
 Closure stage
 -------------
 
