@@ -11,7 +11,8 @@ extraction read into each corner, tie cells moved beside their loads, an
 8 ps setup margin, the parasitics read again before repair), the new
 threshold-voltage stage (``make vt``, flow/eco_vt.tcl) and the final
 stage, at 8 threads, alone on the machine. A first start of the closure
-was stopped after 12 minutes to take in commit a9c21b0 (below).
+was stopped after about a quarter of an hour to take in commit a9c21b0
+(below).
 
 The first start
 ---------------
