@@ -414,5 +414,5 @@ the diagnosis and the fix, is the file of the same name.
      - 0 (repair's view)
      - -0.5 at FF with 10 ps (repair's view)
      - none
-     - 138 after the first round's 1st iteration
-     - Repair touched 155 of 7,090 instances (119 slew buffers, 11 hold buffers); routing's first round stopped with DRT-1231 on an untouched scan-enable pin and the stage's retry started a second round; no final database, no sign-off
+     - 246 at 90% of the second round's 2nd iteration
+     - Repair touched 155 of 7,090 instances (119 slew buffers, 11 hold buffers); routing's first round stopped with DRT-1231 on an untouched scan-enable pin; the stage's retry routed past that point in a second round, which ended with the session; no final database, no sign-off

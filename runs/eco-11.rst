@@ -50,7 +50,13 @@ This is the first time the stage's retry (flow/eco.tcl: the wires come off
 the named pin's cell's nets, and routing runs again, at most three rounds)
 ran on this block; route-10's and route-11's closures routed in one round.
 The second round started from pin access again, about an hour after the
-first had begun, and was still routing when this record was written; the
-run would end with the session. So the ECO revision of route-11 has no
-final database, no GDS and no sign-off; its repair figures above are the
-stage's own view before routing.
+first had begun. It went through pin access (about 10 minutes) and its 0th
+and 1st iterations (2,833 and 276 violations, about 32 and 33 minutes, with
+up to 29 GB of swap in use) and into its 2nd iteration past the point where
+the first round had stopped: at 90% of that iteration, 246 violations and
+no DRT-1231. That is where it stood when the session that ran it had to
+land, and the run ends with the session. So the ECO revision of route-11
+has no routed result, final database, GDS or sign-off yet; its repair
+figures above are the stage's own view before routing. With one round
+such a run takes about 1 h 20 min to the end of routing; with a retry,
+about 2 h 30 min.
