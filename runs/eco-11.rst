@@ -51,7 +51,7 @@ the named pin's cell's nets, and routing runs again, at most three rounds)
 ran on this block; route-10's and route-11's closures routed in one round.
 The second round started from pin access again, about an hour after the
 first had begun. It went through pin access (about 10 minutes) and its 0th
-and 1st iterations (2,833 and 276 violations, about 32 and 33 minutes, with
+and 1st iterations (2,833 and 276 violations, about 29 and 33 minutes, with
 up to 29 GB of swap in use) and into its 2nd iteration past the point where
 the first round had stopped: at 90% of that iteration, 246 violations and
 no DRT-1231. That is where it stood when the session that ran it had to
