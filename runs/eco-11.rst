@@ -59,4 +59,5 @@ land, and the run ends with the session. So the ECO revision of route-11
 has no routed result, final database, GDS or sign-off yet; its repair
 figures above are the stage's own view before routing. With one round
 such a run takes about 1 h 20 min to the end of routing; with a retry,
+by this run's pace,
 about 2 h 30 min.
