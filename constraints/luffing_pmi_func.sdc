@@ -85,8 +85,9 @@ set_output_delay {*}$ctrl_outside -min 0 [get_ports {scan_out[8]}]
 
 # Clock crossings
 # clk and ctrl_clk are asynchronous. Every path between them ends on a synchronizer's first stage or carries
-# register-port fields that are held while a synchronized request or acknowledge qualifies them. We bound it
-# to one clk period, which is shorter than either synchronizer's latency, and drop the hold check,
+# register-port fields that are held while a synchronized request or acknowledge qualifies them; the control
+# side takes no acknowledge that a core reset has cut short, so the read data is held across a core reset too.
+# We bound it to one clk period, which is shorter than either synchronizer's latency, and drop the hold check,
 # which has no meaning between unrelated clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ctrl_clk] $clk_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctrl_clk]
@@ -94,7 +95,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
 
 # Asynchronous resets
-# Each reset asserts at any time, clears its reset synchronizer at once and is released through it. Through
+# Each reset asserts at any time, clears its reset synchronizers at once and is released through them (rst_n
+# has one on clk and one on ctrl_clk, which holds the register port's completion). Through
 # the cleared synchronizer it also forces ce_ready, rpt_valid or reg_ack low, so we bound every path from the
 # reset pin to its domain's period, output budget included, and drop the hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period

@@ -387,3 +387,6 @@ while {1} {
 }
 utl::info FLW 9421 "Buffered scan_en with $buffers buffers."
 
+# The scan-enable buffers join the grid here, so that every instance of the
+# globally placed database is on VDD and VSS
+global_connect

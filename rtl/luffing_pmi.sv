@@ -42,6 +42,17 @@ module luffing_pmi #(
         .reset_out_n (control_reset_n)
     );
 
+    // The core reset seen on ctrl_clk, so that the register port completes no
+    // access during or across it
+    logic core_reset_ctrl_n;
+
+    pmi_reset_sync u_core_rst_ctrl_sync (
+        .clk         (ctrl_clk),
+        .reset_in_n  (rst_n),
+        .test_mode   (test_mode),
+        .reset_out_n (core_reset_ctrl_n)
+    );
+
     // Scan chains are connected after synthesis
     assign scan_out = '0;
 
@@ -113,6 +124,7 @@ module luffing_pmi #(
     logic        cqi_choice_valid;
     logic [1:0]  bank_release;
     logic        passes_active;
+    logic        report_busy;
 
     // Port flops forced low by their domain's reset: rpt_valid and reg_ack
     // through a gate here, ce_ready by the asynchronous clear of its flop in
@@ -128,6 +140,7 @@ module luffing_pmi #(
     ) u_regs (
         .ctrl_clk          (ctrl_clk),
         .control_reset_n   (control_reset_n),
+        .core_reset_ctrl_n (core_reset_ctrl_n),
         .reg_req           (reg_req),
         .reg_we            (reg_we),
         .reg_addr          (reg_addr),
@@ -145,7 +158,7 @@ module luffing_pmi #(
         .count_discarded   (count_discarded),
         .count_bad_subband (count_bad_subband),
         .bank_full         (bank_full),
-        .engine_busy       (search_active | cqi_active | passes_active),
+        .engine_busy       (search_active | search_done | cqi_active | report_busy),
         .passes_active     (passes_active),
         .old_reports       (old_reports),
         .commit_pending    (commit_pending),
@@ -310,7 +323,8 @@ module luffing_pmi #(
         .cqi_subband_choice      (cqi_subband_choice),
         .cqi_choice_valid        (cqi_choice_valid),
         .bank_release            (bank_release),
-        .passes_active           (passes_active)
+        .passes_active           (passes_active),
+        .report_busy             (report_busy)
     );
 
 endmodule

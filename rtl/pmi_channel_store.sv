@@ -78,18 +78,24 @@ module pmi_channel_store #(
     // A fetch starts at most every 8 cycles. With one sample waiting for its
     // broadcast, the next fetch starts only once the waiting sample's lanes
     // are ready, because that fetch begins to overwrite the broadcast
-    // register 7 cycles later. The fetch takes lane ready through a register
-    // and ignores it for three cycles after a broadcast, while it may still
-    // show the lanes that have just captured. The broadcast takes lane ready
-    // directly, since a sample completes at least 7 cycles after the
-    // previous broadcast.
+    // register 7 cycles later. The broadcast takes lane ready directly, since
+    // a sample completes at least 7 cycles after the previous broadcast. A
+    // lane raises ready in the cycle of its last read of its input register,
+    // so a waiting sample is captured at the end of the cycle in which its
+    // lanes are ready; a sample whose last group is written while its lanes
+    // are ready is captured one cycle later, once that group is in the
+    // register. The fetch takes lane ready through a register and ignores it
+    // in the cycle after a broadcast and the cycle after a capture, while it
+    // may still show the lanes that have just captured.
     logic       fetch_active;
     logic [8:0] fetch_left;
     logic [7:0] fetch_index;
     logic [2:0] slot_wait;
     logic [1:0] pending;
     logic       all_issued;
-    logic [1:0] bcast_load_late;
+    logic       capture_next;
+    logic       bcast_set_late;
+    logic       bcast_load_late;
     logic       target_ready_now;
     logic       target_ready;
     logic       ready_seen;
@@ -102,9 +108,10 @@ module pmi_channel_store #(
     assign fetch_active = search_active | cqi_active;
     assign all_issued = (fetch_left == 9'd0);
     assign target_ready_now = cqi_active ? cqi_pair_ready : &lane_ready;
-    assign ready_seen = target_ready & !bcast_load & !(|bcast_load_late);
+    assign ready_seen = target_ready & !bcast_set_late & !bcast_load_late;
     assign issue = fetch_active & !all_issued & (slot_wait == 3'd0) & ((pending == 2'd0) | ((pending == 2'd1) & ready_seen));
     assign bcast_set = (sample_waiting | last_group) & target_ready_now;
+    assign bcast_load = (sample_waiting & target_ready_now) | capture_next;
     assign finished = all_issued & (pending == 2'd0);
 
     always_ff @(posedge clk) begin
@@ -118,8 +125,9 @@ module pmi_channel_store #(
             slot_wait <= '0;
             pending <= '0;
             sample_waiting <= 1'b0;
-            bcast_load <= 1'b0;
-            bcast_load_late <= '0;
+            capture_next <= 1'b0;
+            bcast_set_late <= 1'b0;
+            bcast_load_late <= 1'b0;
             target_ready <= 1'b0;
         end else begin
             target_ready <= target_ready_now;
@@ -160,8 +168,9 @@ module pmi_channel_store #(
 
             pending <= pending + {1'b0, issue} - {1'b0, bcast_set};
             sample_waiting <= (sample_waiting | last_group) & !bcast_set;
-            bcast_load <= bcast_set;
-            bcast_load_late <= {bcast_load_late[0], bcast_load};
+            capture_next <= last_group & target_ready_now;
+            bcast_set_late <= bcast_set;
+            bcast_load_late <= bcast_load;
         end
     end
 
@@ -487,7 +496,8 @@ module pmi_channel_store #(
             assert (!(write_b & (read_noise | read_matrix) & report_bank));
             assert (!(issue & (pending == 2'd2)));
             assert (!(bcast_set & (pending == 2'd0)));
-            assert (!(bcast_set & (bcast_load | bcast_load_late[0])));
+            assert (!(bcast_set & (bcast_set_late | bcast_load_late)));
+            assert (!(sample_waiting & last_group));
         end
     end
 

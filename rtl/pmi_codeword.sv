@@ -46,8 +46,8 @@ module pmi_codeword #(
         end
     end
 
-    // The lanes capture in the cycle of bcast_load, before the store writes
-    // the next sample into the broadcast register.
+    // The lanes capture at the end of the cycle of bcast_load, before the
+    // store writes the next sample into the broadcast register.
     assign lane_capture = bcast_load ? (bcast_cqi_mode ? pair_lanes : '1) : '0;
     assign cqi_pair_ready = &(lane_ready | ~pair_lanes);
 

@@ -41,7 +41,8 @@ module pmi_reducer #(
     output logic [59:0]         cqi_subband_choice,
     output logic                cqi_choice_valid,
     output logic [1:0]          bank_release,
-    output logic                passes_active
+    output logic                passes_active,
+    output logic                report_busy
 );
 
     localparam int WORD_WIDTH = 107;
@@ -370,7 +371,8 @@ module pmi_reducer #(
         .cqi_request      (cqi_request),
         .cqi_choice_valid (cqi_choice_valid),
         .bank_release     (bank_release),
-        .passes_active    (passes_active)
+        .passes_active    (passes_active),
+        .report_busy      (report_busy)
     );
 
     // CQI levels

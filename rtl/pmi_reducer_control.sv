@@ -38,7 +38,8 @@ module pmi_reducer_control (
     output logic         cqi_request,
     output logic         cqi_choice_valid,
     output logic [1:0]   bank_release,
-    output logic         passes_active
+    output logic         passes_active,
+    output logic         report_busy
 );
 
     typedef enum logic [2:0] {
@@ -134,6 +135,9 @@ module pmi_reducer_control (
     assign acc_clear = state == CQI && !cqi_entered;
     assign send = state == LEVELS && levels_done;
     assign passes_active = state != IDLE && state != WAIT_LINK;
+    // From a search's end until the levels are formed, with the wait for the
+    // report link and the cycle in IDLE when the next search has ended
+    assign report_busy = state != IDLE || done_pending;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin

@@ -10,6 +10,7 @@ module pmi_regs #(
 ) (
     input  logic         ctrl_clk,
     input  logic         control_reset_n,
+    input  logic         core_reset_ctrl_n,
     input  logic         reg_req,
     input  logic         reg_we,
     input  logic [11:0]  reg_addr,
@@ -45,6 +46,7 @@ module pmi_regs #(
     logic        request;
     logic        acknowledge;
     logic        acknowledge_synced;
+    logic        acknowledge_stale;
     logic        take;
     logic        done;
     logic        held_write;
@@ -60,8 +62,24 @@ module pmi_regs #(
 
     // A new request waits until the clk side has dropped its acknowledge, so
     // an access cut short by ctrl_rst_n finishes its handshake first.
+    // core_reset_ctrl_n is rst_n through a reset synchronizer on ctrl_clk. While
+    // it is low, and after it until the synchronized acknowledge has been seen
+    // low, an access is not completed: an acknowledge that entered the
+    // synchronizer before the core reset dropped it is never taken. The clk
+    // side drops acknowledge at its first edge in reset and, with the request
+    // still up, performs the access again after the release, so the access
+    // completes once, against the reset values, on an acknowledge raised with
+    // its read data.
     assign take = reg_req & !request & !reg_ack_flop & !acknowledge_synced;
-    assign done = request & acknowledge_synced;
+    assign done = request & acknowledge_synced & core_reset_ctrl_n & !acknowledge_stale;
+
+    always_ff @(posedge ctrl_clk) begin
+        if (!core_reset_ctrl_n) begin
+            acknowledge_stale <= 1'b1;
+        end else if (!acknowledge_synced) begin
+            acknowledge_stale <= 1'b0;
+        end
+    end
 
     always_ff @(posedge ctrl_clk) begin
         if (!control_reset_n) begin

@@ -77,13 +77,13 @@ reason = "four-phase request and acknowledge of the register port, each level th
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_write", "u_regs.held_address", "u_regs.held_wdata", "u_regs.read_data"]
-reason = "the access fields are held on ctrl_clk while the request is up, and the read data on clk while the acknowledge is up. Each is taken only after the other side has seen that level through its synchronizer"
+reason = "the access fields are held on ctrl_clk while the request is up, and the read data on clk while the acknowledge is up. Each is taken only after the other side has seen that level through its synchronizer. Across a core reset the ctrl_clk side takes no acknowledge until rst_n, through its synchronizer on ctrl_clk, is released and the synchronized acknowledge has been low, so it never takes an acknowledge that the reset cut short, and the read data has been held since the acknowledge that it takes was raised"
 
 # Resets assert asynchronously and are released through pmi_reset_sync in their own domain
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
-reason = "rst_n and ctrl_rst_n are asynchronous inputs, and each reaches only its own two-flop reset synchronizer"
+reason = "rst_n and ctrl_rst_n are asynchronous inputs, and each reaches only two-flop reset synchronizers: rst_n one on clk and one on ctrl_clk, ctrl_rst_n one on ctrl_clk"
 
 [[allow]]
 what = "constant_output"
