@@ -46,7 +46,6 @@ module pmi_regs #(
     logic        request;
     logic        acknowledge;
     logic        acknowledge_synced;
-    logic        acknowledge_stale;
     logic        take;
     logic        done;
     logic        held_write;
@@ -62,24 +61,16 @@ module pmi_regs #(
 
     // A new request waits until the clk side has dropped its acknowledge, so
     // an access cut short by ctrl_rst_n finishes its handshake first.
-    // core_reset_ctrl_n is rst_n through a reset synchronizer on ctrl_clk. While
-    // it is low, and after it until the synchronized acknowledge has been seen
-    // low, an access is not completed: an acknowledge that entered the
-    // synchronizer before the core reset dropped it is never taken. The clk
-    // side drops acknowledge at its first edge in reset and, with the request
-    // still up, performs the access again after the release, so the access
-    // completes once, against the reset values, on an acknowledge raised with
-    // its read data.
+    // core_reset_ctrl_n is rst_n through a reset synchronizer on ctrl_clk, and
+    // no access completes while it is low. The clk side drops acknowledge at
+    // its first edge in reset, before rst_n can be released, so by the time the
+    // synchronizer releases, the synchronized acknowledge can only be the one
+    // raised when the clk side performs the access again, with its read data.
+    // Only reg_ack_flop decides on done, since rst_n may assert at any time
+    // against ctrl_clk. reg_rdata follows the read data while the synchronized
+    // acknowledge is up, and holds from the edge that acknowledges.
     assign take = reg_req & !request & !reg_ack_flop & !acknowledge_synced;
-    assign done = request & acknowledge_synced & core_reset_ctrl_n & !acknowledge_stale;
-
-    always_ff @(posedge ctrl_clk) begin
-        if (!core_reset_ctrl_n) begin
-            acknowledge_stale <= 1'b1;
-        end else if (!acknowledge_synced) begin
-            acknowledge_stale <= 1'b0;
-        end
-    end
+    assign done = request & acknowledge_synced & !reg_ack_flop & core_reset_ctrl_n;
 
     always_ff @(posedge ctrl_clk) begin
         if (!control_reset_n) begin
@@ -88,7 +79,7 @@ module pmi_regs #(
         end else begin
             if (take) begin
                 request <= 1'b1;
-            end else if (done) begin
+            end else if (done | reg_ack_flop) begin
                 request <= 1'b0;
             end
 
@@ -106,7 +97,7 @@ module pmi_regs #(
             held_address <= reg_addr;
             held_wdata <= reg_wdata;
         end
-        if (done) begin
+        if (request & acknowledge_synced & !reg_ack_flop) begin
             reg_rdata <= response;
         end
     end
