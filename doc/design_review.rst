@@ -152,7 +152,7 @@ directed test on the design before it was changed.
      - Length and subband count join the shadow set. A report that opens while a commit is pending is framed from the shadow set and marked, and the set goes live at once when no report opened before the request is left. This replaces the commit rule of R11 and R13. Shadow writes under a pending commit are acknowledged and dropped with a flag, so that a commit held by a stalled report link never holds the register port.
      - ``test=commits``: a commit with the estimator off and one more write after it, and the commit under traffic. ``test=registers``: a commit while a bank fills, and a dropped write behind a stalled report link. ``test=counters``: a commit that waits for a first beat to discard an open report.
    * - W2
-     - low
-     - ``rst_n`` for 4 to 6 cycles of ``clk`` while a read's acknowledge crosses to ``ctrl_clk``: ``reg_ack`` rises after the release with the value from before the reset, and a write acknowledged after the release may or may not have survived. The read data never clears or changes, but the interface's rule, which depends on where the acknowledge was when ``rst_n`` asserted, could not be checked at the port.
-     - No change to the design. The interface states that this happens only when ``rst_n`` lasts less than two ``ctrl_clk`` cycles, and that software should read back what it needs after a core reset.
-     - ``test=resets``: resets of 4 and 6 cycles at four delays in a ``ctrl_clk`` cycle, each read returning the old or the reset value and nothing else.
+     - high
+     - ``rst_n`` while a read's acknowledge crosses to ``ctrl_clk``: an acknowledge already in the ``ctrl_clk`` synchronizer completes the read during or after the reset, so ``reg_ack`` can rise while ``rst_n`` is low with the value from before the reset. After a reset of 4 cycles the ``clk`` side performs the read again and rewrites the read data 53 to 457 ps before the ``ctrl_clk`` edge that takes it, so a read can return a mix of the old and the reset value.
+     - ``rst_n`` gets a reset synchronizer on ``ctrl_clk`` that blocks the completion while it is low. The ``clk`` side drops its acknowledge at its first edge in reset, so after the release only the acknowledge of the repeated access, raised with its read data, completes the access. Only ``reg_ack``'s flop decides on the completion.
+     - ``test=resets``: reads across resets of 4 to 6 and 10 to 13 cycles asserted at steps over eight ``ctrl_clk`` cycles, ``reg_ack`` never rising while ``rst_n`` is low, each read returning the old value if acknowledged before the assertion and the reset value otherwise, and an assertion that the read data is unchanged for a ``clk`` cycle before the edge that takes it.

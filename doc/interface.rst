@@ -127,9 +127,9 @@ A beat is transferred on a rising edge of ``clk`` at which ``ce_valid`` and
 ``ce_ready`` are both high. The estimator may raise ``ce_valid`` at any time and
 keeps ``ce_data`` stable while ``ce_valid`` is high and ``ce_ready`` is low.
 ``ce_ready`` comes from a flop and is high while a bank is open for filling.
-While the other bank holds a report, ``ce_ready`` may be low every second cycle
-before the beat that closes the filling bank, because the ready flop is set a
-cycle ahead of the beat it admits.
+While the other bank holds a report and one more beat would close the filling
+bank, ``ce_ready`` may be low every second cycle until that beat arrives,
+because the ready flop is set a cycle ahead of the beat it admits.
 
 .. list-table:: ``ce_data`` fields
    :header-rows: 1
@@ -161,9 +161,11 @@ that arrives inside an open report discards the partial report
 Beats without bit 407 after a report closes are dropped as unframed until the
 next first beat.
 
-There are two banks. While one is searched and reduced, the other fills. When
-both hold reports, ``ce_ready`` stays low until the older report has been
-reduced and its bank released. Beats are never lost once accepted.
+There are two banks. The first report after ``rst_n`` fills bank A, and each
+report that closes moves filling to the other bank. While one is searched and
+reduced, the other fills. When both hold reports, ``ce_ready`` stays low until
+the older report has been reduced and its bank released. Beats are never lost
+once accepted.
 
 Report link
 -----------
@@ -231,7 +233,7 @@ the current report has left, and stops taking samples when both banks are full.
      - 0
 
 A subband without samples reports 0 in bits 58 to 46. With the "no hypothesis"
-flag set, every precoder and CQI field is 0.
+flag set, every precoder, rank and CQI field is 0.
 
 Register port
 -------------
@@ -242,7 +244,7 @@ is high. It then drops ``reg_req``. The port drops ``reg_ack`` once it has seen
 ``reg_req`` low, and only then takes the next request. ``reg_rdata`` is valid
 while ``reg_ack`` is high. Each access crosses to ``clk``, where the registers
 live, so it takes a few cycles of both clocks. Addresses not in the table read
-as 0 and ignore writes.
+as 0 and ignore writes. Bits outside the fields read as 0 and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -272,7 +274,9 @@ as 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 commit pending, bit 1 bank A holds a report, bit 2 bank B holds a report, bit 3 search or end-of-report work running
+     - Bit 0 commit pending, bit 1 bank A holds a report, bit 2 bank B holds a report, bit 3 search or end-of-report work running.
+       Bits 1 and 2 are set from the beat that closes the report until the bank is released after the report's CQI pass.
+       Bit 3 is set from the start of a report's search until its CQI levels are formed, including any wait of its passes for the report link
    * - 0x004
      - ``REPORT_LENGTH``
      - RW shadow
@@ -326,10 +330,11 @@ Every configuration register (``REPORT_LENGTH``, ``SUBBAND_COUNT``,
 Writes and reads reach the shadow set, and the block works from a live set.
 Writing 1 to ``CONTROL`` bit 0 requests a commit. Every report whose first
 beat arrives after the request is framed and reduced under the shadow set as
-it stood at the request. Reports opened before the request keep the old set,
-including one that is still being received. So every report is framed and
-reduced under one complete configuration, and software can change the
-codebook, the restriction, the thresholds and the framing together while
+it stood at the request. The request takes effect on ``clk`` after ``reg_req``
+rises and before ``reg_ack`` rises. Reports opened before the request keep the
+old set, including one that is still being received. So every report is
+framed and reduced under one complete configuration, and software can change
+the codebook, the restriction, the thresholds and the framing together while
 reports keep arriving.
 
 For example, bank A holds a report that is being searched and the next report
@@ -371,31 +376,26 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released through a two-flop
-synchronizer in its own domain. Hold each reset low for at least 4 cycles of its
-own clock. ``ce_ready``, ``rpt_valid`` and ``reg_ack`` go low as soon as their
-domain's reset asserts, so no port takes a transfer while the logic behind it is
-in reset.
+synchronizer in its own domain. ``rst_n`` also has one on ``ctrl_clk``, which
+holds back the register port's acknowledge. Hold each reset low for at least 4
+cycles of its own clock. ``ce_ready`` and ``rpt_valid`` go low as soon as
+``rst_n`` asserts and ``reg_ack`` as soon as ``ctrl_rst_n`` asserts, and
+``reg_ack`` never rises while ``rst_n`` is low, so no port takes a transfer
+while the logic behind it is in reset.
 
 ``rst_n`` alone resets everything on ``clk``: both banks are emptied, any
 search and end-of-report work stops, a report being sent is cut off, the
 shadow and live sets return to their reset values, a pending commit and the
 dropped-write flag clear, and the counters clear. After release the ingress
-drops beats until a first beat. A register access that is in flight is not
-acknowledged during the reset and completes after it, against the reset
-values.
+drops beats until a first beat.
 
-A register access whose acknowledge has already left the ``clk`` side when
-``rst_n`` asserts is still acknowledged on ``ctrl_clk`` with its result from
-before the reset. A read returns the register's value before the reset,
-because the read data sits in flops that the reset does not clear, and a write
-is lost to the reset. Such an acknowledge reaches ``ctrl_clk`` within two of
-its cycles. Unless ``rst_n`` is held for longer than that (9 cycles of
-``clk``), it can reach the port after the release, and the ``clk`` side may
-then perform the same access once more against the reset values. Every access
-of this block gives the same result when repeated, but after a short reset
-software cannot tell from ``reg_ack`` alone whether a read returned the old or
-the reset value, or whether a write survived. It should read back what it
-needs.
+A register access whose ``reg_ack`` has not risen when ``rst_n`` asserts is
+not acknowledged during the reset. The ``clk`` side performs it once after the
+release, against the reset values, and ``reg_ack`` rises within 6 cycles of
+``clk`` and 4 of ``ctrl_clk`` after the release (21.7 ns at the rated clocks),
+with read data that was written at least two ``ctrl_clk`` cycles earlier. An
+access acknowledged before ``rst_n`` asserts stands, and a read then returns
+the value from before the reset.
 
 ``ctrl_rst_n`` alone resets the control side of the register port. ``reg_ack``
 drops at once. An access in flight is either performed once or not at all. The

@@ -346,17 +346,19 @@ reducer's queue are empty, the reducer runs three passes.
 3. CQI pass. The store reads the bank's samples again, one every 8 cycles. Each
    sample goes to one pair of lanes: the even lane scores the wideband
    precoder and the odd lane the subband precoder of the sample's subband.
-   The reducer adds the per-layer scores into wideband and per-subband sums.
-   The CQI of a codeword is the largest k from 1 to 15 whose threshold T_k times
-   the number of samples behind the sum is at most the sum, or 0.
+   The reducer adds the per-layer scores, unshifted, into wideband and
+   per-subband sums. The CQI of a codeword is the largest k from 1 to 15 whose
+   threshold T_k times the number of samples behind the sum is at most the sum,
+   or 0. A sum with no samples behind it gives CQI 0.
 
 Counting the samples behind each subband keeps the CQI right where subbands
 hold different numbers of samples (16 for subbands 0 to 11 and 8 for subband 12
 at 20 MHz). The bank is released after the CQI pass, and the CQI levels
 are then formed into the result registers while the next report's search
-runs. A report's passes wait until the previous report's last beat has left,
-so a stalled report link lets the next search run and then backs up into the
-banks and ``ce_ready``.
+runs. A report's end-of-report work ends when its levels are formed. A
+report's passes wait until the previous report's last beat has left, so a
+stalled report link lets the next search run and then backs up into the banks
+and ``ce_ready``.
 
 Throughput
 ----------
