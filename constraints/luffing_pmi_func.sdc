@@ -96,9 +96,9 @@ set_false_path -hold -from [get_clocks ctrl_clk] -to [get_clocks clk]
 
 # Asynchronous resets
 # Each reset asserts at any time, clears its reset synchronizers at once and is released through them (rst_n
-# has one on clk and one on ctrl_clk, which holds the register port's completion). Through
-# the cleared synchronizer it also forces ce_ready, rpt_valid or reg_ack low, so we bound every path from the
-# reset pin to its domain's period, output budget included, and drop the hold check.
+# has one on clk and one on ctrl_clk, which holds back the register port's completion). Through the cleared
+# synchronizers rst_n forces ce_ready and rpt_valid low and ctrl_rst_n forces reg_ack low, so we bound every
+# path from a reset pin to its domain's period, output budget included, and drop the hold check.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ctrl_rst_n] $ctrl_period

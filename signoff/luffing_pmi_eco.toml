@@ -92,7 +92,7 @@ reason = "four-phase request and acknowledge of the register port, each level th
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_write", "u_regs.held_address", "u_regs.held_wdata", "u_regs.read_data"]
-reason = "the access fields are held on ctrl_clk while the request is up, and the read data on clk while the acknowledge is up. Each is taken only after the other side has seen that level through its synchronizer. Across a core reset the ctrl_clk side takes no acknowledge until rst_n, through its synchronizer on ctrl_clk, is released and the synchronized acknowledge has been low, so it never takes an acknowledge that the reset cut short, and the read data has been held since the acknowledge that it takes was raised"
+reason = "the access fields are held on ctrl_clk while the request is up, and the read data on clk while the acknowledge is up. Each is taken only after the other side has seen that level through its synchronizer. Across a core reset the ctrl_clk side completes no access until rst_n's synchronizer on ctrl_clk releases; the clk side drops the acknowledge at its first edge in reset, and rst_n's release passes through two ctrl_clk flops as the dropped acknowledge does, so the acknowledge then taken is the one raised when the access is performed again, and the read data has been held since it was raised"
 
 # Resets assert asynchronously and are released through pmi_reset_sync in their own domain
 [[crossing]]
