@@ -103,6 +103,7 @@ module luffing_pmi #(
     logic [9:0]       cqi_hypothesis_even;
     logic [9:0]       cqi_hypothesis_odd;
     logic             cqi_pair_ready;
+    logic             cqi_next_pair_ready;
 
     // Lanes to reducer
     logic [LANES-1:0]    lane_idle;
@@ -211,6 +212,7 @@ module luffing_pmi #(
         .lane_ready         (lane_ready),
         .cqi_request        (cqi_request),
         .cqi_pair_ready     (cqi_pair_ready),
+        .cqi_next_pair_ready (cqi_next_pair_ready),
         .bcast_matrix       (bcast_matrix),
         .bcast_exponent     (bcast_exponent),
         .bcast_subband      (bcast_subband),
@@ -240,7 +242,8 @@ module luffing_pmi #(
         .lane_capture            (lane_capture),
         .cqi_hypothesis_even     (cqi_hypothesis_even),
         .cqi_hypothesis_odd      (cqi_hypothesis_odd),
-        .cqi_pair_ready          (cqi_pair_ready)
+        .cqi_pair_ready          (cqi_pair_ready),
+        .cqi_next_pair_ready     (cqi_next_pair_ready)
     );
 
     // Lane clock

@@ -21,6 +21,7 @@ module pmi_channel_store #(
     input  logic [LANES-1:0] lane_ready,
     input  logic             cqi_request,
     input  logic             cqi_pair_ready,
+    input  logic             cqi_next_pair_ready,
     output logic [383:0]     bcast_matrix,
     output logic [2:0]       bcast_exponent,
     output logic [3:0]       bcast_subband,
@@ -84,9 +85,12 @@ module pmi_channel_store #(
     // so a waiting sample is captured at the end of the cycle in which its
     // lanes are ready; a sample whose last group is written while its lanes
     // are ready is captured one cycle later, once that group is in the
-    // register. The fetch takes lane ready through a register and ignores it
-    // in the cycle after a broadcast and the cycle after a capture, while it
-    // may still show the lanes that have just captured.
+    // register. The fetch takes lane ready through a register. In the search
+    // it ignores it in the cycle after a broadcast and the cycle after a
+    // capture, while it may still show the lanes that have just captured. In
+    // the CQI pass the register takes the next pair's ready in the cycles of a
+    // broadcast and its capture, so that it shows the pair of the sample that
+    // is fetched next, which never holds the lanes that are capturing.
     logic       fetch_active;
     logic [8:0] fetch_left;
     logic [7:0] fetch_index;
@@ -98,6 +102,7 @@ module pmi_channel_store #(
     logic       bcast_load_late;
     logic       target_ready_now;
     logic       target_ready;
+    logic       fetch_ready_now;
     logic       ready_seen;
     logic       issue;
     logic       last_group;
@@ -108,7 +113,8 @@ module pmi_channel_store #(
     assign fetch_active = search_active | cqi_active;
     assign all_issued = (fetch_left == 9'd0);
     assign target_ready_now = cqi_active ? cqi_pair_ready : &lane_ready;
-    assign ready_seen = target_ready & !bcast_set_late & !bcast_load_late;
+    assign fetch_ready_now = cqi_active ? ((bcast_set | bcast_load) ? cqi_next_pair_ready : cqi_pair_ready) : &lane_ready;
+    assign ready_seen = target_ready & (cqi_active | (!bcast_set_late & !bcast_load_late));
     assign issue = fetch_active & !all_issued & (slot_wait == 3'd0) & ((pending == 2'd0) | ((pending == 2'd1) & ready_seen));
     assign bcast_set = (sample_waiting | last_group) & target_ready_now;
     assign bcast_load = (sample_waiting & target_ready_now) | capture_next;
@@ -130,7 +136,7 @@ module pmi_channel_store #(
             bcast_load_late <= 1'b0;
             target_ready <= 1'b0;
         end else begin
-            target_ready <= target_ready_now;
+            target_ready <= fetch_ready_now;
             search_done <= search_active & finished;
             cqi_done <= cqi_active & finished;
 
@@ -498,6 +504,7 @@ module pmi_channel_store #(
             assert (!(bcast_set & (pending == 2'd0)));
             assert (!(bcast_set & (bcast_set_late | bcast_load_late)));
             assert (!(sample_waiting & last_group));
+            assert (!((|round_group) & sample_waiting & !bcast_load));
         end
     end
 

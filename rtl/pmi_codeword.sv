@@ -17,7 +17,8 @@ module pmi_codeword #(
     output logic [LANES-1:0] lane_capture,
     output logic [9:0]       cqi_hypothesis_even,
     output logic [9:0]       cqi_hypothesis_odd,
-    output logic             cqi_pair_ready
+    output logic             cqi_pair_ready,
+    output logic             cqi_next_pair_ready
 );
 
     localparam int PAIR_LANES = 2 * (LANES / 2);
@@ -50,6 +51,7 @@ module pmi_codeword #(
     // store writes the next sample into the broadcast register.
     assign lane_capture = bcast_load ? (bcast_cqi_mode ? pair_lanes : '1) : '0;
     assign cqi_pair_ready = &(lane_ready | ~pair_lanes);
+    assign cqi_next_pair_ready = &(lane_ready | ~pair_lanes_next);
 
     // Hypotheses
     // Every subband candidate shares the wideband hypothesis's group of 16,

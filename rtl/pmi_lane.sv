@@ -62,7 +62,9 @@ module pmi_lane #(
 
     // Start offsets 0, 2, 1, 3, 4, 6, 5, 7. Lanes l and l + 2 send their first
     // words to the same sums SRAM, and this order puts those words on adjacent
-    // cycles, clear of each other's write two cycles later.
+    // cycles, clear of each other's write two cycles later. A CQI sample starts
+    // at once: its results go to the reducer's holding registers, not to the
+    // sums SRAMs, and its pair must be ready again within two fetches.
     function automatic int start_offset();
         case (LANE_INDEX % 8)
             1: return 2;
@@ -257,7 +259,7 @@ module pmi_lane #(
             fill_pair <= 2'd0;
             fill_port <= 2'd0;
         end else if (capture) begin
-            fill_state <= START_DELAY == 0 ? FILL_RUN : FILL_DELAY;
+            fill_state <= START_DELAY == 0 || bcast_cqi_mode ? FILL_RUN : FILL_DELAY;
             fill_delay <= 3'(START_DELAY);
             fill_rot45 <= bcast_cqi_mode ? hypothesis_four_port : HAS_ROT45;
             fill_block <= 4'(LANE_INDEX);
