@@ -259,7 +259,11 @@ module pmi_lane #(
             fill_pair <= 2'd0;
             fill_port <= 2'd0;
         end else if (capture) begin
-            fill_state <= START_DELAY == 0 || bcast_cqi_mode ? FILL_RUN : FILL_DELAY;
+            if (START_DELAY == 0 || bcast_cqi_mode) begin
+                fill_state <= FILL_RUN;
+            end else begin
+                fill_state <= FILL_DELAY;
+            end
             fill_delay <= 3'(START_DELAY);
             fill_rot45 <= bcast_cqi_mode ? hypothesis_four_port : HAS_ROT45;
             fill_block <= 4'(LANE_INDEX);
