@@ -144,9 +144,9 @@ $(FLOW_STAMPS)/congestion.$(CONGESTION_HASH): $(FLOW_STAMPS)/place.$(PLACE_HASH)
 	touch $@
 
 # Continuous integration: the flow through global placement, then the
-# floorplan check of that database (legality and supplies are judged on the
-# placed and routed databases). Detailed placement and its repair took 4.5
-# of CI's 25 minutes.
+# floorplan check of that database with its supply pins. The keep-outs are
+# judged on the placed and routed databases, since this one is not
+# legalized. Detailed placement and its repair took 4.5 of CI's 25 minutes.
 flow-ci: gp
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG) \
 	  --global-placement --odb $(FLOW_RESULTS)/3_3_place_gp.odb

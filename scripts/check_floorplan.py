@@ -419,21 +419,17 @@ def check_layers(report, block, settings, top_layer):
                   else f"above the top layer: {sorted(high)[:5]}")
 
 
-def check_supply(report, block, legal=True):
+def check_supply(report, block):
     unconnected = []
-    if not legal:
-        report.skip("supply pins", "a global placement's repair buffers are joined to the supplies later; "
-                    "judged on the placed and routed databases")
     for inst in block.getInsts():
         for iterm in inst.getITerms():
             if iterm.getSigType() in ("POWER", "GROUND"):
                 net = iterm.getNet()
                 if net is None or net.getSigType() != iterm.getSigType():
                     unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
-    if legal:
-        report.result(not unconnected, "supply pins",
-                      "every supply pin on VDD or VSS" if not unconnected
-                      else f"{len(unconnected)} unconnected, first: {unconnected[:3]}")
+    report.result(not unconnected, "supply pins",
+                  "every supply pin on VDD or VSS" if not unconnected
+                  else f"{len(unconnected)} unconnected, first: {unconnected[:3]}")
     for name in ("VDD", "VSS"):
         net = block.findNet(name)
         layers = set()
@@ -454,7 +450,7 @@ def main():
                         help="judge utilization against PLACED_UTILIZATION, for a placed database")
     parser.add_argument("--global-placement", action="store_true",
                         help="the database is a global placement (CI): utilization against PLACED_UTILIZATION, "
-                             "keep-outs and supply pins skipped")
+                             "keep-outs skipped")
     parser.add_argument("--top-layer", default=TOP_LAYER, help="top routing layer of the block")
     args = parser.parse_args()
 
@@ -483,7 +479,7 @@ def main():
     check_pins(report, block, dbu)
     check_scan(report, block)
     check_layers(report, block, settings, args.top_layer)
-    check_supply(report, block, legal)
+    check_supply(report, block)
     report.finish()
     print(f"check_floorplan: {report.failures} failed" if report.failures else "check_floorplan: all passed")
     sys.exit(1 if report.failures else 0)

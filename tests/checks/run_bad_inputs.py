@@ -60,6 +60,7 @@ def cases(work, gcd, threads):
     bad_mix = work / "bad_mix.odb"
     stray_holds = work / "stray_holds.odb"
     unmarked_holds = work / "unmarked_holds.odb"
+    bad_supply = work / "bad_supply.odb"
     ss_libs = platform_libraries("WC_NLDM_LIB_FILES", work / "vars")
     ff_libs = platform_libraries("BC_NLDM_LIB_FILES", work / "vars")
     clock_base = [python, str(SCRIPTS / "check_clock.py"), "--ss-libs", ss_libs, "--ff-libs", ff_libs,
@@ -133,6 +134,12 @@ def cases(work, gcd, threads):
          [[python, str(SCRIPTS / "check_floorplan.py"), "--work", str(work), "--config",
            str(ROOT / "flow/config.mk"), "--odb", final, "--top-layer", "M3"]],
          ["FAIL nothing above M3"]),
+        ("floorplan, gcd's global placement with one VDD pin off the supply",
+         [["openroad", "-python", "-exit", str(HERE / "floorplan/make_bad_supply.py"), str(gcd / "3_3_place_gp.odb"),
+           str(bad_supply)],
+          [python, str(SCRIPTS / "check_floorplan.py"), "--work", str(work), "--config", str(ROOT / "flow/config.mk"),
+           "--global-placement", "--odb", str(bad_supply)]],
+         ["FAIL supply pins: 1 unconnected"]),
         ("scan shift, chain file with a wrong header",
          [[python, str(SCRIPTS / "scan_shift_sim.py"), "--odb", final, "--chains", str(HERE / "scan/bad_chains.tsv"),
            "--work", str(work / "scan_shift")]],
@@ -167,7 +174,9 @@ def main():
             reason = "passed the bad input" if code == 0 else output if code is None else f"lacks {absent}"
             print(f"MISS {name}: {reason}, see {log}")
             continue
+        # The lines that were looked for come first
         fail_lines = [line for line in output.splitlines() if "FAIL" in line or line.startswith("MISS")]
+        fail_lines.sort(key=lambda line: not any(text in line for text in expected))
         print(f"OK {name}: exit {code}")
         for line in fail_lines[:6]:
             print(f"    {line if len(line) <= 160 else line[:157] + '...'}")
