@@ -6,7 +6,7 @@ PYTHON ?= python3
 # Six lanes come nearest the planned size (runs/synth-2.rst)
 LANES ?= 6
 
-.PHONY: all test test-function test-layout cases bench check-lock signoff clean
+.PHONY: all test test-function test-layout bench-probes cases bench check-lock signoff clean
 
 all: test
 
@@ -21,11 +21,15 @@ bench:
 check-lock:
 	signoff lock
 
-# CI: function checks, the own checks on their bad inputs, and the flow
-# through global placement with the floorplan and scan check and the early
-# sign-off of that database, side by side
+# CI: function checks, the bench's probe build, the own checks on their bad
+# inputs, and the flow through global placement with the floorplan and scan
+# check and the early sign-off of that database, side by side
 test:
-	$(MAKE) -j3 test-function own-checks-selftest test-layout
+	$(MAKE) -j4 test-function bench-probes own-checks-selftest test-layout
+
+# The bench with BENCH_PROBES, whose checks reach inside the design
+bench-probes:
+	$(PYTHON) tests/run_bench_probes.py --work build/bench_probes
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

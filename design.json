@@ -75,7 +75,8 @@
       "+test=corners",
       "+test=codebooks",
       "+test=counters",
-      "+test=probes"
+      "+test=probes",
+      "+test=throughput"
     ]
   },
   "spec": "doc/specification.rst",

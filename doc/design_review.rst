@@ -25,7 +25,7 @@ directed test on the design before it was changed.
      - high
      - A 128-cycle sample period leaves nothing for the end-of-report work: 200 x 128 = 25,600 cycles, and the 221-cycle wideband pass alone brings a report to 25,794, or 1,032 lane cycles per sample against 1,024.
      - The sample period is at most 112 cycles at 8 lanes, leaving about 3,200 cycles a report for the drain, the three passes and the result buffer.
-     - ``test=workload`` prints cycles per sample and lanes; the goal holds their product.
+     - ``test=workload`` prints cycles per sample and lanes; the goal holds their product. ``test=throughput`` checks the sample period and the CQI pass's 8 cycles a sample.
    * - R2
      - high
      - The rank-2 determinant as (1 + a11)(1 + a22) - \|a12\|^2 on a line-of-sight sample H = [g; g] with a11 = a22 = 2^17: both products round to 2^34 at 16 significant bits, det = 0 and its logarithm has no value.
@@ -110,7 +110,7 @@ directed test on the design before it was changed.
      - high
      - With two window banks shared by blocks and 4-port groups, a lane with two blocks and a 4-port group at 8 lanes waits for a bank: blocks rotate in cycles 1 to 49 and 49 to 97, the 4-port group in 97 to 103, and the next sample's first block finds both banks busy until 145. The period is 144 cycles, 154 per sample with the end-of-report work, against 128.
      - A 4-port group keeps its six rotated values in a register of its own and reads the unrotated values from the input register, so it outputs first and never holds a bank. The period is 112 at 8 lanes.
-     - Lane unit bench and ``test=workload`` (cycles per sample).
+     - Lane unit bench, ``test=workload`` (cycles per sample) and ``test=throughput`` (147 cycles a sample at 6 lanes).
    * - V2
      - high
      - 200 samples in one subband (subband count 1): a rank-2 sum saturates at 65,535 after 43 samples, 268 hypotheses tie at the limit, and the model reports rank 1 with hypothesis 2 where the true best is rank 2 with hypothesis 308.
@@ -125,7 +125,7 @@ directed test on the design before it was changed.
      - medium
      - The lane table compared the period with 112 x 8 / LANES, but the target is 1,024 / LANES per sample including the end-of-report work. At 12 lanes the period is 99 against 85.3.
      - The table compares with 1,024 / LANES and states that only 6, 8 and 9 lanes meet it. 12 lanes is built and tested for function only.
-     - Specification table; ``test=workload`` at the chosen LANES.
+     - Specification table; ``test=workload`` at the chosen LANES; ``test=sustained`` at 6, 8, 9 and 12 lanes in builds outside the repository.
    * - V5
      - medium
      - The plan had no floorplan, power grid or ECO margin, so the 289 ps link budget, the 2.5% IR drop and the 1,500-instance ECO budget against the 3,072 broadcast branches could not be checked.
@@ -155,4 +155,4 @@ directed test on the design before it was changed.
      - high
      - ``rst_n`` while a read's acknowledge crosses to ``ctrl_clk``: an acknowledge already in the ``ctrl_clk`` synchronizer completes the read during or after the reset, so ``reg_ack`` can rise while ``rst_n`` is low with the value from before the reset. After a reset of 4 cycles the ``clk`` side performs the read again and rewrites the read data 53 to 457 ps before the ``ctrl_clk`` edge that takes it, so a read can return a mix of the old and the reset value.
      - ``rst_n`` gets a reset synchronizer on ``ctrl_clk`` that blocks the completion while it is low. The ``clk`` side drops its acknowledge at its first edge in reset, so after the release only the acknowledge of the repeated access, raised with its read data, completes the access. Only ``reg_ack``'s flop decides on the completion.
-     - ``test=resets``: reads across resets of 4 to 6 and 10 to 13 cycles asserted at steps over eight ``ctrl_clk`` cycles, ``reg_ack`` never rising while ``rst_n`` is low, each read returning the old value if acknowledged before the assertion and the reset value otherwise, and an assertion that the read data is unchanged for a ``clk`` cycle before the edge that takes it.
+     - ``test=resets``: reads across resets of 4 to 6 and 10 to 13 cycles asserted at steps over eight ``ctrl_clk`` cycles, ``reg_ack`` never rising while ``rst_n`` is low, each read returning the old value if acknowledged before the assertion and the reset value otherwise, and, in the probe build (``tests/run_bench_probes.py``), a check that the read data is unchanged for a ``clk`` cycle before the edge that takes it.

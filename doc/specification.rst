@@ -223,8 +223,9 @@ next sample. With two banks for the blocks, the rotator fills one block's
 window while the output stage works through the other's, and neither waits in
 steady state.
 
-A lane starts its rotator a few cycles after it captures a sample: 0, 2, 1, 3,
-4, 6, 5 or 7 cycles for lane index 0 to 7 (mod 8). Neighbouring lanes send
+In the search a lane starts its rotator a few cycles after it captures a
+sample: 0, 2, 1, 3, 4, 6, 5 or 7 cycles for lane index 0 to 7 (mod 8). A CQI
+sample starts at once. Neighbouring lanes send
 their first group words to alternate sums SRAMs, so this order puts the words
 that go to one SRAM on adjacent cycles and keeps them clear of each other's
 write two cycles later.
@@ -243,43 +244,48 @@ blocks, and the period is their 144 rotator cycles plus a start offset of up to
    * - LANES
      - Blocks on the busiest lane
      - Period from the schedule (cycles)
-     - With end-of-report work (estimate)
+     - Sustained, in simulation (cycles a sample)
      - Target 1,024 / LANES
    * - 6
      - 3
      - 147
-     - 157
+     - 158.0
      - 170.7
    * - 7
      - 3
      - 146
-     - 156
+     - 157.0
      - 146.3
    * - 8
      - 2
      - 112
-     - 122
+     - 122.3
      - 128
    * - 9
      - 2
      - 102
-     - 112
+     - 112.3
      - 113.8
    * - 10
      - 2
-     - 101
-     - 111
+     - 102
+     - 112.3
      - 102.4
    * - 12
      - 2
      - 99
-     - 109
+     - 109.3
      - 85.3
 
-The end-of-report work adds about 2,000 cycles a report, 10 a sample. Only 6,
-8 and 9 lanes meet the specification's throughput, because a block is the
-unit of work and 16 blocks do not spread evenly over other counts. Every count
-from 6 to 12 works, and the testbench runs at 6, 8 and 12.
+At 9 and 10 lanes lane 5 has two blocks and a start offset of 6, so the period
+is 96 + 6 = 102 cycles. The sustained column is the testbench's
+``test=sustained`` (seven back-to-back 200-sample reports in the 20 MHz layout)
+on the RTL of commit 02a6d45, built at each lane count; the period column is
+what ``test=throughput`` measured there. The end-of-report work adds about
+2,000 cycles a report, 10 a sample. Only 6, 8 and 9 lanes meet the
+specification's throughput, because a block is the unit of work and 16 blocks
+do not spread evenly over other counts. The RTL takes any count from 6 to 12;
+the sign-off bench runs at 6.
 
 Lane pipeline
 -------------
@@ -343,8 +349,10 @@ reducer's queue are empty, the reducer runs three passes.
 2. Subband pass. The 16 candidates of the chosen rank and i1 (8 ports) or of
    the chosen rank (4 ports) sit in two words per subband. For each written
    subband it picks the best allowed candidate, ties going to the lower index.
-3. CQI pass. The store reads the bank's samples again, one every 8 cycles. Each
-   sample goes to one pair of lanes: the even lane scores the wideband
+3. CQI pass. The store reads the bank's samples again, one every 8 cycles. A
+   rank-2 precoder holds a lane pair for 24 cycles, so with three pairs (6 or 7
+   lanes) a rank-2 pass reads one every 10 cycles. Each sample goes to one pair
+   of lanes: the even lane scores the wideband
    precoder and the odd lane the subband precoder of the sample's subband.
    The reducer adds the per-layer scores, unshifted, into wideband and
    per-subband sums. The CQI of a codeword is the largest k from 1 to 15 whose
@@ -368,7 +376,10 @@ end-of-report work takes about 2,000 cycles: about 100 to drain, 17 x 13 reads
 plus the compares of the wideband pass, 13 pairs of reads in the subband pass
 and 200 x 8 cycles of CQI pass. A report therefore takes about 24,400 cycles,
 122 cycles per sample, against the specification's 128 (1,024 / LANES). The
-testbench's sustained workload measures it.
+testbench's ``test=sustained`` measured 122.3 cycles a sample at 8 lanes on the
+RTL of commit 02a6d45. At 6 lanes the search takes 147 cycles a sample and the
+CQI pass 8, or 10 for a rank-2 precoder; ``test=sustained`` measured 158.0
+against 170.7.
 
 Memories
 --------

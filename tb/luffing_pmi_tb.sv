@@ -33,18 +33,25 @@ module luffing_pmi_tb;
     localparam int OP_READ_ACROSS    = 25;
     localparam int OP_WRITE_ACROSS   = 26;
     localparam int OP_EXPECT_ACROSS  = 27;
+    localparam int OP_WATCH_STATUS   = 28;
+    localparam int OP_PERIOD         = 29;
+    localparam int OP_SEARCH_TIME    = 30;
+    localparam int OP_PASS_TIME      = 31;
+    localparam int OP_SLOPES         = 32;
 
     // Registers
     localparam logic [11:0] ADDR_LANES    = 12'h001;
     localparam logic [11:0] ADDR_CONTROL  = 12'h002;
+    localparam logic [11:0] ADDR_STATUS   = 12'h003;
     localparam logic [11:0] ADDR_UNFRAMED = 12'h008;
 
     // Limits
     localparam int MAX_SAMPLES    = 4096;
     localparam int MAX_BEATS      = 4096;
-    localparam int MAX_OPERATIONS = 1024;
+    localparam int MAX_OPERATIONS = 4096;
     localparam int MAX_REPORTS    = 256;
     localparam int MAX_ERRORS     = 4;
+    localparam int MAX_POINTS     = 8;
     localparam int ACCESS_LIMIT   = 200;
     localparam int POLL_LIMIT     = 400;
     localparam int COUNT_SLACK    = 4;
@@ -142,6 +149,39 @@ module luffing_pmi_tb;
         end
     end
 
+    // Clock edge times in ps, so that rst_n can be kept out of the time step of
+    // an edge, where the order of events and so the outcome is arbitrary
+    longint clk_toggle_ps = 0;
+    longint clk_half_ps = 1;
+    longint ctrl_toggle_ps = 0;
+    longint ctrl_half_ps = 1;
+
+    // Inside an expression this Verilator reads $realtime as a whole number,
+    // so the time is taken into a variable first
+    function automatic longint to_ps(input real time_ns);
+        return longint'(time_ns * 1000.0);
+    endfunction
+
+    function automatic bit on_clock_edge(input real time_ns);
+        longint now;
+        now = to_ps(time_ns);
+        return (now - clk_toggle_ps) % clk_half_ps == 0 || (now - ctrl_toggle_ps) % ctrl_half_ps == 0;
+    endfunction
+
+    always @(clk) begin
+        real now_ns;
+        now_ns = $realtime;
+        clk_half_ps = to_ps(now_ns) - clk_toggle_ps;
+        clk_toggle_ps = to_ps(now_ns);
+    end
+
+    always @(ctrl_clk) begin
+        real now_ns;
+        now_ns = $realtime;
+        ctrl_half_ps = to_ps(now_ns) - ctrl_toggle_ps;
+        ctrl_toggle_ps = to_ps(now_ns);
+    end
+
     int cycle = 0;
     int watchdog_limit = 2000000;
 
@@ -229,11 +269,17 @@ module luffing_pmi_tb;
     int          ready_mode = 1;
     logic [15:0] lfsr = 16'hACE1;
 
+    // Mode 3 holds rpt_ready high until a header is taken, then low, so that
+    // the report's next beat waits
     always @(posedge clk) begin
         lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+        if (ready_mode == 3 && rpt_valid === 1'b1 && rpt_ready && rpt_data[63]) begin
+            ready_mode = 0;
+        end
         case (ready_mode)
             0: rpt_ready <= 1'b0;
             1: rpt_ready <= 1'b1;
+            3: rpt_ready <= 1'b1;
             default: rpt_ready <= lfsr[0] | lfsr[5];
         endcase
     end
@@ -244,6 +290,7 @@ module luffing_pmi_tb;
     int          headers_seen = 0;
     int          reports_done = 0;
     int          header_cycle [0:MAX_REPORTS-1];
+    real         header_ns [0:MAX_REPORTS-1];
     int          report_end_cycle [0:MAX_REPORTS-1];
     real         report_end_ns [0:MAX_REPORTS-1];
     int          report_samples = 0;
@@ -271,6 +318,7 @@ module luffing_pmi_tb;
         if (expected[beat_index][63]) begin
             if (headers_seen < MAX_REPORTS) begin
                 header_cycle[headers_seen] = cycle;
+                header_ns[headers_seen] = $realtime;
             end
             headers_seen++;
             beats_left = int'(expected[beat_index][43:40]);
@@ -375,6 +423,54 @@ module luffing_pmi_tb;
         end
     end
 
+    real ack_rise_ns = 0.0;
+
+    always @(posedge reg_ack) begin
+        ack_rise_ns = $realtime;
+        if (ctrl_released >= 4 && rst_n !== 1'b1) begin
+            fail("reg_ack rose during rst_n");
+        end
+    end
+
+`ifdef BENCH_PROBES
+    // Read data held for a clk period before the ctrl_clk edge of done loads it
+    // into reg_rdata. This probe reaches inside the design, so only a build
+    // that defines BENCH_PROBES has it, never the sign-off builds of RTL and
+    // netlists. The read data is a clk flop, so a change seen at a falling
+    // edge of clk, or just after the ctrl_clk edge, was made at the last
+    // rising edge.
+    logic [31:0] read_data_seen = '0;
+    real         clk_rise_ns = 0.0;
+    real         read_data_changed_ns = 0.0;
+    real         load_ns = 0.0;
+
+    always @(posedge clk) begin
+        clk_rise_ns = $realtime;
+    end
+
+    always @(negedge clk) begin
+        if (dut.u_regs.read_data !== read_data_seen) begin
+            read_data_seen = dut.u_regs.read_data;
+            read_data_changed_ns = clk_rise_ns;
+        end
+    end
+
+    always @(posedge ctrl_clk) begin
+        if (dut.u_regs.done === 1'b1 && dut.u_regs.held_write === 1'b0) begin
+            load_ns = $realtime;
+            #0.001;
+            if (dut.u_regs.read_data !== read_data_seen) begin
+                read_data_seen = dut.u_regs.read_data;
+                read_data_changed_ns = clk_rise_ns;
+            end
+            if (load_ns - read_data_changed_ns < clk_period_ns) begin
+                fail($sformatf("read data changed %.3f ns before the ctrl_clk edge that loads it",
+                               load_ns - read_data_changed_ns));
+            end
+        end
+    end
+`endif
+
     // Register accesses, driven and sampled on the falling edge of ctrl_clk
     task automatic start_access(input logic write, input logic [11:0] address, input logic [31:0] data);
         @(negedge ctrl_clk);
@@ -385,8 +481,7 @@ module luffing_pmi_tb;
     endtask
 
     // The request stays up for 0 to 2 more cycles after reg_ack, in turn
-    int  accesses = 0;
-    real ack_ns = 0.0;
+    int accesses = 0;
 
     task automatic complete_access(input int limit, output logic [31:0] value);
         int waited;
@@ -399,7 +494,6 @@ module luffing_pmi_tb;
             fail($sformatf("no reg_ack for %03h within %0d ctrl_clk cycles", reg_addr, limit));
         end
         value = reg_rdata;
-        ack_ns = $realtime;
         accesses++;
         repeat (accesses % 3) begin
             @(negedge ctrl_clk);
@@ -449,19 +543,39 @@ module luffing_pmi_tb;
     endtask
 
     // Resets
-    task automatic core_reset(input int cycles, input bit read_waiting);
+    real reset_ns = 0.0;
+
+    task automatic off_clock_edges;
+        real now_ns;
+        now_ns = $realtime;
+        while (on_clock_edge(now_ns)) begin
+            #0.001;
+            now_ns = $realtime;
+        end
+    endtask
+
+    // Held for the given clk cycles and released at a falling edge of clk, or
+    // when timed, released that many clk periods later at whatever phase
+    task automatic core_reset(input int cycles, input bit read_waiting, input bit timed);
+        off_clock_edges();
         rst_n = 1'b0;
+        reset_ns = $realtime;
         #0.01;
         if (ce_ready !== 1'b0 || rpt_valid !== 1'b0) begin
             fail("ce_ready or rpt_valid still high as rst_n asserts");
         end
-        repeat (cycles) begin
-            @(posedge clk);
-            if (read_waiting && reg_ack !== 1'b0) begin
-                fail("reg_ack during rst_n for an access in flight");
+        if (timed) begin
+            #(cycles * clk_period_ns - 0.01);
+            off_clock_edges();
+        end else begin
+            repeat (cycles) begin
+                @(posedge clk);
+                if (read_waiting && reg_ack !== 1'b0) begin
+                    fail("reg_ack during rst_n for an access in flight");
+                end
             end
+            @(negedge clk);
         end
-        @(negedge clk);
         rst_n = 1'b1;
         release_cycle = cycle;
         watch_ready = 1'b1;
@@ -474,7 +588,7 @@ module luffing_pmi_tb;
         end
         start_access(1'b0, address, '0);
         @(negedge clk);
-        core_reset(40, 1'b1);
+        core_reset(40, 1'b1, 1'b0);
     endtask
 
     // rst_n a little before the report's first beat is due, inside its end-of-report work
@@ -494,7 +608,7 @@ module luffing_pmi_tb;
         end
         @(negedge clk);
         note($sformatf("rst_n %0d cycles after the last beat", cycle - accept_cycle[sent - 1]));
-        core_reset(8, 1'b0);
+        core_reset(8, 1'b0, 1'b0);
     endtask
 
     // ctrl_rst_n while a write is in flight; the requester resets with the port
@@ -542,7 +656,9 @@ module luffing_pmi_tb;
         end
     endtask
 
-    // rst_n a given time after the given ctrl_clk edge of an access, held for the given clk cycles
+    // rst_n a given time after the given ctrl_clk edge of an access, held for
+    // the given clk cycles. An access acknowledged before rst_n asserts has its
+    // result from before the reset, and any other its result after the release.
     logic [11:0] across_address = '0;
     bit          across_write = 1'b0;
     bit          across_early = 1'b0;
@@ -552,6 +668,7 @@ module luffing_pmi_tb;
                                        input int hold, input int edges, input real offset_ns);
         real   assert_ns;
         real   release_ns;
+
         string kind;
         string window;
         across_address = address;
@@ -565,24 +682,128 @@ module luffing_pmi_tb;
                     @(posedge ctrl_clk);
                 end
                 #(offset_ns);
-                assert_ns = $realtime;
-                core_reset(hold, 1'b0);
+                core_reset(hold, 1'b0, 1'b1);
+                assert_ns = reset_ns;
                 release_ns = $realtime;
             end
             complete_access(ACCESS_LIMIT, across_value);
         join
-        across_early = ack_ns < release_ns;
+        across_early = ack_rise_ns < assert_ns;
         kind = write ? "write" : "read";
-        window = ack_ns < assert_ns ? "before rst_n" : across_early ? "during rst_n" : "after rst_n";
+        window = across_early ? "before rst_n" : ack_rise_ns < release_ns ? "during rst_n" : "after rst_n";
         note($sformatf("%s %03h, rst_n %.1f ns after edge %0d for %0d cycles: acknowledged %s", kind, address,
                        offset_ns, edges, hold, window));
     endtask
 
-    // Script
+    // STATUS read every 8 ctrl_clk cycles (36 clk cycles) from a ctrl_clk edge,
+    // while a report released shift clk cycles after that edge is searched and
+    // reduced. Over the shifts of a run the reads fall on every cycle from the
+    // closing beat to the header. Bit 3 must be set in each read that starts
+    // after the closing beat and is acknowledged before the header.
+    localparam int STATUS_CADENCE = 8;
+
+    task automatic watch_status(input int closing, input int shift);
+        int          report;
+        int          start;
+        int          edges;
+        logic [31:0] value;
+        report = headers_seen;
+        @(posedge ctrl_clk);
+        fork
+            begin
+                repeat (shift) begin
+                    @(posedge clk);
+                end
+                @(negedge clk);
+                send_limit = closing;
+            end
+        join_none
+
+        while (headers_seen == report) begin
+            @(negedge ctrl_clk);
+            reg_req = 1'b1;
+            reg_we = 1'b0;
+            reg_addr = ADDR_STATUS;
+            start = accepted >= closing ? cycle - accept_cycle[closing - 1] : -1;
+            edges = 0;
+            do begin
+                @(negedge ctrl_clk);
+                edges++;
+            end while (reg_ack !== 1'b1 && edges < ACCESS_LIMIT);
+            if (reg_ack !== 1'b1) begin
+                fail("no reg_ack for STATUS");
+            end
+            value = reg_rdata;
+            reg_req = 1'b0;
+            if (start >= 0 && (headers_seen == report || ack_rise_ns < header_ns[report]) && !value[3]) begin
+                fail($sformatf("STATUS reads %h in a read started %0d cycles after the closing beat", value, start));
+            end
+            do begin
+                @(negedge ctrl_clk);
+                edges++;
+            end while (reg_ack !== 1'b0 && edges < ACCESS_LIMIT);
+            while (edges < STATUS_CADENCE - 1) begin
+                @(negedge ctrl_clk);
+                edges++;
+            end
+        end
+    endtask
+
+    // Report timing against report length. The closing beat to the header
+    // takes the search and the passes. The passes of a report held behind a
+    // stalled report link, from the held report's last beat to the header,
+    // take only the passes.
     int lanes = 0;
+    int expected_period = 0;
+    int points = 0;
+    int point_length [0:MAX_POINTS-1];
+    int point_search [0:MAX_POINTS-1];
+    int point_passes [0:MAX_POINTS-1];
+
+    // Group 1 has rank-1 CQI precoders and group 2 rank-2 ones. A rank-2
+    // precoder takes a lane 24 cycles to rotate, so with fewer than four lane
+    // pairs group 2's pass is bound by the pairs, at few_pairs_period.
+    task automatic slopes(input int fetch_period, input int group, input int few_pairs_period);
+        int  cqi_period;
+        int  span;
+        int  search;
+        int  passes;
+        real report_growth;
+        real cqi_growth;
+        cqi_period = group == 2 && lanes < 8 ? few_pairs_period : fetch_period;
+        if (expected_period == 0 || points < 2) begin
+            fail($sformatf("no sample period for %0d lanes, or %0d report lengths", lanes, points));
+            return;
+        end
+        for (int k = 1; k < points; k++) begin
+            span = point_length[k] - point_length[k - 1];
+            search = point_search[k] - point_search[k - 1];
+            passes = point_passes[k] - point_passes[k - 1];
+            note($sformatf("group %0d, %0d to %0d samples: close to header %0d more cycles, passes %0d more", group,
+                           point_length[k - 1], point_length[k], search, passes));
+            if (passes != cqi_period * span) begin
+                fail($sformatf("passes grow by %0d cycles over %0d samples, expected %0d a sample", passes, span,
+                               cqi_period));
+            end
+            if (search - passes != expected_period * span) begin
+                fail($sformatf("search grows by %0d cycles over %0d samples, expected %0d a sample at %0d lanes",
+                               search - passes, span, expected_period, lanes));
+            end
+        end
+        span = point_length[points - 1] - point_length[0];
+        report_growth = real'(point_search[points - 1] - point_search[0]) / span;
+        cqi_growth = real'(point_passes[points - 1] - point_passes[0]) / span;
+        $display("FIGURE report_growth_%0d %.2f", group, report_growth);
+        $display("FIGURE search_period_%0d %.2f", group, report_growth - cqi_growth);
+        $display("FIGURE cqi_period_%0d %.2f", group, cqi_growth);
+        points = 0;
+    endtask
+
+    // Script
 
     task automatic figures;
         int interval;
+        int last;
         interval = 0;
         for (int k = 1; k < reports_done && k < MAX_REPORTS; k++) begin
             if (report_end_cycle[k] - report_end_cycle[k - 1] > interval) begin
@@ -593,8 +814,11 @@ module luffing_pmi_tb;
             fail("workload has too few reports to measure");
             return;
         end
+        last = reports_done < MAX_REPORTS ? reports_done - 1 : MAX_REPORTS - 1;
         $display("FIGURE report_cycles %0d", interval);
         $display("FIGURE cycles_per_sample %0d", (interval + report_samples - 1) / report_samples);
+        $display("FIGURE mean_cycles_per_sample %.2f",
+                 real'(report_end_cycle[last] - report_end_cycle[0]) / (last * report_samples));
         $display("FIGURE lanes %0d", lanes);
         $display("FIGURE steady_from_ns %0d", $rtoi(report_end_ns[0]));
         $display("FIGURE steady_to_ns %0d", $rtoi(report_end_ns[reports_done - 1]));
@@ -749,7 +973,37 @@ module luffing_pmi_tb;
                 OP_WRITE_ACROSS: begin
                     access_across_reset(1'b1, a[11:0], b, int'(c), int'(d), real'(a[23:12]) / 10.0);
                 end
-                // A nonzero a lets an access acknowledged after the release show either outcome
+                OP_WATCH_STATUS: begin
+                    watch_status(a, int'(b));
+                end
+                OP_PERIOD: begin
+                    if (a == lanes) begin
+                        expected_period = int'(b);
+                    end
+                end
+                OP_SEARCH_TIME: begin
+                    while (headers_seen <= int'(b)) begin
+                        @(posedge clk);
+                    end
+                    if (points < MAX_POINTS) begin
+                        point_length[points] = int'(c);
+                        point_search[points] = header_cycle[b] - accept_cycle[a - 1];
+                    end
+                end
+                OP_PASS_TIME: begin
+                    while (headers_seen <= a) begin
+                        @(posedge clk);
+                    end
+                    if (points < MAX_POINTS) begin
+                        point_passes[points] = header_cycle[a] - report_end_cycle[b];
+                        note($sformatf("%0d samples: close to header %0d cycles, held passes %0d", point_length[points],
+                                       point_search[points], point_passes[points]));
+                        points++;
+                    end
+                end
+                OP_SLOPES: begin
+                    slopes(a, int'(b), int'(c));
+                end
                 OP_EXPECT_ACROSS: begin
                     when = across_early ? "before" : "after";
                     if (across_write) begin
@@ -758,9 +1012,8 @@ module luffing_pmi_tb;
                         value = across_value;
                     end
                     note($sformatf("%03h across rst_n reads %h", across_address, value));
-                    if (across_early ? (value & d) !== (b & d)
-                                     : (value & d) !== (c & d) && !(a != 0 && (value & d) === (b & d))) begin
-                        fail($sformatf("%03h across rst_n, acknowledged %s the release: got %h", across_address,
+                    if ((value & d) !== ((across_early ? b : c) & d)) begin
+                        fail($sformatf("%03h across rst_n, acknowledged %s rst_n asserted: got %h", across_address,
                                        when, value));
                     end
                 end

@@ -37,10 +37,22 @@ OPERATIONS = [
     "CHECK_UNFRAMED", "MEASURE_REF", "RESET_FILL", "READ_RESULT", "RESET_EOR",
     "CTRL_RESET", "WAIT_VALID", "CHECK_STALL", "FIGURES",
     "REPEAT", "CLEAR_TRAFFIC", "READ_ACROSS_RESET", "WRITE_ACROSS_RESET", "EXPECT_ACROSS",
+    "WATCH_STATUS", "PERIOD", "SEARCH_TIME", "PASS_TIME", "SLOPES",
 ]
 OPCODE = {name: code for code, name in enumerate(OPERATIONS)}
 
 FULL_MASK = 0xFFFFFFFF
+
+# Sample period by lane count from the schedule, and the CQI pass's cycles a
+# sample, as the specification gives them
+SAMPLE_PERIOD = {6: 147, 7: 146, 8: 112, 9: 102, 10: 102, 12: 99}
+CQI_PERIOD = 8
+# A rank-2 CQI precoder holds a lane pair for 24 cycles, so with three pairs
+# (6 or 7 lanes) the pass reads a sample every 10 cycles
+CQI_PERIOD_THREE_PAIRS = 10
+
+# Report start shifts of the STATUS watch, at least the clk cycles of one read
+STATUS_SHIFTS = 45
 ALL_ALLOWED = (1 << model.HYPOTHESES) - 1
 
 
@@ -240,13 +252,16 @@ class Case:
 
     # Link
 
-    def send(self, words):
+    def send(self, words, release=True):
+        """Adds words to the link stream. Unless release is off, the link sends
+        them at once; otherwise a later operation releases them."""
         for value in words:
             self.stream.append(value)
             closed = self.ingress.accept(value)
             if closed:
                 self.closed.append(closed)
-        self.op("SEND", len(self.stream))
+        if release:
+            self.op("SEND", len(self.stream))
         return len(self.stream)
 
     def send_repeated(self, value, count):
@@ -374,6 +389,54 @@ def watchdog(beats, idle=0):
 
 # Runs
 
+def sustained():
+    """Seven reports as in the workload, for the rate at other lane counts.
+    The sign-off bench does not run it."""
+    rng = random.Random(1212)
+    case = Case("sustained", watchdog(8 * 200, 40000))
+    case.read(ID, ID_VALUE)
+    case.op("LANES")
+    reports = [multipath_report(rng, 200, snr, twenty_mhz_subband) for snr in (4, 12, -2, 8, 0, 16, 6, 10)]
+    case.send([value for report in reports for value in report])
+    case.emit(7)
+    case.op("FIGURES")
+    case.op("END")
+    return case
+
+
+def throughput():
+    """Close-to-header time and held passes over report length. The CQI pass
+    scores one precoder a sample, so it is timed once with the 8-port rank-1
+    precoders alone allowed and once with the 8-port rank-2 ones alone."""
+    rng = random.Random(1414)
+    lengths = (16, 64, 128)
+    case = Case("throughput", watchdog(4 * sum(lengths), 640 * sum(lengths)))
+    case.op("LANES")
+    for lanes, period in SAMPLE_PERIOD.items():
+        case.op("PERIOD", lanes, period)
+    rank1 = (1 << model.FOUR_PORT_RANK1_BASE) - 1
+    rank2 = ((1 << model.FOUR_PORT_RANK2_BASE) - 1) & ~((1 << model.EIGHT_PORT_RANK2_BASE) - 1)
+
+    # Into an idle block, one subband. The first report's header is taken and
+    # its subband beat held, so the second report's passes wait until that
+    # beat leaves, long after its search has ended.
+    for group, restriction in enumerate((rank1, rank2)):
+        case.write_restriction(restriction)
+        for length in lengths:
+            case.frame(length - 1, 1)
+            case.op("RPT_READY", 3)
+            closing = case.send(random_report(rng, length, 1))
+            case.op("SEARCH_TIME", closing, case.reports, length)
+            case.send(random_report(rng, length, 1))
+            case.op("IDLE", 170 * length + 2000)
+            case.op("RPT_READY", 1)
+            case.op("PASS_TIME", case.reports + 1, case.reports)
+            case.emit()
+        case.op("SLOPES", CQI_PERIOD, group + 1, CQI_PERIOD_THREE_PAIRS)
+    case.finish()
+    return case
+
+
 def workload():
     rng = random.Random(101)
     case = Case("workload", watchdog(4 * 200, 40000))
@@ -435,11 +498,11 @@ def reset_core():
 
 def resets():
     rng = random.Random(909)
-    case = Case("resets", watchdog(4 * 16, 40000))
+    case = Case("resets", watchdog(4 * 16, 140000))
 
     # rst_n 1 ns after each ctrl_clk edge of an access, for 40 cycles of clk.
     # The address field carries the delay after the edge in tenths of a ns.
-    # Acknowledged before the release, a read returns the value before the
+    # Acknowledged before rst_n asserts, a read returns the value before the
     # reset and a write is lost. Acknowledged after it, the access was done
     # against the reset values.
     for edges in range(1, 8):
@@ -452,20 +515,23 @@ def resets():
         case.core_reset()
         case.op("EXPECT_ACROSS", 0, 199, 5, 0xFF)
 
-    # The same with the shortest resets and four delays across a ctrl_clk
-    # cycle. An acknowledge that left the clk side before rst_n can now reach
-    # the port after the release, so there either outcome is allowed, but
-    # nothing else.
-    for hold in (4, 6):
-        for tenths in (5, 15, 25, 35):
-            for edges in range(2, 7):
-                case.write(REPORT_LENGTH, 15)
-                case.op("READ_ACROSS_RESET", REPORT_LENGTH | tenths << 12, 0, hold, edges)
-                case.core_reset()
-                case.op("EXPECT_ACROSS", 1, 15, 199, 0xFF)
-                case.op("WRITE_ACROSS_RESET", REPORT_LENGTH | tenths << 12, 5, hold, edges)
-                case.core_reset()
-                case.op("EXPECT_ACROSS", 1, 199, 5, 0xFF)
+    # Resets of 4 to 6 and of 10 to 13 clk cycles, asserted every 0.4 ns over
+    # the eight ctrl_clk cycles after reg_req rises, across a read of a
+    # threshold and across a write of the report length. The strict outcome
+    # holds at every point, however short the reset.
+    for hold in (4, 5, 6, 10, 11, 12, 13):
+        for tenths in range(2, 8 * 41, 4):
+            index = rng.randrange(15)
+            value = rng.randint(1000, 4000)
+            case.write(CQI_THRESHOLD + index, value)
+            case.op("READ_ACROSS_RESET", (CQI_THRESHOLD + index) | tenths << 12, 0, hold, 0)
+            case.core_reset()
+            case.op("EXPECT_ACROSS", 0, value, model.DEFAULT_CQI_THRESHOLDS[index], 0xFFF)
+    for hold in (4, 10):
+        for tenths in range(4, 8 * 41, 8):
+            case.op("WRITE_ACROSS_RESET", REPORT_LENGTH | tenths << 12, 5, hold, 0)
+            case.core_reset()
+            case.op("EXPECT_ACROSS", 0, 199, 5, 0xFF)
     case.frame(15)
     case.send(random_report(rng, 16, 13))
     case.emit()
@@ -684,6 +750,13 @@ def registers():
     check(same_report(before[0], before[1]) and not same_report(after, before[0]),
           "dropped-write case shows no threshold change")
     case.read(STATUS, 0, 0xF)
+
+    # STATUS bit 3 through the search, drain and passes of a 5-sample report
+    case.frame(4, 1)
+    for shift in range(STATUS_SHIFTS):
+        closing = case.send(random_report(rng, 5, 1), release=False)
+        case.op("WATCH_STATUS", closing, shift)
+        case.emit()
     case.finish()
     return case
 
@@ -1101,7 +1174,8 @@ def probes():
     return case
 
 
-RUNS = [workload, reset_core, resets, backpressure, registers, commits, framing, corners, codebooks, counters, probes]
+RUNS = [workload, reset_core, resets, backpressure, registers, commits, framing, corners, codebooks, counters, probes,
+        throughput, sustained]
 
 
 def build(run):

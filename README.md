@@ -100,14 +100,19 @@ make test
 
 runs, side by side, the sign-off command's function checks
 (`signoff run signoff/luffing_pmi.toml --only lock,design,bench,coverage,mutants`),
-the project's own sign-off checks on their bad inputs (each must fail), and the
+the bench built with its probes (`make bench-probes`: `test=resets` and
+`test=registers` with a check, inside the design, that the register port's
+read data is held for a `clk` cycle before `reg_rdata` takes it), the
+project's own sign-off checks on their bad inputs (each must fail), and the
 flow through global placement at six lanes (synthesis, floorplan with macros,
 pins, power grid, taps and the scan swap, global placement and scan
 stitching). On the globally placed database it then runs
-`scripts/check_floorplan.py --global-placement` (utilization against the
-placed target; keep-outs and supply pins are skipped there, since that
-database is not legalized, and are judged on the placed and routed ones) and
-`signoff run --early`. CI calls it from `.ci/run`. Through detailed
+`scripts/check_floorplan.py --global-placement` and `signoff run --early`.
+There the floorplan check judges utilization against the placed target and
+requires every instance's VDD and VSS pins to be on the supplies. The scan
+stitch joins the scan-enable buffers it adds to VDD and VSS. The keep-outs
+are skipped, since that database is not legalized, and are judged on the
+placed and routed ones. CI calls it from `.ci/run`. Through detailed
 placement it took 25 minutes in a clean clone of commit 61a0b6b with an empty
 HOME on this machine, while the tree stage of run route-7 ran beside it (39
 minutes for commit a23ee89 on a busier machine), over the 20 minutes aimed
