@@ -65,6 +65,7 @@ LANE_INDICES = $(shell seq 0 $$(($(LANES) - 1)))
 KEEP_UNITS = pmi_channel_store$$luffing_pmi.u_store pmi_codeword$$luffing_pmi.u_codeword \
              pmi_ingress$$luffing_pmi.u_ingress pmi_reducer$$luffing_pmi.u_reducer pmi_regs$$luffing_pmi.u_regs \
              pmi_reset_sync$$luffing_pmi.u_rst_sync pmi_reset_sync$$luffing_pmi.u_ctrl_rst_sync \
+             pmi_reset_sync$$luffing_pmi.u_core_rst_ctrl_sync \
              pmi_clock_gate$$luffing_pmi.u_lane_clock_gate pmi_clock_gate$$luffing_pmi.u_store.u_fetch_clock_gate \
              pmi_sync$$luffing_pmi.u_regs.u_request_sync pmi_sync$$luffing_pmi.u_regs.u_acknowledge_sync
 KEEP_SRAMS = $(foreach k,0 1 2 3,pmi_sram_256x128$$luffing_pmi.u_reducer.u_sums_$(k)) \

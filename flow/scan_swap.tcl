@@ -6,7 +6,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Flops left out
 # The reset synchronizers and the ce_ready port flop keep their asynchronous-reset flops, because no
 # ASAP7 scan flop has a reset pin.
-set reset_sync_pattern {^(u_(ctrl_)?rst_sync[./]|u_ingress[./]ce_ready_port)}
+set reset_sync_pattern {^(u_(ctrl_)?rst_sync[./]|u_core_rst_ctrl_sync[./]|u_ingress[./]ce_ready_port)}
 
 # Swap
 # dbInst swapMaster needs equal pin lists, so each flop is rebuilt under its own name with the same nets.
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 if {[llength $unexpected]} {
     utl::error FLW 9402 "[llength $unexpected] registers cannot take part in scan: [lrange $unexpected 0 9]"
 }
-if {[llength $kept] != 5} {
-    utl::error FLW 9403 "Expected the 4 reset-synchronizer flops and the ce_ready port flop, found [llength $kept]: $kept"
+if {[llength $kept] != 7} {
+    utl::error FLW 9403 "Expected the 6 reset-synchronizer flops and the ce_ready port flop, found [llength $kept]: $kept"
 }
 utl::info FLW 9404 "Swapped $swapped flops for scan flops, kept [llength $kept] asynchronous-reset flops."

@@ -320,8 +320,9 @@ def check_scan(report, block):
                          if re.match(r"(DFF|SDF)", inst.getMaster().getName())
                          and inst.findITerm("SI") is None)
     # The reset synchronizers and the ce_ready port flop keep their asynchronous reset, which no scan flop has
-    report.result(all(re.match(r"u_(ctrl_)?rst_sync/|u_ingress/ce_ready_port\$", name) for name in plain_flops)
-                  and len(plain_flops) == 5,
+    report.result(all(re.match(r"u_(ctrl_)?rst_sync/|u_core_rst_ctrl_sync/|u_ingress/ce_ready_port\$", name)
+                      for name in plain_flops)
+                  and len(plain_flops) == 7,
                   "scan flops", f"{len(scan_flops)} scan flops, plain flops: {plain_flops}")
 
     lengths = []
