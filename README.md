@@ -124,7 +124,10 @@ passed in 32 minutes (synthesis 10.1 and global placement 11.0 of them,
 slowed by the function checks and the own checks' self-test beside them,
 and by a closure-stage trial for its first six minutes). A replica of
 commit c5c7cc0 (empty HOME, beside a scratch openroad run) passed in 25
-minutes (synthesis 8.1 and global placement 8.9 of them). The 20 minutes aimed at are not met.
+minutes (synthesis 8.1 and global placement 8.9 of them). A replica of
+commit 82fe430 (empty HOME, beside run route-12's placement and clock tree
+at 12 threads) passed in 36 minutes (synthesis 11.1 and global placement
+12.8 of them). The 20 minutes aimed at are not met.
 
 `make signoff` rebuilds the whole flow to GDS, then the ECO revision from
 the base's final database (`make eco-revision`), runs the full `signoff run`
@@ -195,7 +198,7 @@ route-11 the closure met setup at +8.1 ps in its repair's view and read
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | top-level testbench and behavioural SRAM models |
+| `tb/` | top-level testbench, behavioural SRAM models and, in `tb/probes/`, a functional model of the clock-gate cell for the probe build |
 | `tests/` | `generate_cases.py` and the cases it writes (`tests/cases/`) |
 | `model/` | bit-exact Python reference model |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
@@ -212,6 +215,7 @@ route-11 the closure met setup at +8.1 ps in its repair's view and read
 |---|---|
 | `make test` | CI checks (above) |
 | `make bench` | sign-off lock, design and bench checks |
+| `make bench-probes` | the bench built with its probes inside the design, `test=resets` and `test=registers` (`tests/run_bench_probes.py`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make gp` (global placement alone, for CI), `make place`, `make congestion`, `make cts`, `make grt`, `make route`, `make eco`, `make vt`, `make final` | flow stages under `build/flow`, each redone only when its inputs' contents change; `LANES=N` selects the lane count, `CLOSURE_TARGETS` the closure's limits, `FLOW_ECO=0` a final without the closure |
 | `make eco-revision` | the ECO revision under `build/flow_eco`, from the base's final routed database, to `ECO_TARGETS` |
