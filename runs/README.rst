@@ -416,3 +416,14 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 246 at 90% of the second round's 2nd iteration
      - Repair touched 155 of 7,090 instances (119 slew buffers, 11 hold buffers); routing's first round stopped with DRT-1231 on an untouched scan-enable pin; the stage's retry routed past that point in a second round, which ended with the session; no final database, no sign-off
+   * - route-12
+     - RTL of commit 02a6d45 from synthesis with the flow of commit 82fe430; detailed routing, then the closure stage's routing stopped in its second round
+     - 6
+     - 205,906 synthesized
+     - not measured
+     - -10.3 (routed base, before the closure)
+     - not measured
+     - -18.9 with 9 ps of hold uncertainty (routed base)
+     - none
+     - 0 after detailed routing
+     - Placement -2.7 ps; the clock tree's port branch left three ingress registers on a leaf 156 ps early, which missed setup by 34.2 ps after global routing; no final database and no sign-off

@@ -17,45 +17,40 @@ density map, last written for run route-7, to `doc/images/placement_density.png`
 global-routing congestion map of run place-3 (`doc/images/congestion.png`)
 comes from `flow/congestion.tcl`.
 
-**Status: routed and closed at the current RTL: every check of the five
-sign-off groups passes on run route-11's final database (setup +2.3 ps at
-SS); RTL frozen at commit 301e912, with one change after freeze (commit
-dd8558a). No sign-off run of the whole configuration at once, no ECO
-revision sign-off and no release yet.** The RTL, its testbench,
-constraints and the whole flow to GDS run at six lanes. Run route-11 took
-route-10's stages from synthesis to detailed routing (the same content
-hashes) and ran the corrected closure stage (141 instances touched, routed
-again with 0 violations), the new threshold-voltage stage on the routed
-wires (21 swaps) and the final stage, with the flow of commit 405bedd
-(runs/route-11.rst). The sign-off command ran on its final database group
-by group (`--only`, each with its own `--out`, without `--record` and not
-beside the locked limits): every check of the timing, layout, decks, logic
-and gatesim groups passed (slack's only failure was its pending row, since
-removed); the function checks (lock, design, bench, coverage, mutants,
-which CI runs) and rebuilt, levels, goals, faults and record, which only a
-whole run makes, were not run on it: setup +2.3 ps at SS, +98.3 at TT, +133.3
-at FF, met in the shift mode; hold +3.1 ps at SS, +1.8 at TT, +3.1 at FF in
-both modes; clocks (port registers within 39.3 ps of their mean at SS,
-clock-pin slew 40.6 ps at TT), electrical (worst transition 109.2 ps),
-placement, grid, macros, power, IR, routing, DRC, LVS, parasitics,
-corners, size, structure, equiv, rtl, crossings, gatesim, sdc, constrained
-and exceptions. The own checks miss the clock tree's transition (95.4 ps
-at SS, 77.2 at FF), skew at SS (72.6 ps; 43.4 at FF, met), the
-port-register spread at SS (58.8 ps) and 52 SRAM-input and 2 bus nets over
-90 ps; utilization (53.37%), die area (89,659.1 um2), SLVT, hold buffers,
-reset, scan shift and the ECO budget pass. The function checks were not
-rerun on this commit; CI runs them. Run route-6 was the last to go through
-the whole `signoff run` at once from a clean clone (`make signoff`). The
-ECO revision of route-11 (run eco-11) repaired to its limits in its own
-view (155 instances touched; setup +8.4 ps, hold -0.5 ps at FF with 10 ps,
-nine clock-tree pins still over 90 ps) and stopped in detailed routing's
-second round, so it has no final database and no sign-off
-(runs/eco-11.rst).
+**Status: the current RTL (commit 02a6d45) is laid out in run route-12
+and not signed off; no release.** The RTL, its testbench, constraints and
+the whole flow to GDS run at six lanes. Commit 02a6d45's RTL mends four
+faults of route-11's RTL (commit dd8558a): the register port completed
+accesses across a core reset, STATUS bit 3 read 0 for single cycles, the
+search lost a cycle a sample and the CQI pass up to 2.9. The function
+checks (lock, design, bench, coverage, mutants) pass on it in the CI
+replica of commit 82fe430. Run route-12 built it from synthesis with the
+flow of commit 82fe430 (runs/route-12.rst): placement -2.7 ps, no
+overflow, detailed routing with 0 violations, and setup -10.3 ps and hold
+-18.9 ps (with 9 ps of hold uncertainty) on the routed and extracted base
+before the closure stage, whose routing was stopped in its second round
+when the work was handed in; it has no final database. The sign-off
+command has not run on route-12, so the routed figures below, which name
+route-11, are of the RTL of commit dd8558a, not of the current RTL.
+On that RTL, run route-11's final database passed every check of the five
+sign-off groups, run group by group (`--only`, each with its own `--out`,
+without `--record`): setup +2.3 ps at SS, +98.3 at TT, +133.3 at FF, met in
+the shift mode; hold +3.1 ps at SS, +1.8 at TT, +3.1 at FF in both modes;
+clocks, electrical, placement, grid, macros, power, IR, routing, DRC, LVS,
+parasitics, corners, size, structure, equiv, rtl, crossings, gatesim, sdc,
+constrained and exceptions (runs/route-11.rst). Its own checks missed the
+clock tree's transition (95.4 ps at SS, 77.2 at FF), skew at SS (72.6 ps),
+the port-register spread at SS (58.8 ps) and 52 SRAM-input and 2 bus nets
+over 90 ps. Run route-6 was the last to go through the whole `signoff run`
+at once from a clean clone (`make signoff`). The ECO revision of route-11
+(run eco-11) stopped in detailed routing's second round, so it has no final
+database and no sign-off (runs/eco-11.rst).
 Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Routed figures come from run route-11: the RTL of commit dd8558a with the
+Routed figures come from run route-11, whose RTL (commit dd8558a) is not
+the current one (see the status above): the RTL of commit dd8558a with the
 flow of commit 405bedd, whose stages from synthesis to detailed routing are
 route-10's (the same content hashes; runs/route-10.rst), closed by the
 closure stage and the threshold-voltage stage, and the sign-off command run
@@ -68,7 +63,7 @@ finished.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Sustained rate: cycles per sample x lanes at most 1,024 | 162 x 6 = 972 | testbench `test=workload`, sign-off bench check on commit 34a35d1 |
+| Sustained rate: cycles per sample x lanes at most 1,024 | 160 x 6 = 960 (the workload's longest report interval, 159.3 on average); 158.0 cycles a sample over seven reports at 6 lanes, and 122.3, 112.3 and 109.3 at 8, 9 and 12 (the specification's table) | testbench `test=workload` in the sign-off bench check of the CI replica of commit 82fe430; `test=sustained` on the RTL of commit 02a6d45 |
 | Lanes 6 to 12, planned size about 200,000 cells at six lanes | 6 lanes; 238,113 standard cells routed (route-10: 238,349) | route-11 |
 | Synthesized cells at most 400,000 (twice the planned size) | 205,281 (191,060 as the size check counts them), met | route-10 synthesis (synth-5), sign-off size check |
 | Die area at most 90,000 um2 | 89,659.1 um2 (244.890 x 366.120 um), met (route-10's floorplan) | route-11, scripts/check_cells.py |
@@ -87,8 +82,8 @@ finished.
 | Power on the sustained workload, IR drop 2.5% | 193.3 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states; route-10: 193.4 mW); static drop 0.90% on VDD and 0.81% on VSS, fed at the M7 pins (an estimate) | route-11, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81; no X, Z or non-low output in 1,383 cycles after reset) | route-11, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
 | Final netlist equal to the RTL | passed: the sign-off rtl check finds every register's next state equal on route-11's final netlist (1 of 86,778 compare points on 20,000 random cycles); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-11, sign-off rtl, equiv and gatesim checks |
-| Coverage 90% of lines and branches | 3 of 3 coverage items passed (100% at commit fc9ffab) | sign-off coverage check, commits fc9ffab and 1821d85 |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 18 of 20 at commit fc9ffab; 2 of 2 mutant items passed at commit 1821d85 | sign-off mutant check |
+| Coverage 90% of lines and branches | 3 of 3 coverage items passed | sign-off coverage check in the CI replica of commit 82fe430 |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 and 18 of 20: 2 of 2 mutant items passed; survivors in the lane's fill reset, a reducer sum's addend bit, the word holding's grant, the register port's take and the levels' step | sign-off mutant check in the CI replica of commit 82fe430 |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
