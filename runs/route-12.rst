@@ -75,7 +75,7 @@ uncertainty and 8 ps of setup margin) read the routed, extracted base:
    touched           108 added, 19 resized: 127 of 7,090; legalization moved 3
    routing round 1   stopped at about 90% of its 0th iteration with DRT-1231 on
                      gen_lane[0].u_lane/form_beams[83]/SE (no access point); 4 nets lost their wires
-   routing round 2   0th iteration 1,158 violations (about 28 minutes), 1st iteration running
+   routing round 2   0th iteration 1,158 violations (about 28 minutes), 1st iteration over 33 minutes, not ended
 
 The closure's routing was stopped in its second round when the session's
 work was handed in, so the run has no closure result, no threshold-voltage stage,
