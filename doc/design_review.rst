@@ -1,16 +1,16 @@
 Luffing-PMI design review
 =========================
 
-The plan (the specification and the interface document) was reviewed before
-design work by reviewers who had no part in it and got only the customer's
-requirements and the plan. They worked concrete cases through it and reported
-faults with their failing cases. Each row gives the fault, its severity, the
-fix, and the test or run that covers it. Runs named ``test=...`` are runs of
-the top-level testbench. Rows R1 to R17 come from the review of the first plan,
-and rows from V1 on from the review of the block schedule that replaced the
-first plan's one-column-per-hypothesis lanes. Rows from W1 on come from a
-second review of the register and commit logic, whose cases were each run as a
-directed test on the design before it was changed.
+Before design work, the plan (the specification and the interface document)
+was checked against the customer's requirements alone by working concrete
+cases through it, and each fault was recorded with its failing case. Each row
+gives the fault, its severity, the fix, and the test or run that covers it.
+Runs named ``test=...`` are runs of the top-level testbench. Rows R1 to R17
+come from the review of the first plan, and rows from V1 on from the review of
+the block schedule that replaced the first plan's one-column-per-hypothesis
+lanes. Rows from W1 on come from a second review of the register and commit
+logic, whose cases were each run as a directed test on the design before it
+was changed.
 
 .. list-table::
    :header-rows: 1
