@@ -146,7 +146,7 @@ says "rounded", and otherwise floors.
 
 C_f and S_f are round(128 cos(f pi/16)) and round(128 sin(f pi/16)). With hs in
 units of the noise standard deviation times 2^s, the SNR of a column is its
-power |c|^2 times 2^(e0 - 2s). The constant e0 gathers the codebook's power
+power \|c\|^2 times 2^(e0 - 2s). The constant e0 gathers the codebook's power
 normalization (1/8 and 1/16 for 8-port rank 1 and 2, 1/4 and 1/8 for 4-port
 rank 1 and 2, each a power of two) and the column's scaling, and is 7, 6, 6
 and 5 for 8-port rank 1, 8-port rank 2, 4-port rank 1 and 4-port rank 2.
@@ -154,22 +154,22 @@ and 5 for 8-port rank 1, 8-port rank 2, 4-port rank 1 and 4-port rank 2.
 The SINR unit works in unsigned fixed point with 8 fraction bits, saturating
 at 32 bits.
 
-- Column power: a = sat(|c|^2 << (e0 + 8 - 2s)), shifting right when the
+- Column power: a = sat(\|c\|^2 << (e0 + 8 - 2s)), shifting right when the
   amount is negative.
 - Rank 1: score = L(256 + a) - 512.
 - Rank 2, columns h1 and h2: a11 and a22 as above, d = h1[0] h2[1] - h1[1] h2[0],
-  dd = sat(|d|^2 << (2 e0 + 8 - 4s)), det = sat(256 + a11 + a22 + dd). Layer 1
+  dd = sat(\|d\|^2 << (2 e0 + 8 - 4s)), det = sat(256 + a11 + a22 + dd). Layer 1
   scores L(det) - L(256 + a22) and layer 2 scores L(det) - L(256 + a11). The
   hypothesis scores their sum.
-- |d|^2 is taken on 12-bit mantissas: both parts of d are shifted right by
-  k = max(0, bitlength(max(|Re d|, |Im d|)) - 11) before squaring, and the
+- \|d\|^2 is taken on 12-bit mantissas: both parts of d are shifted right by
+  k = max(0, bitlength(max(\|Re d\|, \|Im d\|)) - 11) before squaring, and the
   square is shifted left by 2k.
 - L(x) = 64 msb(x) + T[bits 30:24 of x normalized to bit 31], with
   T[i] = round(64 log2(1 + (2i + 1) / 256)). Scores are therefore in steps of
   1/64 bit.
 
-The determinant is formed as 1 + a11 + a22 + |d|^2 and not as
-(1 + a11)(1 + a22) - |a12|^2, because the second form cancels to zero on
+The determinant is formed as 1 + a11 + a22 + \|d\|^2 and not as
+(1 + a11)(1 + a22) - \|a12\|^2, because the second form cancels to zero on
 correlated channels at any practical width. Every term here is non-negative,
 so rounding never makes det smaller than 1 + a11 or 1 + a22, and no layer
 score is negative.

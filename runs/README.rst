@@ -272,7 +272,7 @@ the diagnosis and the fix, is the file of the same name.
      - -150.3 after the tree
      -
      -
-     - First run with the SRAM pins' setup uncertainty; ce_ inputs far off after the tree: the tree builder took 76 of the 486 port registers as sinks (found in route-6's session)
+     - First run with the SRAM pins' setup uncertainty; ``ce_*`` inputs far off after the tree: the tree builder took 76 of the 486 port registers as sinks (found during route-6)
    * - route-6
      - GDS and sign-off (in groups, then whole)
      - 6
@@ -406,7 +406,7 @@ the diagnosis and the fix, is the file of the same name.
      - 0
      - Every check of the five sign-off groups passes (the function checks and rebuilt, levels, goals, faults and record not run); setup lost 18.6 ps between the closure's repair and its routed result, and 7 faster-voltage swaps on the routed wires won it back; the own clock-tree figures stay route-10's
    * - eco-11
-     - ECO revision of route-11: repair, then detailed routing in its second round (stopped with the session)
+     - ECO revision of route-11: repair, then detailed routing in its second round (stopped unfinished)
      - 6
      - 238,113 + 130 added
      - 32,076.3 (base)
@@ -415,7 +415,7 @@ the diagnosis and the fix, is the file of the same name.
      - -0.5 at FF with 10 ps (repair's view)
      - none
      - 246 at 90% of the second round's 2nd iteration
-     - Repair touched 155 of 7,090 instances (119 slew buffers, 11 hold buffers); routing's first round stopped with DRT-1231 on an untouched scan-enable pin; the stage's retry routed past that point in a second round, which ended with the session; no final database, no sign-off
+     - Repair touched 155 of 7,090 instances (119 slew buffers, 11 hold buffers); routing's first round stopped with DRT-1231 on an untouched scan-enable pin; the stage's retry routed past that point in a second round, which was stopped unfinished; no final database, no sign-off
    * - route-12
      - RTL of commit 02a6d45 from synthesis with the flow of commit 82fe430; detailed routing, then the closure stage's routing stopped in its second round
      - 6

@@ -174,8 +174,7 @@ with DRT-1231 (a pin without an access point, as in run eco-6), the stage
 takes the wires off that pin's cell's nets and routes again, at most
 `ECO_ROUTE_ROUNDS` (3) times; it first ran in run eco-11 (the ECO revision
 of route-11), whose first round stopped so after about an hour and whose
-second round routed past that point but had not ended when the session
-that ran it closed.
+second round routed past that point but was stopped unfinished.
 In run route-10 the closure's routing needed one round, 68 minutes and
 47.3 GB with 56 GB of swap; in run route-11, 61.6 minutes and 47.6 GB. In
 route-11 the closure met setup at +8.1 ps in its repair's view and read
