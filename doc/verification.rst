@@ -33,7 +33,7 @@ rate over seven reports.
    * - ``test=corners``
      - Flat channel with equal subband CQIs, line-of-sight and correlated channels giving rank 1, noise 0 and 0xFFFF, an SNR sweep, a rank-2 channel with unequal layers, and back-to-back reports with different subband-0 precoders.
    * - ``test=codebooks``
-     - One-codeword channels giving that PMI and rank in both codebooks and ranks, restricted sets, and the no-hypothesis flag.
+     - One-codeword channels giving that PMI and rank in both codebooks and ranks, restricted sets, and the no-hypothesis flag. A beam-0 channel, which hypotheses 0 and 248 both hold, must report hypothesis 0 under the tie rule. With 8-port rank 2 alone allowed, a two-layer report with both CQIs above 0 in all 15 subbands is followed by a weak one that must read CQI 0 for both codewords everywhere.
    * - ``test=counters``
      - Counter saturation and clears, a commit that waits for a first beat to discard an open report, and the sequence number wrapping after 256 reports.
    * - ``test=throughput``

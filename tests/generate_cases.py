@@ -198,6 +198,21 @@ def subband_fields(beat):
     return {"i2": (beat >> 54) & 0xF, "cqi": ((beat >> 50) & 0xF, (beat >> 46) & 0xF), "count": (beat >> 37) & 0x1FF}
 
 
+def subband_sums(samples, hypothesis):
+    """A hypothesis' subband sums as the search leaves them, scaled and saturated."""
+    prepared = [model.unpack_sample(value) for value in samples]
+    counts = [0] * model.MAX_SUBBANDS
+    for _, _, tag in prepared:
+        counts[tag & 0xF] += 1
+    scale = model.sum_scale(max(counts))
+    sums = {}
+    for matrix, noise, tag in prepared:
+        scaled, exponent = model.normalize(matrix, noise)
+        score = model.hypothesis_score(scaled, exponent, hypothesis) >> scale
+        sums[tag & 0xF] = min(sums.get(tag & 0xF, 0) + score, model.SAT16)
+    return sums
+
+
 def same_report(first, second):
     sequence = 0xFF << 8
     return [beat & ~sequence for beat in first] == [beat & ~sequence for beat in second]
@@ -967,7 +982,7 @@ def corners():
 
 def codebooks():
     rng = random.Random(707)
-    case = Case("codebooks", watchdog(12 * 8, 20000))
+    case = Case("codebooks", watchdog(12 * 8 + 38, 20000))
     case.frame(7, 4)
 
     def expect_codeword(beats, hypothesis):
@@ -980,6 +995,16 @@ def codebooks():
     for hypothesis in (16 * 5 + 9, model.EIGHT_PORT_RANK2_BASE + 16 * 11 + 6):
         case.send(codeword_report(rng, hypothesis, 8, 4, 100, 4000))
         expect_codeword(case.emit()[0], hypothesis)
+
+    # Beam 0 at co-phase 0 is hypothesis 0 and also hypothesis 248 (i1 = 15,
+    # i2 = 8), so the two sums are equal and the tie goes to 0. The case needs
+    # an odd subband sum, so that the tie also rests on the sums' lowest bit.
+    tie = codeword_report(random.Random(7070), 0, 8, 4, 100, 4000)
+    sums = subband_sums(tie, 0)
+    check(sums == subband_sums(tie, 248) and any(value % 2 for value in sums.values()),
+          f"beam 0 tie case has subband sums {sums}")
+    case.send(tie)
+    expect_codeword(case.emit()[0], 0)
     case.write(CODEBOOK, 0)
     case.commit()
     for hypothesis in (model.FOUR_PORT_RANK1_BASE + 6, model.FOUR_PORT_RANK2_BASE + 13):
@@ -1015,6 +1040,20 @@ def codebooks():
     case.commit()
     case.send(random_report(rng, 8, 4))
     check(header_fields(case.emit()[0][0])["no_hypothesis"] == 1, "8-port no-hypothesis case not flagged")
+
+    # 8-port rank 2 alone over 15 subbands of one sample: a two-layer channel
+    # with both codewords' CQIs above 0 in every subband, then noise well above
+    # the channel, where both read 0 everywhere
+    case.write_restriction(ALL_ALLOWED & ~((1 << model.FOUR_PORT_RANK1_BASE) - 1))
+    case.frame(14, 15)
+    levels_rng = random.Random(7171)
+    case.send(codeword_report(levels_rng, model.EIGHT_PORT_RANK2_BASE + 16 * 9 + 3, 15, 15, 150, 2000))
+    case.send([word(gaussian_matrix(levels_rng, 40), 60000, index, index == 0) for index in range(15)])
+    strong, weak = case.emit()
+    check(all(level > 0 for beat in strong[1:] for level in subband_fields(beat)["cqi"])
+          and header_fields(strong[0])["rank"] == 2, "two-layer case has a CQI of 0")
+    check(header_fields(weak[0])["rank"] == 2 and header_fields(weak[0])["cqi"] == (0, 0)
+          and all(subband_fields(beat)["cqi"] == (0, 0) for beat in weak[1:]), "weak case has a CQI above 0")
     case.finish()
     return case
 
