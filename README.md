@@ -82,8 +82,8 @@ finished.
 | Power on the sustained workload, IR drop 2.5% | 193.3 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states; route-10: 193.4 mW); static drop 0.90% on VDD and 0.81% on VSS, fed at the M7 pins (an estimate) | route-11, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81; no X, Z or non-low output in 1,383 cycles after reset) | route-11, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
 | Final netlist equal to the RTL | passed: the sign-off rtl check finds every register's next state equal on route-11's final netlist (1 of 86,778 compare points on 20,000 random cycles); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 22 of 22) | route-11, sign-off rtl, equiv and gatesim checks |
-| Coverage 90% of lines and branches | 3 of 3 coverage items passed | sign-off coverage check in the CI replica of commit 82fe430 |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 27 of 30 and 18 of 20: 2 of 2 mutant items passed; survivors in the lane's fill reset, a reducer sum's addend bit, the word holding's grant, the register port's take and the levels' step | sign-off mutant check in the CI replica of commit 82fe430 |
+| Coverage 90% of lines and branches | 100% of 1,610 lines and 771 branches | sign-off coverage check at -j 2 on commit e919321 (a clean clone, outside CI) |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 19 of 20: 2 of 2 mutant items passed. Three survive, with no test that catches them: the lane's fill reset (reading the RTL, the next capture overwrites the stale value before any use), the word holding's grant between lanes 4 and 5 (a probe build of the twelve bench runs never saw those two lanes request together at six lanes, and the sign-off bench runs six lanes only) and the register port's take (reading the RTL, it differs only while a request's fields change during an access, which the interface forbids) | sign-off coverage and mutant checks at -j 2 on commit e919321 (a clean clone, outside CI) |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
