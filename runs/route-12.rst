@@ -75,10 +75,19 @@ uncertainty and 8 ps of setup margin) read the routed, extracted base:
    touched           108 added, 19 resized: 127 of 7,090; legalization moved 3
    routing round 1   stopped at about 90% of its 0th iteration with DRT-1231 on
                      gen_lane[0].u_lane/form_beams[83]/SE (no access point); 4 nets lost their wires
-   routing round 2   0th iteration 1,158 violations (about 28 minutes), 1st iteration over 33 minutes, not ended
+   routing round 2   0th and 1st iterations 1,158 and 576 violations (32 and 43 minutes), then stopped at
+                     about 40% of its 2nd iteration with DRT-1231 on
+                     gen_lane[0].u_lane/u_sinr/valid_pipe[2]/SE; 4 nets lost their wires
+   routing round 3   the last that ECO_ROUTE_ROUNDS (3) allows
 
-The closure's routing was stopped in its second round when the session's
-work was handed in, so the run has no closure result, no threshold-voltage stage,
-no final database and no sign-off. Its stages up to detailed routing are
-stamped in the build folder by their content hashes, so a later run of the
-same commit starts again at the closure stage if that folder is kept.
+The first start of the closure was stopped in its second round, after its
+1st iteration, to hand in the work. The second start ran the same commit on
+the same build folder (the stages up to detailed routing stamped by content
+hash, so only the closure ran again). It repeated the first start exactly
+up to that point, as a run at a fixed thread count does: the same repair,
+the same DRT-1231 in round 1 and the same 1,158 violations after round 2's
+0th iteration. Each round is a whole detailed routing pass over the block
+(the router reroutes every net, not only the 127 touched cells' nets), and
+each keeps the previous round's wires and violations, so a stop late in a
+round costs most of an hour. Both stops so far are on the scan-enable pin of
+a flop in lane 0, on cells whose nets the repair had not changed.
