@@ -13,7 +13,10 @@ ECO_MAX_INSTANCES ?= 7090
 CLOSURE_TARGETS ?= $(FLOW_ROOT)/flow/eco_closure_targets.tcl
 ECO_TARGETS ?= $(FLOW_ROOT)/flow/eco_targets.tcl
 ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl budget_offsets.tcl hold_origin.tcl)
-ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES),$(ECO_SCRIPTS) $(CLOSURE_TARGETS))
+# The closure routes every net again from its guide (flow/eco.tcl, Fresh
+# routing); the ECO revision keeps the wires of the nets it leaves alone.
+ECO_FRESH_ROUTE ?= 1
+ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES) $(ECO_FRESH_ROUTE),$(ECO_SCRIPTS) $(CLOSURE_TARGETS))
 
 .PHONY: eco
 
@@ -26,7 +29,7 @@ eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 $(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_RESULTS)/5_4_eco*
 	$(ORFS) do-5_route do-5_route.sdc
-	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(CLOSURE_TARGETS) $(ORFS) run \
+	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(CLOSURE_TARGETS) ECO_FRESH_ROUTE=$(ECO_FRESH_ROUTE) $(ORFS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc

@@ -511,6 +511,23 @@ close $channel
 # The repaired, unrouted state, for a restart or a look at the changes
 write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
+# Fresh routing
+# With the other nets' wires kept, detailed routing can stop with DRT-1231 on
+# the scan-enable pin of an untouched flop, round after round, while the
+# base's routing of the same guides never does. With ECO_FRESH_ROUTE = 1
+# every net loses its wire and is routed again from its guide.
+set fresh_nets 0
+if { [env_var_equals ECO_FRESH_ROUTE 1] } {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net getSigType] ni {POWER GROUND} && $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr fresh_nets
+    }
+  }
+}
+report_line "nets routed afresh from their guides $fresh_nets"
+
 # Pins that detailed routing names as without an access point (DRT-1231), as
 # instance and pin names of the database. The log escapes brackets; a name
 # that matches no pin either way stops the stage.
