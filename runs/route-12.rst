@@ -89,5 +89,17 @@ the same DRT-1231 in round 1 and the same 1,158 violations after round 2's
 0th iteration. Each round is a whole detailed routing pass over the block
 (the router reroutes every net, not only the 127 touched cells' nets), and
 each keeps the previous round's wires and violations, so a stop late in a
-round costs most of an hour. Both stops so far are on the scan-enable pin of
-a flop in lane 0, on cells whose nets the repair had not changed.
+round costs most of an hour. All three stops are on the scan-enable pin of
+a scan flop (two in lane 0, one in lane 5) whose nets the repair had not
+changed, and each round passed the pin that had stopped the one before.
+The base's detailed routing of the same guides, from no wires, never
+stopped so, in this run or in route-10 and route-11. The stage ran 3 h
+51 min in all and left no database.
+
+Commit 76c4fd7 therefore takes the wires off every net before the
+closure's routing (``ECO_FRESH_ROUTE`` = 1, part of the closure's hash), so
+that the closure routes the block from its guides as the base's routing
+did. The sign-off command's help (its closing section, asap7 at 20,000
+cells and more) reports the same cure for DRT-1231, with slack within 7 ps.
+The retry rounds stay behind it. The closure of that commit started again
+on the same build folder; see below.

@@ -23,14 +23,16 @@ the whole flow to GDS run at six lanes. Commit 02a6d45's RTL mends four
 faults of route-11's RTL (commit dd8558a): the register port completed
 accesses across a core reset, STATUS bit 3 read 0 for single cycles, the
 search lost a cycle a sample and the CQI pass up to 2.9. The function
-checks (lock, design, bench, coverage, mutants) pass on it in the CI
-replica of commit 82fe430. Run route-12 built it from synthesis with the
+checks (lock, design, bench, coverage, mutants) pass on it at commit
+e919321 (a clean clone, outside CI). Run route-12 built it from synthesis with the
 flow of commit 82fe430 (runs/route-12.rst): placement -2.7 ps, no
 overflow, detailed routing with 0 violations, and setup -10.3 ps and hold
 -18.9 ps (with 9 ps of hold uncertainty) on the routed and extracted base
-before the closure stage, whose routing was stopped in its second round
-when the work was handed in; it has no final database. The sign-off
-command has not run on route-12, so the routed figures below, which name
+before the closure stage. With the flow of commit 82fe430 the closure's
+routing stopped with DRT-1231 in each of its three rounds, and the
+closure of commit 76c4fd7, which routes every net afresh, had not finished
+when the work was handed in, so route-12 has no final database. The
+sign-off command has not run on route-12, so the routed figures below, which name
 route-11, are of the RTL of commit dd8558a, not of the current RTL.
 On that RTL, run route-11's final database passed every check of the five
 sign-off groups, run group by group (`--only`, each with its own `--out`,
@@ -169,12 +171,16 @@ buffers on failing input paths the SLVT cell of their footprint where hold
 allows, and repairs slew, setup and hold within 7,090 touched instances (3% of route-7's standard cells). Its
 detailed routing loads the whole routed block: in run eco-6 it was killed
 for lack of memory with 40 GB of swap while a sign-off run shared the
-machine, and it ran with 64 GB of swap. Where detailed routing stops
-with DRT-1231 (a pin without an access point, as in run eco-6), the stage
-takes the wires off that pin's cell's nets and routes again, at most
-`ECO_ROUTE_ROUNDS` (3) times; it first ran in run eco-11 (the ECO revision
-of route-11), whose first round stopped so after about an hour and whose
-second round routed past that point but was stopped unfinished.
+machine, and it ran with 64 GB of swap. In the closure every net loses
+its wire and is routed again from its guide (`ECO_FRESH_ROUTE` = 1, part of
+the stage's hash), because with the other wires kept route-12's closure
+stopped with DRT-1231 (a pin without an access point) on an untouched
+flop's scan-enable pin in each of its three rounds; the ECO revision keeps
+the wires of the nets it leaves alone. Where detailed routing stops with
+DRT-1231, the stage takes the wires off that pin's cell's nets and routes
+again, at most `ECO_ROUTE_ROUNDS` (3) times. In run eco-11 (the ECO
+revision of route-11) the first round stopped so after about an hour and
+the second routed past that point but was stopped unfinished.
 In run route-10 the closure's routing needed one round, 68 minutes and
 47.3 GB with 56 GB of swap; in run route-11, 61.6 minutes and 47.6 GB. In
 route-11 the closure met setup at +8.1 ps in its repair's view and read
