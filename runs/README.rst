@@ -417,7 +417,7 @@ the diagnosis and the fix, is the file of the same name.
      - 246 at 90% of the second round's 2nd iteration
      - Repair touched 155 of 7,090 instances (119 slew buffers, 11 hold buffers); routing's first round stopped with DRT-1231 on an untouched scan-enable pin; the stage's retry routed past that point in a second round, which was stopped unfinished; no final database, no sign-off
    * - route-12
-     - RTL of commit 02a6d45 from synthesis with the flow of commit 82fe430; detailed routing, then the closure stage's routing stopped in its second round
+     - RTL of commit 02a6d45 from synthesis with the flow of commit 82fe430; detailed routing, then the closure, whose routing stopped with DRT-1231 in all three rounds; the closure of commit 76c4fd7 (fresh routing) stopped unfinished in its routing
      - 6
      - 205,906 synthesized
      - not measured

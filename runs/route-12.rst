@@ -103,3 +103,21 @@ did. The sign-off command's help (its closing section, asap7 at 20,000
 cells and more) reports the same cure for DRT-1231, with slack within 7 ps.
 The retry rounds stay behind it. The closure of that commit started again
 on the same build folder; see below.
+
+Closure with fresh routing
+--------------------------
+
+The closure of commit 76c4fd7 started at 20:53 on the same build folder. Its
+repair was the same as before (127 instances touched), and 238,796 nets then
+lost their wires. The routing followed the base's own detailed routing
+closely:
+
+.. code-block:: text
+
+   iterations       53,152 (29.3 min), 5,727 (39.2 min), 3,468 (14.4 min), then stopped in the 3rd
+   base             52,736 (26.7 min), 5,672 (31.6 min), 3,504, 63, 10, 10, 0
+
+No DRT-1231 came up in the iterations that ran. The run was stopped there,
+in its detailed routing, when the work was handed in, so route-12 still has
+no closure result, no final database and no sign-off. A later run of the
+same commit on the same build folder starts again at the closure stage.
