@@ -349,10 +349,10 @@ reducer's queue are empty, the reducer runs three passes.
 2. Subband pass. The 16 candidates of the chosen rank and i1 (8 ports) or of
    the chosen rank (4 ports) sit in two words per subband. For each written
    subband it picks the best allowed candidate, ties going to the lower index.
-3. CQI pass. The store reads the bank's samples again, one every 8 cycles. A
-   rank-2 precoder holds a lane pair for 24 cycles, so with three pairs (6 or 7
-   lanes) a rank-2 pass reads one every 10 cycles. Each sample goes to one pair
-   of lanes: the even lane scores the wideband
+3. CQI pass. The store reads the bank's samples again, one every 8 cycles.
+   An 8-port rank-2 precoder holds a lane pair for 24 cycles, so with three
+   pairs (6 or 7 lanes) an 8-port rank-2 pass reads one every 10 cycles. Each
+   sample goes to one pair of lanes: the even lane scores the wideband
    precoder and the odd lane the subband precoder of the sample's subband.
    The reducer adds the per-layer scores, unshifted, into wideband and
    per-subband sums. The CQI of a codeword is the largest k from 1 to 15 whose
@@ -378,8 +378,8 @@ and 200 x 8 cycles of CQI pass. A report therefore takes about 24,400 cycles,
 122 cycles per sample, against the specification's 128 (1,024 / LANES). The
 testbench's ``test=sustained`` measured 122.3 cycles a sample at 8 lanes on the
 RTL of commit 02a6d45. At 6 lanes the search takes 147 cycles a sample and the
-CQI pass 8, or 10 for a rank-2 precoder; ``test=sustained`` measured 158.0
-against 170.7.
+CQI pass 8, or 10 for an 8-port rank-2 precoder; ``test=sustained`` measured
+158.0 against 170.7.
 
 Memories
 --------

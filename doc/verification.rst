@@ -50,10 +50,7 @@ when none is expected, the header sequence numbers, the ``reg_ack`` protocol,
 defined and runs ``test=resets`` and ``test=registers``. The probes reach
 inside the design, which the sign-off builds do not allow: for every read, the
 register port's read data must not have changed in the ``clk`` cycle before
-the ``ctrl_clk`` edge that loads it into ``reg_rdata``. CI runs it. On the RTL
-of commit b66f2a3 it failed (``reg_ack`` rising during ``rst_n``, and with the
-error limit raised, read data changed 0.27 to 0.41 ns before that edge in three
-reads); on the RTL of this revision it passes.
+the ``ctrl_clk`` edge that loads it into ``reg_rdata``. CI runs it.
 
 Not checked by this bench: requests that meet in exactly one cycle (they
 cannot be placed from the ports), lane counts other than the default (the
