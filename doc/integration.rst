@@ -13,14 +13,15 @@ Every figure below comes from run route-7 (RTL of commit 301e912) unless
 another run is named, since the views were last written from it. Route-7 is
 routed and was run through sign-off, but it is not signed off: setup misses
 by 11.6 ps at SS and hold by 4.1 ps at FF inside the block (section "Open
-items and estimates"). The design of record is now run route-11 (RTL of
-commit dd8558a, flow of commit 405bedd: die 244.890 x 366.120 um, about
-238,000 standard cells), on whose final database every check of the five
-sign-off groups passed (setup +2.3 ps at SS, hold +1.8 ps at TT at worst,
-runs/route-11.rst). Its views have not been written yet (``make
+items and estimates"). The design of record is now run route-12 (RTL of
+commit 02a6d45, flow of commit 76c4fd7: die 245.106 x 366.390 um, about
+237,000 standard cells), on whose final database every check of the five
+sign-off groups passed but clocks: its port registers of ``clk`` lie up to
+77.8 ps from their mean at SS, against 45.2 ps (runs/route-12.rst). It is
+not signed off. Its views have not been written yet (``make
 handoff-base`` with its sign-off groups, as below for route-7), so the
 outline, pins, clock arrivals and port budgets on this page are route-7's
-and differ from route-11's.
+and differ from route-12's.
 
 Outline and pins
 ----------------

@@ -417,13 +417,13 @@ the diagnosis and the fix, is the file of the same name.
      - 246 at 90% of the second round's 2nd iteration
      - Repair touched 155 of 7,090 instances (119 slew buffers, 11 hold buffers); routing's first round stopped with DRT-1231 on an untouched scan-enable pin; the stage's retry routed past that point in a second round, which was stopped unfinished; no final database, no sign-off
    * - route-12
-     - RTL of commit 02a6d45 from synthesis with the flow of commit 82fe430; detailed routing, then the closure, whose routing stopped with DRT-1231 in all three rounds; the closure of commit 76c4fd7 (fresh routing) stopped unfinished in its routing
+     - RTL of commit 02a6d45 from synthesis with the flow of commit 82fe430; the closure of commit 76c4fd7 (fresh routing), the threshold-voltage stage, GDS; sign-off in groups
      - 6
-     - 205,906 synthesized
-     - not measured
-     - -10.3 (routed base, before the closure)
-     - not measured
-     - -18.9 with 9 ps of hold uncertainty (routed base)
+     - 237,438 routed
+     - 32,015.5
+     - +3.4 (sign-off)
+     - 0 (sign-off)
+     - +1.5 at FF (sign-off)
      - none
-     - 0 after detailed routing
-     - Placement -2.7 ps; the clock tree's port branch left three ingress registers on a leaf 156 ps early, which missed setup by 34.2 ps after global routing; no final database and no sign-off
+     - 0
+     - Every check of the five sign-off groups passes but clocks: port registers of clk up to 77.8 ps from their mean at SS (limit 45.2), from the tree's port branch (an early leaf and a late one) and two repair buffers on the report registers' clock; the closure of commit 82fe430 had stopped with DRT-1231 in all three rounds, and the fresh routing took 122.3 min without it; function checks and rebuilt, levels, goals, faults and record not run on it

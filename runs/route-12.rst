@@ -107,17 +107,107 @@ on the same build folder; see below.
 Closure with fresh routing
 --------------------------
 
-The closure of commit 76c4fd7 started at 20:53 on the same build folder. Its
-repair was the same as before (127 instances touched), and 238,796 nets then
-lost their wires. The routing followed the base's own detailed routing
-closely:
+The closure of commit 76c4fd7 ran on the same build folder: once, stopped
+in its 3rd routing iteration to hand in the work, and then again from its
+start, at 12 threads, to the end. Its repair was the same each time (127
+instances touched), and 238,796 nets then lost their wires:
 
 .. code-block:: text
 
-   iterations       53,152 (29.3 min), 5,727 (39.2 min), 3,468 (14.4 min), then stopped in the 3rd
-   base             52,736 (26.7 min), 5,672 (31.6 min), 3,504, 63, 10, 10, 0
+   iterations       53,152 (37.4 min), 5,727 (47.5 min), 3,468 (17.3 min), 69 (8.3 min), 3, 3, 0
+   base             52,736, 5,672, 3,504, 63, 10, 10, 0
+   time             122.3 min in one round, peak 47.7 GB (18 GB of swap in use at one reading)
+   wires            120,964 nets came out with the wire they had before, 117,857 with another
+   antenna          0 violations
+   after routing    setup -6.1 ps (5 endpoints, TNS -16.8 ps); hold -1.5 ps with the 9 ps of hold
+                    uncertainty (18 endpoints); 21 pins over the 110 ps target, the worst
+                    116.6 ps at clkbuf_leaf_309_clk_free/A
+   stage            2 h 33 min in all
 
-No DRT-1231 came up in the iterations that ran. The run was stopped there,
-in its detailed routing, when the work was handed in, so route-12 still has
-no closure result, no final database and no sign-off. A later run of the
-same commit on the same build folder starts again at the closure stage.
+No DRT-1231 came up. The threshold-voltage stage (``make vt``, 6 minutes)
+then swapped seven cells: five to a faster flavour on the setup paths of
+``u_reducer`` and lane 1, which took setup to +3.4 ps in its view, and two
+to a slower one on hold paths, which left hold at -1.5 ps with the 9 ps of
+uncertainty (16 endpoints); 134 of the 7,090 allowed instances were touched
+by the two stages. The final stage (fill, reports, GDS) took 18 minutes.
+
+Sign-off
+--------
+
+The sign-off command ran on the final database group by group, each group
+with its own ``--out``, side by side at 6, 3, 2, 2 and 1 threads (``signoff
+run signoff/luffing_pmi.toml --only timing|layout|decks|logic|gatesim -D
+work=<clone>/build/flow``), from a checkout at commit 568020a (whose
+constraints and configuration are the run's commit's), without ``--record``,
+with the own checks and the layout picture beside them; timing took 101
+minutes, DRC 80. The function checks (lock, design, bench, coverage,
+mutants: CI runs them on each commit) and rebuilt, levels, goals, faults and
+record, which only a whole run makes, were not run on this database.
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed: port_skew/func at SS, TT and FF
+         port registers of clk  77.8 ps from their mean at SS (limit 45.2), 63.8 at TT, 59.3 at FF;
+                                32, 24 and 5 of 499 over; the earliest u_ingress/link_subband[0]
+                                (486.9 ps against a mean of 564.7 at SS)
+         clock-pin slew 49.3 ps at TT; ctrl_clk's port registers within 2.4 ps
+   PASS  slack        setup func SS +3.4 ps (gen_lane[1].u_lane/form_bank to u_column.half_imag[0][43])
+                            TT +81.4 (ce_data[400] to u_ingress/link_subband[0])  FF +111.4
+                            shift SS +3,198 ps
+                      hold  func SS +2.3 ps  TT +2.0  FF +1.5 (scan-in paths); shift the same
+                      recovery +554.4 ps (SS), removal +95.3 ps (FF)
+   PASS  electrical   worst transition 116.6 ps at SS (clkbuf_leaf_309_clk_free/A, limit 120),
+                      107.4 at TT (a bank A SRAM input), 105.6 at FF
+   PASS  corners, parasitics, sdc, constrained, exceptions
+   PASS  placement, grid, macros, power (192.7 mW at TT), ir (0.90% on VDD, 0.81% on VSS),
+         routing (0 opens, 0 shorts, 0 violations on 239,074 nets); antenna n/a
+   PASS  drc (0), lvs
+   PASS  size (191,686 cells of 400,000), structure, equiv, crossings, rtl (28,493 registers proved)
+   PASS  gatesim 24 of 24
+
+Paths through the SRAMs are estimates (their timing views are typical
+only), as is the power.
+
+The port registers that miss the clocks check are on three leaf nets, read
+from the final database with a scratch openroad session (outside the
+repository):
+
+.. code-block:: text
+
+   early  clknet_1_1__leaf_clk_ports (clkbuf_1_1__f_clk_ports, BUFx12f LVT):
+          u_ingress/link_subband[0], link_subband[3], first at 486.9 to 487.6 ps (SS)
+   late   u_reducer/net126088 (u_reducer/load_slew126089, BUFx12f SLVT, 27 loads):
+          u_reducer/u_report.rpt_data[26] to [63], 26 of them, at 620.5 to 630.4 ps
+   late   clknet_1_0__leaf_clk_ports (clkbuf_1_0__f_clk_ports):
+          u_ingress/link_subband[1], link_subband[2], u_store/write_data[401] at 632.9 to 633.4 ps
+
+The two ``clk_ports`` leaves are the 156 ps split described above, and
+they explain the report registers too. The branch's root and both leaf
+buffers stand near the ``clk`` pin on the south edge (x = 126 to 131 um,
+y = 47 to 51 um). The report-data registers stand at the east edge (x = 237
+to 241 um, y = 123 to 147 um), and their clock runs from
+``clknet_1_1__leaf_clk_ports`` through five repeaters that the tree stage's
+repair added (``u_reducer/wire126093`` to ``wire126090``, then
+``u_reducer/load_slew126089``, all present in 4_cts.odb and absent in
+3_place.odb), so they arrive 133 to 144 ps after the three ingress
+registers on the leaf itself. One small branch near the pin serves port
+registers spread over the die, and the tree stage's balance judges it by
+its mean. Route-11's port registers were within 39.3 ps of their mean. The
+cause is in the tree stage; it is not changed in this run.
+
+Own checks on the same database (``make -k own-checks``):
+
+.. code-block:: text
+
+   PASS cell mix      237,438 standard cells, 32,015.5 um2; SLVT 11.52%; hold buffers 9,468,
+                      690.4 um2, 2.16% (cts 8,851, grt 525, eco 92)
+   PASS floorplan     utilization 53.22%, aspect 1.499, die 245.106 x 366.390 um, nine chains
+   PASS reset X, scan shift (chains of 3,529 to 3,530 flops and 81)
+   FAIL clock         transition 116.6 ps at SS and 105.6 at FF (limit 60; 202 and 33 pins over);
+                      skew 146.5 ps at SS and 104.5 at FF (limit 50), the extremes at port registers;
+                      SRAMs 54.3 ps before the flops at FF (at least 36)
+   FAIL ECO budget    122 nets over 90 ps and 226 hold endpoints at FF with 10 ps (worst -8.1 ps):
+                      348 of 7,090, met; 60 SRAM-input and 3 bus nets over 90 ps (the base's own aim)
+
+Route-12 is therefore not signed off: the clocks check fails at all three
+corners in the functional mode (signoff/pending).
