@@ -163,8 +163,8 @@ log_cmd global_route -start_incremental
 # Port registers of the east port branch onto the ungated tree's leaves
 # (flow/eco_port_clock.tcl), before the port budgets are measured on the tree.
 # The extraction above is of the routed wires before this move, so until the
-# extraction after routing the leaf nets that took a register are read
-# without its pin.
+# extraction after routing the leaf nets that took a register are read from
+# an extraction that lacks its pin.
 source $::env(LUFFING_FLOW_DIR)/eco_port_clock.tcl
 
 estimate_parasitics -placement

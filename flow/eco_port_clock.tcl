@@ -6,19 +6,21 @@
 #
 # The tree stage (flow/cts_pre.tcl) puts the port registers that are not in
 # the ce_ column along the west pins on a branch of their own, clk_ports. In
-# run route-12 that group held the report registers at the east edge and six
-# ingress and store registers beside the clock pin on the south edge, 120 um
-# apart. The tree builder placed the branch's root and both leaf buffers
-# beside the clock pin, the wire repair after the tree chained five repeaters
-# from one leaf to the east edge, and the branch balance padded the root with
-# 22 buffers. Sign-off read the port registers up to 77.8 ps from their mean
-# clock arrival at SS (limit 45.2 ps): the ingress registers on one leaf 78 ps
-# early, the report registers behind the repeaters up to 70 ps late.
+# run route-12 that branch held 75 registers: the report registers at the
+# east edge and six ingress and store registers beside the clock pin on the
+# south edge, over 100 um apart. Its root stands beside the clock pin, where
+# the tree stage puts every branch's root, the tree builder put both leaf
+# buffers there too, the tree stage's wire repair chained five repeaters
+# from one leaf to the east edge, and the branch balance padded the root
+# with 15 buffers. Sign-off read the port registers up to 77.8 ps from their
+# mean clock arrival at SS (limit 45.2 ps): three ingress registers on one
+# leaf 78 ps early, the registers on the other leaf and behind the repeaters
+# up to 69 ps late.
 #
-# The ungated tree's leaves cover the core and arrive at the flops' common
-# time, which the port budgets and the west port branch are balanced to, as
-# flow/cts_pre.tcl already does for a port register that lies apart. Each
-# register of the branch therefore moves to the nearest leaf net of clk_free
+# The ungated tree's leaves cover the core, and the tree stage's balance
+# (flow/cts_balance.tcl) brings the flop branches, the west port branch among
+# them, to its arrival; flow/cts_pre.tcl already puts a port register that
+# lies apart on that tree. Each register of the branch therefore moves to the nearest leaf net of clk_free
 # that has room (at most ECO_PORT_LEAF_EXTRA registers more than it drove,
 # default 2), and every buffer of the emptied branch goes, from its root's
 # padding down to the repeaters. A register with no such leaf within
