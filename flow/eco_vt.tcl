@@ -29,6 +29,14 @@
 # the cell's output keeps ECO_VT_SETUP_MARGIN (ps, 2) of setup slack, no more
 # pins go over their transition limit and the miss shrinks.
 #
+# A cell whose swap stays can take the next voltage again on a later pass
+# (SL to L to R, or R to L to SL). In run route-12's closure with the port
+# branch moved, each cell took one step only: the input paths from
+# ce_data[403] and ce_data[407] into u_ingress/link_subband[3] and first kept
+# -5.6 and -4.2 ps of hold with 9 ps of uncertainty, behind a BUFx6f and an
+# AND2x6 that had each gone from SL to L, with 19.5 and 77.1 ps of setup
+# slack at their outputs.
+#
 # A swap that fails its conditions goes back. The step writes 5_4_eco_vt.odb
 # and its report 5_4_eco_vt.rpt. The swaps count against the instances that
 # the ECO may touch (ECO_MAX_INSTANCES, with those that flow/eco.tcl touched).
@@ -184,6 +192,9 @@ proc swap_pass { side target other_margin } {
           continue
         }
         lappend ::swaps [list $side $name $master [get_property $inst ref_name] $before $after $kept]
+        # A kept swap leaves the cell free to take the voltage after it on a
+        # later pass
+        dict unset tried $name
         incr progress
         if { $after >= $target } {
           break
