@@ -37,6 +37,15 @@
 # AND2x6 that had each gone from SL to L, with 19.5 and 77.1 ps of setup
 # slack at their outputs.
 #
+# No swap may take any pin's transition past the worst one before the pass
+# (or past its limit where none is over): in run route-12b the second step of
+# u_ingress/_2792_ (AND2x6, L to R) left the number of pins over the limit as
+# it was, but took u_ingress/link_subband[0]/D, already over the stage's
+# 110 ps, to 126.8 ps at SS, over sign-off's 120 ps. With this condition the
+# same stage on the same closure kept that cell at L and took wire53800 to R
+# instead (scratch run, 117.3 ps at that pin in a timing session with the
+# sign-off constraints).
+#
 # A swap that fails its conditions goes back. The step writes 5_4_eco_vt.odb
 # and its report 5_4_eco_vt.rpt. The swaps count against the instances that
 # the ECO may touch (ECO_MAX_INSTANCES, with those that flow/eco.tcl touched).
@@ -130,6 +139,7 @@ proc swap_pass { side target other_margin } {
   set other [expr { $side == "max" ? "min" : "max" }]
   set tried [dict create]
   set slew_count [sta::max_slew_violation_count]
+  set slew_worst [expr { min([sta::max_slew_check_slack], 0.0) }]
   for {set pass 1} {$pass <= 20} {incr pass} {
     # Path ends go stale once a cell is replaced, so each pass first takes
     # the endpoints' pins and their paths' instances, which stay. (Names hold
@@ -187,7 +197,8 @@ proc swap_pass { side target other_margin } {
         set after [pin_slack $endpoint $side]
         set kept [pin_slack $output $other]
         set slews [sta::max_slew_violation_count]
-        if { $after <= $before || $kept < $other_margin || $slews > $slew_count } {
+        set slew_slack [sta::max_slew_check_slack]
+        if { $after <= $before || $kept < $other_margin || $slews > $slew_count || $slew_slack < $slew_worst } {
           replace_cell $inst [lindex [get_lib_cells $master] 0]
           continue
         }
