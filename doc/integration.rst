@@ -13,15 +13,16 @@ Every figure below comes from run route-7 (RTL of commit 301e912) unless
 another run is named, since the views were last written from it. Route-7 is
 routed and was run through sign-off, but it is not signed off: setup misses
 by 11.6 ps at SS and hold by 4.1 ps at FF inside the block (section "Open
-items and estimates"). The design of record is now run route-12 (RTL of
-commit 02a6d45, flow of commit 76c4fd7: die 245.106 x 366.390 um, about
-237,000 standard cells), on whose final database every check of the five
-sign-off groups passed but clocks: its port registers of ``clk`` lie up to
-77.8 ps from their mean at SS, against 45.2 ps (runs/route-12.rst). It is
-not signed off. Its views have not been written yet (``make
-handoff-base`` with its sign-off groups, as below for route-7), so the
-outline, pins, clock arrivals and port budgets on this page are route-7's
-and differ from route-12's.
+items and estimates"). The design of record is now run route-12b (RTL of
+commit 02a6d45, route-12's routed base closed by the closure of commit
+b7b0b3a and the threshold-voltage stage of commit 73d70d3: die 245.106 x
+366.390 um, about 237,000 standard cells). The whole sign-off command ran on
+its final database and was stopped unfinished (runs/route-12.rst); one pin
+misses the transition limit (u_ingress/link_subband[0]/D, 126.8 ps at SS against 120 ps), so it
+is not signed off. Its views have not been written yet (``make
+handoff-base`` with its sign-off, as below for route-7), so the outline,
+pins, clock arrivals and port budgets on this page are route-7's and differ
+from route-12b's.
 
 Outline and pins
 ----------------

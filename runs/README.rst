@@ -427,3 +427,14 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 0
      - Every check of the five sign-off groups passes but clocks: port registers of clk up to 77.8 ps from their mean at SS (limit 45.2), from the tree's port branch (an early leaf and a late one) and two repair buffers on the report registers' clock; the closure of commit 82fe430 had stopped with DRT-1231 in all three rounds, and the fresh routing took 122.3 min without it; function checks and rebuilt, levels, goals, faults and record not run on it
+   * - route-12b
+     - route-12's routed base; the closure of commit b7b0b3a (east port branch's registers moved to the ungated tree's leaves, fresh routing), the threshold-voltage stage of commit 73d70d3, GDS; whole sign-off run with --record
+     - 6
+     - 237,389 routed
+     - 32,010.7
+     - +4.0 (sign-off)
+     - 0 (sign-off)
+     - +1.7 at TT (sign-off)
+     - none
+     - 0
+     - The port branch's 75 registers on the ungated tree's leaves (own check: port registers 50.9 ps apart at SS, from 146.5); the whole sign-off run, stopped after 2 h 10 min unfinished, failed electrical on one pin (u_ingress/link_subband[0]/D 126.8 ps at SS, after a hold swap to R on its driver) and passed every other check it had judged; clocks, sdc, constrained, exceptions, routing, IR, goals, faults, levels and record not judged

@@ -211,3 +211,140 @@ Own checks on the same database (``make -k own-checks``):
 
 Route-12 is therefore not signed off: the clocks check fails at all three
 corners in the functional mode (signoff/pending).
+
+Run route-12b: port registers moved in the closure
+--------------------------------------------------
+
+Run route-12b is route-12's routed base (the same build folder, every stage
+up to detailed routing unchanged) closed again with the closure of commit
+b7b0b3a and the threshold-voltage stage of commit 73d70d3.
+
+Commit 52049f2 (comment corrected in b7b0b3a) adds a step to the closure,
+before the port budgets are measured and before repair:
+flow/eco_port_clock.tcl moves every register of the ``clk_ports`` branch to
+the nearest leaf net of ``clk_free`` (at most two more registers on a leaf,
+none farther than 40 um from its leaf buffer) and removes the emptied
+branch. The incremental global route now starts before this first change,
+so that the changed clock nets are routed again. A scratch openroad run of
+the step on route-12's 5_3_fillcell.odb and, before it, a timing session on
+route-12's final database with the sign-off extraction at SS (both outside
+the repository) gave:
+
+.. code-block:: text
+
+   moved            75 registers onto 41 leaves of clk_free, 6.5 um from their leaf buffer on
+                    average, 17.7 um at most (u_ingress/link_subband[3])
+   removed          30 buffers: 15 padding buffers in front of clk_ports_root, the root, and 14 in
+                    the tree (clkbuf_0, both leaf buffers, six subtree buffers, five repeaters)
+   clk_free leaves  near the report registers 581 to 611 ps at SS, near the ingress registers
+                    580 to 590 ps; the west port branch 563 to 616 ps (same session)
+
+The closure of commit b7b0b3a ran on route-12's build folder at 12 threads
+(the stages up to detailed routing stamped by content hash), from the
+routed base:
+
+.. code-block:: text
+
+   before repair    setup -46.2 ps (15 endpoints), hold -14.9 ps with 9 ps (74 endpoints);
+                    -34.2 ps after the one input hold buffer on a setup miss became SLVT
+   port budgets     moved again on the extracted parasitics (1,146); reference offset from the
+                    port registers' mean -10.7 ps at SS, -6.3 ps at FF
+   repair           16 slew buffers; setup 30 endpoints, 38 resized (21 of them VT), 5 pin swaps,
+                    +8.1 ps in the stage's view; hold 73 buffers, -5.2 ps left at
+                    u_ingress/link_subband[3]/D (RSZ-0066)
+   touched          89 added, 33 resized, 30 removed before repair: 152 of 7,090; legalization moved 6
+   routing          one round: 53,109, 5,806, 3,675, 80, 2, 2, 0 violations, 118.8 min, peak 47.7 GB;
+                    0 antenna violations
+   after routing    setup -17.7 ps (17 endpoints), hold -8.0 ps with 9 ps (9 endpoints);
+                    21 pins over the 110 ps target (worst 119.4 ps at clkbuf_leaf_309_clk_free/A)
+   stage            about 2 h 30 min
+
+Before repair the worst setup miss was ``u_reducer/u_report.rpt_data[45]/D``
+(-34.2 ps), on its input path from ``rpt_ready``: a report register that
+arrived at 669 ps at SS on its old leaf (the scratch session above), against
+581 to 611 ps for the leaves of ``clk_free`` near it. The hold misses
+left after repair are on the ingress registers, now on leaves later than
+their old one, on their paths from ``ce_data[400]``, ``ce_data[403]`` and
+``ce_data[407]``.
+
+The threshold-voltage stage of commit b7b0b3a swapped 14 cells: eight to a
+faster voltage, which took setup from -17.7 to +4.0 ps, and six to a slower
+one on the three ingress paths, which left hold at -5.6 ps at
+``link_subband[3]`` and -4.2 ps at ``first`` with 9 ps of uncertainty, each
+cell having taken one step. A timing session on its result at FF with the
+sign-off constraints (6 ps of hold uncertainty) and the closure's extraction
+read -1.9 and -0.5 ps on those two paths. Commit 73d70d3 lets a kept swap
+take the next voltage on a later pass. The stage then ran again (6 minutes;
+the closure's result stood): 19 swaps, the first 14 as before, then
+``u_ingress/_3387_``, ``_3382_`` and ``_2792_`` (AND2x6) and ``wire53788``
+and ``wire53784`` (BUFx6f) from L to R, which took hold to -1.1 ps with 9 ps
+(7 endpoints) and kept setup at +4.0 ps. Its report after the hold swaps
+gives a worst setup slack of -1,355.7 ps with no setup violation counted;
+a fresh timing session on the database that it wrote, with the sign-off
+constraints and the closure's extraction at SS, reads +4.0 ps
+(``u_reducer/u_sums_0/u_macro/addr_in[4]``), so the figure is taken as the
+swap session's stale timing, not found further. The closure and the stage
+touched 171 of the 7,090 allowed instances. The final stage took about 22 minutes.
+
+Sign-off of route-12b
+---------------------
+
+The whole sign-off command ran on route-12b's final database from a
+checkout at commit 73d70d3, at 13 cores, with ``--record``, beside the own
+checks (``signoff run signoff/luffing_pmi.toml -D work=<clone>/build/flow
+--record -j 13``):
+
+.. code-block:: text
+
+   PASS  lock, size (191,686 cells), design, bench, structure, coverage, equiv, placement,
+         mutants, rtl, gatesim (24 of 24), grid, crossings, power, drc, lvs, macros,
+         parasitics, corners
+   PASS  slack        setup func SS +4.0 ps (u_reducer/u_control.pass_read to the u_sums_0 SRAM's
+                      addr_in[4], an estimate), TT +95.1, FF +132.1; hold func SS +2.5 ps,
+                      TT +1.7 (gen_lane[5].u_lane/sample_matrix[13] to u_store/bcast_matrix[204]/SI),
+                      FF +2.2 (to u_store/subband[2]/SI)
+   FAIL  electrical   slew/func/SS and slew/shift/SS: one pin over, u_ingress/link_subband[0]/D at
+                      126.8 ps (limit 120)
+   N/A   rebuilt, frozen, antenna
+
+The run was stopped after 2 h 10 min to hand in the work, with the
+timing audit (sdc, constrained, exceptions and clocks) and the routing, IR,
+goals, faults, levels and record checks not finished, so it gave no verdict
+and did not rewrite runs/signoff.csv. The own clock check's port-register
+figures (below) are the only reading of route-12b's port registers so far.
+
+The pin over the limit is on the net that ``u_ingress/_2792_`` (AND2x6)
+drives over a long wire to ``link_subband[0]``, which was at 112.0 ps at SS
+in the closure's view after routing, over its 110 ps target. For hold on
+the path from ``ce_data[400]`` the threshold-voltage stage took the cell
+from SL to L and, on its next pass, to R; the count of pins over the
+stage's limit stayed at 21, which was the stage's only transition
+condition. A timing session on route-12b's database with the sign-off
+constraints (scratch, outside the repository) reads the same 126.8 ps.
+Commit 29429e3 adds the condition that no swap takes any pin's transition
+past the worst one before its pass. The guarded stage, run on route-12b's
+closure in a scratch work folder, kept ``_2792_`` at L, took ``wire53800``
+(BUFx6f) from L to R instead, and gave hold -1.1 ps with 9 ps of uncertainty
+and setup +4.0 ps in its view, 19 swaps in all; the same timing session on
+its database reads 117.3 ps at that pin. That stage and the final stage
+have since run in a second clone of commit 29429e3 on a copy of route-12b's
+build folder (run route-12c: the same closure, the guarded swaps); route-12c
+has not been signed off.
+
+Own checks on route-12b (``make -k own-checks``):
+
+.. code-block:: text
+
+   PASS cell mix      237,389 standard cells, 32,010.7 um2; SLVT 11.52%; hold buffers 9,449,
+                      689.1 um2, 2.15% (cts 8,851, grt 525, eco 73)
+   PASS floorplan     utilization 53.21%, aspect 1.499, die 245.106 x 366.390 um, nine chains
+   PASS reset X, scan shift (chains of 3,529 to 3,530 flops and 81)
+   FAIL clock         transition 119.4 ps at SS and 109.2 at FF (limit 60; 201 and 35 pins over);
+                      skew 90.7 ps at SS and 50.7 at FF (limit 50); port registers 50.9 ps apart
+                      at SS (limit 50) and 36.5 at FF; SRAMs 54.1 ps before the flops at FF
+   FAIL ECO budget    128 nets over 90 ps and 29 hold endpoints at FF with 10 ps (worst -3.7 ps):
+                      157 of 7,090, met; 62 SRAM-input and 2 bus nets over 90 ps (the base's own aim)
+
+Moving the port branch took the flops' skew from 146.5 to 90.7 ps at SS
+and from 104.5 to 50.7 ps at FF in the own check, and the port registers'
+spread from 146.5 to 50.9 ps at SS.
