@@ -1,33 +1,25 @@
 Luffing-PMI integration
 =======================
 
-Luffing-PMI is a hard block of 240.300 x 359.640 um in ASAP7 with twelve SRAM
-macros and about 236,000 standard cells. It takes channel samples on a 408-bit
+Luffing-PMI is a hard block of 245.106 x 366.390 um in ASAP7 with twelve SRAM
+macros and about 237,000 standard cells. It takes channel samples on a 408-bit
 link on the west edge, returns 64-bit report beats on the east edge, and is
 configured through a 32-bit register port beside the report link. The core
 runs on ``clk`` at 1105.92 MHz and the register port on ``ctrl_clk`` at
 245.76 MHz. This page gives what the chip needs to place, connect, time and
 test the block. The ports' function is in the Luffing-PMI interface document.
 
-Every figure below comes from run route-7 (RTL of commit 301e912) unless
-another run is named, since the views were last written from it. Route-7 is
-routed and was run through sign-off, but it is not signed off: setup misses
-by 11.6 ps at SS and hold by 4.1 ps at FF inside the block (section "Open
-items and estimates"). The design of record is now run route-12b (RTL of
-commit 02a6d45, route-12's routed base closed by the closure of commit
-b7b0b3a and the threshold-voltage stage of commit 73d70d3: die 245.106 x
-366.390 um, about 237,000 standard cells). The whole sign-off command ran on
-its final database and was stopped unfinished (runs/route-12.rst); one pin
-misses the transition limit (u_ingress/link_subband[0]/D, 126.8 ps at SS against 120 ps), so it
-is not signed off. Its views have not been written yet (``make
-handoff-base`` with its sign-off, as below for route-7), so the outline,
-pins, clock arrivals and port budgets on this page are route-7's and differ
-from route-12b's.
+Every figure below comes from run route-12c (RTL of commit 02a6d45; route-12's
+routed base, closed by the closure of commit b7b0b3a and the
+threshold-voltage stage of commit 29429e3) and its whole sign-off run,
+which gave SIGNOFF PASS (runs/route-12.rst), unless another run is named.
+The views were written from it with ``make handoff-base`` (section
+"Views").
 
 Outline and pins
 ----------------
 
-The die is 240.300 um wide (west to east) and 359.640 um tall, with the core
+The die is 245.106 um wide (west to east) and 366.390 um tall, with the core
 1.080 um inside it on every side. Every signal pin is one shape on the die
 edge, 0.084 x 0.024 um on M4 on the west and east edges and 0.024 x 0.084 um on
 M5 on the south edge. Nothing is placed on the north edge.
@@ -42,11 +34,11 @@ M5 on the south edge. Nothing is placed on the north edge.
    * - West
      - M4
      - ``ce_data[407:0]``, with ``ce_valid`` and ``ce_ready`` in the middle (410)
-     - y = 1.500 to 358.140
+     - y = 1.548 to 364.860
    * - East
      - M4
      - From north to south: ``ctrl_clk``, ``ctrl_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``, ``rpt_ready``, ``rpt_valid``, ``rpt_data[63:0]`` (147)
-     - y = 269.724 to 89.676
+     - y = 276.156 to 89.724
    * - South
      - M5
      - ``scan_en``, ``test_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 8 (20)
@@ -62,8 +54,8 @@ estimator's bus should be ordered to match. ``luffing_pmi_pins.tsv`` gives
 every pin's edge, order along the edge, layer and centre, read from the
 final database. West and east pins are listed from north to south, south pins
 from west to east. For example, the first west pin is ``ce_data[127]`` at
-(0.042, 358.140) and the last east pin is ``rpt_data[0]`` at
-(240.258, 89.676).
+(0.042, 364.860) and the last east pin is ``rpt_data[0]`` at
+(245.064, 89.724).
 
 Clocks and resets
 -----------------
@@ -78,11 +70,11 @@ Clocks and resets
    * - ``clk``
      - 904.2 ps (1105.92 MHz)
      - 10 ns
-     - 506.3, 380.0, 309.1 ps
+     - 562.6, 422.1, 342.5 ps
    * - ``ctrl_clk``
      - 4,069 ps (245.76 MHz)
      - 10 ns
-     - 83.4, 61.3, 49.2 ps
+     - 81.4, 60.0, 48.2 ps
 
 The two clocks are asynchronous. Every crossing between them is handled
 inside the block, so the chip needs no phase relation between them.
@@ -90,11 +82,13 @@ The constraints carry 27 ps of setup and 6 ps of hold uncertainty on each
 clock.
 
 The mean arrival is the clock's insertion delay from the pin to the block's
-registers, as sign-off measured it on route-7. The port budgets below count from it, so
+registers, as sign-off measured it on route-12c. The port budgets below count from it, so
 the chip's clock tree must balance the ``clk`` pin as a sink that is already
-about 506 ps deep at SS (309 ps at FF). The block's own tree is not balanced
-to the chip's, and ``clk`` reaches its registers over a range of 476.7 to
-604.5 ps at SS and 283.9 to 365.8 ps at FF (scripts/check_clock.py).
+about 563 ps deep at SS (343 ps at FF). The block's own tree is not balanced
+to the chip's, and ``clk`` reaches its flops over a range of 502.1 to
+592.8 ps at SS and 308.0 to 358.7 ps at FF (scripts/check_clock.py). Its
+port registers lie at most 36.7 ps from the mean at SS and 28.2 ps at FF
+(sign-off clocks check, limit 45.2 ps).
 
 ``rst_n`` resets everything on ``clk`` and ``ctrl_rst_n`` the control side of
 the register port. Each asserts asynchronously and is released through a
@@ -158,8 +152,9 @@ and transitions are limited to 120 ps on data and 60 ps on clocks.
 In the block's own flow, each budget is moved by its corner's offset of the
 reference register from the mean (``flow/budget_offsets.tcl``), so that the
 flow times the ports as sign-off does. The constraints handed over are the
-unmoved ones that sign-off read. The offsets were +16.76 ps at SS and
-+10.21 ps at FF on ``clk``, and under 0.3 ps on ``ctrl_clk``.
+unmoved ones that sign-off read. In route-12c's closure the offsets were
+-10.66 ps at SS and -6.25 ps at FF on ``clk``, and under 0.1 ps on
+``ctrl_clk``.
 
 Power
 -----
@@ -180,12 +175,12 @@ drawn on M8 or M9.
    * - M7, VSS
      - 0.544
      - 10.8
-     - 22
+     - 23
      - 3.508 to 4.052
    * - M7, VDD
      - 0.544
      - 10.8
-     - 22
+     - 23
      - 4.820 to 5.364
 
 Each VDD strap lies 0.768 um east of its VSS strap. Below M7 the grid has
@@ -194,9 +189,10 @@ M5 straps through its M4 supply pins.
 
 Sign-off limits the static drop inside the block, from the M7 pins to the
 cells with the pins held at the supply, to 2.5% (17.5 mV at the TT supply of
-0.7 V). Route-7 used 0.93% (6.53 mV) at 181.4 mW on the sustained workload
-at TT, an average of about 259 mA. Both are estimates, since the SRAMs'
-power is what their typical Liberty states (73.4 mW of the total). The chip's
+0.7 V). Route-12c used 0.90% (6.33 mV) on VDD and 0.81% on VSS at
+192.6 mW on the sustained workload at TT, an average of about 275 mA. Both
+are estimates, since the SRAMs' power is what their typical Liberty states
+(73.4 mW of the total). The chip's
 own drop down to the M7 straps comes on top of this and must fit the chip's
 budget.
 
@@ -232,12 +228,12 @@ must be held at 0.
      - Flops per chain
    * - 0 to 7 (``scan_in[k]`` to ``scan_out[k]``)
      - ``clk``
-     - 3,526 (chains 2, 5, 7) or 3,527 (chains 0, 1, 3, 4, 6)
+     - 3,530 (chain 0) or 3,529 (chains 1 to 7)
    * - 8
      - ``ctrl_clk``
      - 81
 
-Every flop is on a chain except the four reset synchronizer flops and the
+Every flop is on a chain except the six reset synchronizer flops and the
 ``ce_ready`` port flop, which keep their asynchronous reset. The chain order
 is in ``luffing_pmi_scan_chains.tsv``, one line a flop with its chain, its
 place from ``scan_in`` (1 first), its instance and the parity of the
@@ -256,14 +252,15 @@ the flow's results in ``HANDOFF_WORK_base`` and ``HANDOFF_WORK_eco`` (default
 ``FLOW_WORK`` and ``ECO_WORK``) and the sign-off runs named in ``HANDOFF_SIGNOFF_base`` and
 ``HANDOFF_SIGNOFF_eco`` (default ``build/signoff/full`` and
 ``build/signoff/eco``, the folders that ``make signoff`` writes), the first of which must hold the timing
-group. The views of route-7 were written with
+group. The views of route-12c were written with
 
 .. code-block:: text
 
-   make handoff-base FLOW_WORK=<route-7's flow folder> HANDOFF_DIR=<output folder> \
-     HANDOFF_SIGNOFF_base="<signoff>/timing <signoff>/layout <signoff>/decks <signoff>/logic <signoff>/gatesim"
+   make handoff-base FLOW_WORK=<route-12c's flow folder> HANDOFF_DIR=<output folder>
 
-because route-7 was signed off in groups. Every view is made again when
+from the checkout that signed it off, whose whole sign-off run stands in
+``build/signoff/full`` (the default), because route-12c was built in a
+clone of its own. Every view is made again when
 the final database, the GDS, the parasitics, the scan chains or a sign-off
 report changes, and the target fails when one of them is missing or a tool
 fails.
@@ -313,7 +310,7 @@ The base revision's mode files are ``luffing_pmi_func.sdc`` and
 ``signoff/luffing_pmi_eco.toml``, whose mode files
 ``luffing_pmi_eco_func.sdc`` and ``luffing_pmi_eco_shift.sdc`` source the
 base's and tighten the hold uncertainty to 10 ps and the data transition to
-90 ps, so its folder holds all four. Route-7's sign-off report records the
+90 ps, so its folder holds all four. The sign-off report records the
 hashes of the mode files and of no other constraint file, so a sourced base
 file is accepted by the ``source`` line that names it and not by a hash.
 The committed constraints source sign-off's ``/opt/signoff/sdc.tcl`` and
@@ -322,19 +319,19 @@ time, so they need the block's netlist and parasitics. The effective files
 hold the result and need only the netlist.
 
 ASAP7 has one set of RC rules, so the SS and FF parasitics are the same
-extraction. For route-7 it equals sign-off's own SS and FF extraction apart
+extraction. For route-12c it equals sign-off's own SS and FF extraction apart
 from the header and the escaped slashes in the clock tree's net names.
 
 The abstract check reads the written LEF back. VDD must be an INOUT pin of
 USE POWER and VSS of USE GROUND, both with shapes on M7 alone, and their
 full-height M7 shapes must match the STRIPE wires on M7 of the database one
 for one. Every signal port must be a pin of the same direction on the same
-layer. Route-7's abstract passed (``luffing_pmi_lef_check.txt``):
+layer. Route-12c's abstract passed (``luffing_pmi_lef_check.txt``):
 
 .. code-block:: text
 
-   VDD: USE POWER, DIRECTION INOUT, layers M7, 22 full-height M7 straps in the abstract, 22 M7 straps in the database
-   VSS: USE GROUND, DIRECTION INOUT, layers M7, 22 full-height M7 straps in the abstract, 22 M7 straps in the database
+   VDD: USE POWER, DIRECTION INOUT, layers M7, 23 full-height M7 straps in the abstract, 23 M7 straps in the database
+   VSS: USE GROUND, DIRECTION INOUT, layers M7, 23 full-height M7 straps in the abstract, 23 M7 straps in the database
    signals: 579 ports in the database, 579 signal pins in the abstract, by layer M4 557 M5 22
 
 The timing models are written from the functional constraints with the
@@ -349,8 +346,8 @@ alone) while its input constraints stayed those of FF, which would hide hold
 misses at the chip level. A fresh OpenSTA session then reads both models,
 finds every port of the pin table in each, and requires every
 clock-to-output arc to be faster at FF (``luffing_pmi_models_check.txt``).
-Route-7's 200 clock-to-output arcs are 0.535 to 0.608 times as long at FF as
-at SS. The arcs include the clock's insertion delay, as in these examples at
+Route-12c's 200 clock-to-output arcs are 0.534 to 0.595 times as long at FF
+as at SS. The arcs include the clock's insertion delay, as in these examples at
 the smallest load (1.44 fF):
 
 .. list-table::
@@ -360,27 +357,28 @@ the smallest load (1.44 fF):
      - Clock to output at SS (ps)
      - At FF (ps)
    * - ``ce_ready``
-     - 627.3
-     - 361.4
+     - 705.6
+     - 412.2
    * - ``rpt_valid``
-     - 945.8
-     - 570.9
+     - 799.2
+     - 462.6
    * - ``reg_ack``
-     - 242.2
-     - 139.6
+     - 297.5
+     - 164.7
    * - ``scan_out[8]``
-     - 976.9
-     - 528.5
+     - 1,017.5
+     - 543.8
 
 Note that the models list VDD and VSS as plain input pins, as
 ``write_timing_model`` writes them, and that the constraint arcs of the
 inputs are single values that do not depend on the input transition.
 
-Two reads of route-7's views were tried by hand and are not part of
+Two reads of route-12c's views were tried by hand and are not part of
 ``make handoff``. The abstract reads into OpenROAD after the kit's technology
-LEF as one block master with 581 pins and obstructions on 13 layers, and the
-logical netlist links in OpenSTA against the SS Liberty with 236,370
-instances and 579 ports.
+LEF as one block master with 581 pins and obstructions on 13 layers (M1 to
+M7 and the six threshold-voltage implant layers), and the logical netlist
+links in OpenSTA against the SS Liberty with 237,401 instances (the 237,389
+standard cells and the twelve SRAMs) and 579 ports.
 
 The base is finished from its closure stage (``make eco`` and ``make vt``
 run ahead of ``make final`` unless ``FLOW_ECO=0``), and the ECO revision is
@@ -395,7 +393,8 @@ stopped in detailed routing), so ``make handoff-eco`` stops at the missing
 Open items and estimates
 ------------------------
 
-These results of route-7 matter at the chip. The full list is in the README
+Route-12c is signed off: every check of the sign-off command passed. These
+results matter at the chip. The project's own open items are in the README
 and ``signoff/pending``.
 
 .. list-table::
@@ -404,17 +403,17 @@ and ``signoff/pending``.
    * - Item
      - Result
    * - Setup, functional mode
-     - -11.6 ps at SS on 52 endpoints (TNS -0.204 ns), all on the sums SRAMs' write data inside the block; met at TT and FF and in shift
+     - +4.0 ps at SS (``u_reducer/u_control.pass_read`` to the ``u_sums_0`` SRAM's address, an estimate), +95.1 ps at TT, +132.1 ps at FF; met in shift
    * - Hold
-     - -4.1 ps at FF on 5 endpoints (scan inputs of lane flops), in both modes; met at SS and TT
+     - +2.5 ps at SS, +1.7 ps at TT, +2.2 ps at FF with 6 ps of uncertainty, in both modes; the block keeps no further hold margin for chip-level timing
    * - Transition
-     - 89 pins over 120 ps at SS, worst 181.9 ps
+     - worst 119.4 ps at SS (limit 120), at the input of the leaf clock buffer ``clkbuf_leaf_309_clk_free``
+   * - Clock tree
+     - at the flops' clock pins at most 34.0 ps of transition at TT; across every clock pin 119.4 ps at SS and 109.2 ps at FF, and 90.7 ps of skew at SS (own check, own limits 60 and 50 ps, missed)
    * - Port registers' clock arrival
-     - up to 98.2 ps from their mean at SS (6 of 499 over 45.2 ps), worst the reset synchronizer's last stage
-   * - Clock pin transition at TT
-     - 94.2 ps (55 pins over 60 ps)
+     - at most 36.7 ps from their mean at SS (limit 45.2 ps)
    * - Power and static drop at TT
-     - 181.4 mW and 0.93% (estimates)
+     - 192.6 mW and 0.90% (estimates)
 
 The SRAMs have a typical view only (0.7 V, 25 C), and sign-off derates them
 by 10%. Every figure that rests on them is an estimate: the worst setup path

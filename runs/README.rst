@@ -438,3 +438,14 @@ the diagnosis and the fix, is the file of the same name.
      - none
      - 0
      - The port branch's 75 registers on the ungated tree's leaves (own check: port registers 50.9 ps apart at SS, from 146.5); the whole sign-off run, stopped after 2 h 10 min unfinished, failed electrical on one pin (u_ingress/link_subband[0]/D 126.8 ps at SS, after a hold swap to R on its driver) and passed every other check it had judged; clocks, sdc, constrained, exceptions, routing, IR, goals, faults, levels and record not judged
+   * - route-12c
+     - route-12b's closure; the threshold-voltage stage of commit 29429e3 (no swap past the worst transition before its pass), GDS; whole sign-off run with --record
+     - 6
+     - 237,389 routed
+     - 32,010.7
+     - +4.0 (sign-off)
+     - 0 (sign-off)
+     - +1.7 at TT (sign-off)
+     - none
+     - 0
+     - SIGNOFF PASS of the whole sign-off run (2 h 3 min at 12 cores; levels, faults, record, frozen, antenna and rebuilt not applicable); worst transition 119.4 ps at SS (limit 120), port registers of clk at most 36.7 ps from their mean at SS (limit 45.2); the own checks still miss the clock tree's transition and skew and the base's SRAM-input aim (signoff/pending)

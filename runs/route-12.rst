@@ -328,8 +328,7 @@ closure in a scratch work folder, kept ``_2792_`` at L, took ``wire53800``
 and setup +4.0 ps in its view, 19 swaps in all; the same timing session on
 its database reads 117.3 ps at that pin. That stage and the final stage
 have since run in a second clone of commit 29429e3 on a copy of route-12b's
-build folder (run route-12c: the same closure, the guarded swaps); route-12c
-has not been signed off.
+build folder (run route-12c, below: the same closure, the guarded swaps).
 
 Own checks on route-12b (``make -k own-checks``):
 
@@ -348,3 +347,95 @@ Own checks on route-12b (``make -k own-checks``):
 Moving the port branch took the flops' skew from 146.5 to 90.7 ps at SS
 and from 104.5 to 50.7 ps at FF in the own check, and the port registers'
 spread from 146.5 to 50.9 ps at SS.
+
+Run route-12c: the guarded threshold-voltage swaps
+--------------------------------------------------
+
+Run route-12c is route-12b's closure with the threshold-voltage stage of
+commit 29429e3, in a second clone of that commit on a copy of route-12b's
+build folder. ``make final FLOW_NUM_CORES=12`` there ran only the
+threshold-voltage stage and the final stage, since every earlier stage's
+stamp matched by content hash. The stage read route-12b's closure result
+(setup -17.7 ps, 17 endpoints; hold -8.0 ps with 9 ps of uncertainty, 9
+endpoints; 21 pins over its 110 ps target) and made 19 swaps:
+
+.. code-block:: text
+
+   setup swaps      7 cells L to SL and 1 R to L on the failing setup paths:
+                    -17.7 -> +4.0 ps (u_reducer/place103826, rebuffer126111, place110158,
+                    _35999_, gen_lane[1].u_lane/place116355, u_sums_0/place99713 and
+                    place99699, u_regs/place99350)
+   hold swaps       u_ingress/_3387_, _3382_ and _2792_ (AND2x6) and wire53788, wire53784 and
+                    wire53800 (BUFx6f) SL to L; then _3387_, _3382_, wire53788, wire53784 and
+                    wire53800 L to R: hold -8.0 -> -1.1 ps with 9 ps (7 endpoints)
+   transitions      21 pins over 110 ps before and after; no swap took a pin past the worst
+                    transition before its pass, so u_ingress/_2792_ stayed at L
+   final stage      about 20 minutes (report 17.2 min, peak 8.0 GB)
+
+In route-12b the same stage had taken ``_2792_`` to R and left
+``wire53800`` at L; here ``wire53800`` went to R instead and ``_2792_``
+stayed at L.
+
+Sign-off of route-12c
+---------------------
+
+The whole sign-off command ran on route-12c's final database from a
+checkout at commit 80d6fbf, whose flow files equal commit 29429e3's (later
+commits changed documents and the pending list only), at 12 cores with
+``--record`` (``signoff run signoff/luffing_pmi.toml -D
+work=<clone>/build/flow --out build/signoff/full --record -j 12``), after
+the pending row of the transition miss had been removed, and beside the
+first run below for its first 67 minutes:
+
+.. code-block:: text
+
+   PASS  lock, size (191,686 cells), design, bench (cycles a sample 160, mean 159.34),
+         structure, coverage (100% of 1,610 lines and 771 branches), equiv, grid, mutants
+         (28 of 30, 19 of 20 in control), crossings, gatesim (24 of 24), rtl, placement
+         (utilization 53.21%), lvs, drc (0 violations in 185 of 925 windows), macros,
+         parasitics, corners, power (192.6 mW at TT, an estimate), exceptions,
+         constrained, sdc, goals
+   PASS  slack        setup func SS +4.0 ps (u_reducer/u_control.pass_read to the u_sums_0 SRAM's
+                      addr_in[4], an estimate), TT +95.1, FF +132.1; hold func SS +2.5 ps,
+                      TT +1.7, FF +2.2; shift met
+   PASS  electrical   worst transition 119.4 ps at SS in both modes (clkbuf_leaf_309_clk_free/A,
+                      limit 120), 109.2 ps at FF
+   PASS  clocks       port registers of clk at most 36.7 ps from their mean at SS (u_ingress/
+                      bank_write_data[31], limit 45.2), 30.6 at TT, 28.2 at FF; clock transition
+                      at the flops 34.0 ps at TT (limit 60); mean arrival 562.6, 422.1, 342.5 ps
+   PASS  ir           0.90% (6.33 mV) on VDD, 0.81% on VSS, an estimate
+   PASS  routing      0 of 239,025 signal nets open, 0 shorts, 0 violations, nothing above M7
+   N/A   frozen, antenna, rebuilt, levels, faults, record (27 figures written to
+         runs/signoff.csv)
+   SIGNOFF PASS luffing_pmi: 28 passed, in 2 h 3 min
+
+The first whole run on the same database at 13 cores (2 h 28 min, beside
+the own checks), started with that row still in place, judged electrical FAIL only because nothing failed
+under the row any more ("remove the row"); its transition, slack and
+other figures equal those above.
+
+Own checks on route-12c (``make -k own-checks``) give route-12b's figures:
+
+.. code-block:: text
+
+   PASS cell mix      237,389 standard cells, 32,010.7 um2; SLVT 11.52%; hold buffers 9,449,
+                      689.1 um2, 2.15% (cts 8,851, grt 525, eco 73)
+   PASS floorplan     utilization 53.21%, aspect 1.499, die 245.106 x 366.390 um, nine chains
+   PASS reset X, scan shift (chains of 3,529 to 3,530 flops and 81)
+   FAIL clock         transition 119.4 ps at SS and 109.2 at FF (limit 60; 201 and 35 pins over);
+                      skew 90.7 ps at SS and 50.7 at FF (limit 50); port registers 50.9 ps apart
+                      at SS (limit 50) and 36.5 at FF; SRAMs 54.1 ps before the flops at FF
+   FAIL ECO budget    128 nets over 90 ps and 29 hold endpoints at FF with 10 ps (worst -3.7 ps):
+                      157 of 7,090, met; 62 SRAM-input and 2 bus nets over 90 ps (the base's own aim)
+
+Views of route-12c (``make handoff-base`` with route-12c's flow folder and
+the whole sign-off run above, 14 minutes at 4 threads):
+
+.. code-block:: text
+
+   abstract   VDD and VSS on M7 alone, 23 full-height straps each in the abstract and in the
+              database; 579 signal pins (557 on M4, 22 on M5)
+   models     579 ports in each; 200 clock-to-output arcs, all faster at FF, FF over SS 0.534
+              to 0.595; slowest at SS scan_out[8] 1,017.5 ps (FF 543.8 ps)
+   by hand    the abstract reads into OpenROAD as one master with 581 pins and obstructions on
+              13 layers; the netlist links in OpenSTA with 237,401 instances and 579 ports

@@ -9,84 +9,76 @@ precoders, the rank and the CQI of each codeword as 64-bit beats to the uplink
 control encoder. It runs at 1105.92 MHz in ASAP7, with a 245.76 MHz register
 port, six projection lanes and twelve SRAM macros.
 
-![Layout of run route-12b at six lanes: SRAM macros of bank A and sums 0, 1 in the north row and of bank B and sums 2, 3 in the south row, the logic in the middle band, the M7 VDD and VSS straps, and the signal pins on the west, east and south edges](doc/images/layout.png)
+![Layout of run route-12c at six lanes: SRAM macros of bank A and sums 0, 1 in the north row and of bank B and sums 2, 3 in the south row, the logic in the middle band, the M7 VDD and VSS straps, and the signal pins on the west, east and south edges](doc/images/layout.png)
 
 The picture is drawn by `make picture-layout` (`flow/picture_layout.py`)
-from the final GDS of run route-12b. `make picture` also writes the placement
+from the final GDS of run route-12c. `make picture` also writes the placement
 density map, last written for run route-7, to `doc/images/placement_density.png`. The
 global-routing congestion map of run place-3 (`doc/images/congestion.png`)
 comes from `flow/congestion.tcl`.
 
-**Status: the current RTL (commit 02a6d45) is laid out in run route-12b and
-not signed off: one pin misses the sign-off transition limit and the whole
-sign-off run did not finish; no release.** The RTL, its testbench, constraints and the whole flow to GDS run
-at six lanes. Run route-12 built it from synthesis with the flow of commit
-82fe430 (placement -2.7 ps, no overflow, 0 routing violations), and run
+**Status: the current RTL (commit 02a6d45) is laid out in run route-12c and
+signed off: the whole sign-off command gives SIGNOFF PASS on its final
+database. No ECO revision of it has been built, and there is no release.**
+The RTL, its testbench, constraints and the whole flow to GDS run at six
+lanes. Run route-12 built the design from synthesis with the flow of commit
+82fe430 (placement -2.7 ps, no overflow, 0 routing violations). Run
 route-12b closed route-12's routed base again with the closure of commit
 b7b0b3a, which first moves the registers of the clock tree's east port
-branch onto the ungated tree's leaves, and the threshold-voltage stage of
-commit 73d70d3 (runs/route-12.rst). On route-12 the sign-off clocks check
-had failed: that branch put port registers of `clk` up to 77.8 ps from
-their mean at SS, against 45.2 ps. The whole sign-off command
-(`signoff run signoff/luffing_pmi.toml --record`) ran on route-12b's final
-database. Of the checks it had judged after 2 h 10 min, every one passed
-but electrical: slack (setup +4.0 ps at SS, hold +1.7 ps at TT at worst),
-lock, size, design, bench, structure, coverage, equiv, placement, mutants,
-rtl, gatesim, grid, crossings, power, DRC, LVS, macros, parasitics and
-corners passed, and electrical failed on one pin,
-`u_ingress/link_subband[0]/D` at 126.8 ps at SS against 120 ps, after a
-threshold-voltage swap on its driver for hold. Clocks, sdc, constrained,
-exceptions, routing, IR, goals, faults, levels and record had not finished
-when the run was stopped to hand in the work, so the command gave no
-verdict and `runs/signoff.csv` keeps route-6's figures. The own checks on route-12b miss the
-clock tree's transition (119.4 ps at SS, 109.2 at FF, against 60), its skew
-(90.7 ps at SS and 50.7 at FF, against 50), the port registers' spread at SS
-(50.9 ps against 50) and 62 SRAM-input and 2 bus nets over 90 ps. Commit
-29429e3 bars a swap of threshold voltage that takes any pin's transition
-past the worst one before it; on route-12b's closure the guarded stage
-keeps that pin at 117.3 ps in a scratch run; that stage and the final
-stage have run on a copy of route-12b's build folder (run route-12c), which
-has not been signed off. The ECO
-revision of route-11 (run eco-11) stopped in detailed routing's second
-round, so it has no final database and no sign-off (runs/eco-11.rst); no
-ECO revision of route-12 has been built.
+branch onto the ungated tree's leaves, and run route-12c is that closure
+with the threshold-voltage stage of commit 29429e3, which bars a swap that
+takes any pin's transition past the worst one before it (runs/route-12.rst).
+The whole sign-off command (`signoff run signoff/luffing_pmi.toml --record`)
+passed every check on route-12c's final database in 2 h 3 min at 12 cores:
+setup +4.0 ps at SS, hold +1.7 ps at TT at worst, worst transition 119.4 ps
+against 120, port registers of `clk` at most 36.7 ps from their mean at SS
+against 45.2, DRC, LVS, routing, IR drop and every function check;
+`runs/signoff.csv` holds its figures. The project's own checks on
+route-12c, whose limits are tighter than sign-off's, miss the clock tree's
+transition (119.4 ps at SS and 109.2 at FF at a leaf buffer's input,
+against 60; at the flops' clock pins sign-off reads at most 34.0 ps at TT,
+against 60), the flops' skew (90.7 ps at SS and
+50.7 at FF, against 50), the port registers' spread at SS (50.9 ps against
+50) and the base's aim for 62 SRAM-input and 2 bus nets (over 90 ps). The
+ECO revision of route-11 (run eco-11) stopped in detailed routing's second
+round, so it has no final database and no sign-off (runs/eco-11.rst).
 Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Routed figures come from run route-12b: route-12's routed base (the RTL of
+Routed figures come from run route-12c: route-12's routed base (the RTL of
 commit 02a6d45 built from synthesis with the flow of commit 82fe430) closed
-by the closure stage of commit b7b0b3a and the threshold-voltage stage of
-commit 73d70d3, and the whole sign-off command run on its final database
-(runs/route-12.rst). Run route-12 (the closure of commit 76c4fd7, signed off
-in groups with `--only`) and run route-11 (RTL of commit dd8558a,
+by the closure stage of commit b7b0b3a (run route-12b) and the
+threshold-voltage stage of commit 29429e3, and the whole sign-off command
+run on its final database (runs/route-12.rst). Run route-12 (the closure of
+commit 76c4fd7, signed off in groups with `--only`) and run route-11 (RTL of commit dd8558a,
 runs/route-11.rst) are given where they differ, and runs eco-6, eco-8 and
 eco-11 (runs/eco-6.rst, runs/eco-8.rst, runs/eco-11.rst) are the post-route
 repairs tried; eco-11 is the ECO revision's first build, not finished.
 
 | Target (specification) | Result | Run |
 |---|---|---|
-| Sustained rate: cycles per sample x lanes at most 1,024 | 160 x 6 = 960 (the workload's longest report interval, 159.3 on average); 158.0 cycles a sample over seven reports at 6 lanes, and 122.3, 112.3 and 109.3 at 8, 9 and 12 (the specification's table) | testbench `test=workload` in the sign-off bench check of the CI replica of commit 82fe430; `test=sustained` on the RTL of commit 02a6d45 |
-| Lanes 6 to 12, planned size about 200,000 cells at six lanes | 6 lanes; 237,389 standard cells routed (route-12: 237,438; route-11: 238,113) | route-12b, scripts/check_cells.py |
-| Synthesized cells at most 400,000 (twice the planned size) | 205,894 (191,686 as the size check counts them, buffers and ties aside), met | route-12, sign-off size check |
-| Die area at most 90,000 um2 | 89,804.4 um2 (245.106 x 366.390 um), met | route-12, sign-off layout figures, scripts/check_cells.py |
+| Sustained rate: cycles per sample x lanes at most 1,024 | 160 x 6 = 960 (the workload's longest report interval, 159.3 on average); 158.0 cycles a sample over seven reports at 6 lanes, and 122.3, 112.3 and 109.3 at 8, 9 and 12 (the specification's table) | testbench `test=workload` in the sign-off bench check of route-12c's whole sign-off run; `test=sustained` on the RTL of commit 02a6d45 |
+| Lanes 6 to 12, planned size about 200,000 cells at six lanes | 6 lanes; 237,389 standard cells routed (route-12: 237,438; route-11: 238,113) | route-12c, scripts/check_cells.py |
+| Synthesized cells at most 400,000 (twice the planned size) | 205,894 (191,686 as the size check counts them, buffers and ties aside), met | route-12c, sign-off size check |
+| Die area at most 90,000 um2 | 89,804.4 um2 (245.106 x 366.390 um), met | route-12c, sign-off placement figures, scripts/check_cells.py |
 | Worst setup slack after placement no worse than -45 ps | -2.7 ps after placement (scan_out[7], ideal clocks), met (route-10: +1.3 ps) | route-12 |
-| Setup and hold slack of the routed design, both modes, SS and FF | met: setup +4.0 ps at SS in the functional mode (u_reducer/u_control.pass_read to the u_sums_0 SRAM's address), +95.1 ps at TT, +132.1 ps at FF, met in the shift mode; hold +2.5 ps at SS, +1.7 at TT, +2.2 at FF; paths through the SRAMs are estimates (route-12: setup +3.4 ps, hold +1.5 ps at worst) | route-12b after its closure and threshold-voltage stages, sign-off slack check |
-| Utilization 53%, aspect 1.5:1 | 53.21% routed, aspect 1.499, met (route-12: 53.22%; route-11: 53.37%) | route-12b, scripts/check_floorplan.py |
-| Die and core outline of the routed design | die 245.106 x 366.390 um, core 242.946 x 364.230 um at (1.080, 1.080) | route-12b, scripts/check_cells.py |
-| Areas of the routed design | standard cells 32,010.7 um2 (237,389), taps 326.7 um2 (11,202), macros 14,747.0 um2 (12), fill 37,429.6 um2 | route-12b, scripts/check_cells.py |
-| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-12b, scripts/check_floorplan.py |
+| Setup and hold slack of the routed design, both modes, SS and FF | met: setup +4.0 ps at SS in the functional mode (u_reducer/u_control.pass_read to the u_sums_0 SRAM's address), +95.1 ps at TT, +132.1 ps at FF, met in the shift mode; hold +2.5 ps at SS, +1.7 at TT, +2.2 at FF; paths through the SRAMs are estimates (route-12: setup +3.4 ps, hold +1.5 ps at worst) | route-12c after its closure and threshold-voltage stages, sign-off slack check |
+| Utilization 53%, aspect 1.5:1 | 53.21% routed, aspect 1.499, met (route-12: 53.22%; route-11: 53.37%) | route-12c, scripts/check_floorplan.py |
+| Die and core outline of the routed design | die 245.106 x 366.390 um, core 242.946 x 364.230 um at (1.080, 1.080) | route-12c, scripts/check_cells.py |
+| Areas of the routed design | standard cells 32,010.7 um2 (237,389), taps 326.7 um2 (11,202), macros 14,747.0 um2 (12), fill 37,429.6 um2 | route-12c, scripts/check_cells.py |
+| Pin sides, macro placement, keep-outs, scan chains, routing layers | passed | route-12c, scripts/check_floorplan.py |
 | Global routing without overflow | no overflow, 20.76% use | route-12 |
-| Detailed routing, DRC, LVS | 0 violations after seven iterations (86.9 min at 12 threads, route-12), and 0 after route-12b's closure routing from the guides (118.8 min, seven iterations); sign-off DRC and LVS passed on route-12b (LVS: metal traced to the cells' pins, SRAMs as black boxes); sign-off routing (0 opens and shorts on 239,074 nets) passed on route-12 | route-12b, route-12 |
-| Max transition 120 ps | missed at one pin: u_ingress/link_subband[0]/D at 126.8 ps at SS in both modes, after a swap of threshold voltage on its driver for hold; the guarded swap stage of commit 29429e3 gives 117.3 ps there (scratch run, not signed off); the closure stage repairs to 110 ps (route-12: 116.6 ps at SS, met) | route-12b, sign-off electrical check |
-| Clock transition 60 ps; SRAM offset chosen from the SRAM-input hold margin (at least 36 ps at FF) | SRAMs 54.1 ps early at FF, met (93.5 at SS); worst clock transition 119.4 ps at SS and 109.2 at FF (201 and 35 pins over 60), skew 90.7 ps at SS and 50.7 at FF (missed), port registers 50.9 ps apart at SS (missed) and 36.5 at FF (met) in the own check; route-12's sign-off clocks check failed on port registers up to 77.8 ps from their mean at SS against 45.2, and route-12b moves them (see below) | route-12b, scripts/check_clock.py; route-12, sign-off clocks check |
-| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.52% SLVT; 9,449 hold buffers, 689.1 um2, 2.15% of the cell area, counted by the stage marks (8,851 from the tree stage, 525 from global routing, 73 from the closure); route-12: 11.52%, 9,468, 2.16% | route-12b, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 3% of the standard cells (7,090) | 128 + 29 = 157 on the routed design, met (hold at FF with 10 ps: worst -3.7 ps at u_ingress/link_subband[3]/D); 62 SRAM-input nets and 2 bus nets over 90 ps, against the base's aim of 85 ps (missed); SRAM inputs' hold at FF with 10 ps met (+0.2 ps); route-12: 122 + 226, 60 and 3, +1.0 ps. The closure touched 152 instances (30 of them the port branch's buffers it removed) and the threshold-voltage stage swapped 19 | route-12b, scripts/check_eco_budget.py |
-| Power on the sustained workload, IR drop 2.5% | 192.7 mW on the sustained workload at TT (an estimate, since SRAM power is what their Liberty states; route-11: 193.3 mW); static drop 0.90% on VDD and 0.81% on VSS, fed at the M7 pins (an estimate) | route-12, sign-off power and ir checks |
-| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81; no X, Z or non-low output in 1,383 cycles after reset) | route-12b, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
-| Final netlist equal to the RTL | passed: the sign-off rtl check proves 99 of 99 outputs and 28,493 of 28,493 registers' next states equal to the RTL on route-12's final netlist (with scan_en at 0); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 24 of 24) | route-12, sign-off rtl, equiv and gatesim checks |
-| Coverage 90% of lines and branches | 100% of 1,610 lines and 771 branches | sign-off coverage check at -j 2 on commit e919321 (a clean clone, outside CI) |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 19 of 20: 2 of 2 mutant items passed. Three survive, with no test that catches them: the lane's fill reset (reading the RTL, the next capture overwrites the stale value before any use), the word holding's grant between lanes 4 and 5 (a probe build of the twelve bench runs never saw those two lanes request together at six lanes, and the sign-off bench runs six lanes only) and the register port's take (reading the RTL, it differs only while a request's fields change during an access, which the interface forbids) | sign-off coverage and mutant checks at -j 2 on commit e919321 (a clean clone, outside CI) |
+| Detailed routing, DRC, LVS | 0 violations after seven iterations (86.9 min at 12 threads, route-12), and 0 after the closure's routing from the guides (118.8 min, seven iterations, route-12b); sign-off DRC (0 violations in 185 of 925 windows drawn; 79,341 markers in 16 rules that stock blocks break too, not judged), LVS (metal traced to the cells' pins, SRAMs as black boxes) and routing (0 opens and 0 shorts on 239,025 nets, nothing above M7) passed | route-12c, route-12b, route-12 |
+| Max transition 120 ps | met: worst 119.4 ps at SS in both modes, at clkbuf_leaf_309_clk_free/A; u_ingress/link_subband[0]/D, which route-12b's swap stage had taken to 126.8 ps, is below that worst (117.3 ps in a timing session with the sign-off constraints on a scratch run of the same stage); the closure stage repairs to 110 ps | route-12c, sign-off electrical check; route-12b |
+| Clock transition 60 ps; SRAM offset chosen from the SRAM-input hold margin (at least 36 ps at FF) | sign-off clocks check passed: clock transition at the flops at most 34.0 ps at TT (limit 60), port registers of `clk` at most 36.7 ps from their mean at SS, 30.6 at TT and 28.2 at FF (limit 45.2), mean arrival 562.6 ps at SS; own check: SRAMs 54.1 ps early at FF, met (93.5 at SS); worst transition on any clock pin 119.4 ps at SS and 109.2 at FF (201 and 35 pins over 60, missed), skew 90.7 ps at SS and 50.7 at FF (own limit 50, missed), port registers 50.9 ps apart at SS (own limit 50, missed) and 36.5 at FF (met); route-12's sign-off clocks check had failed on port registers up to 77.8 ps from their mean at SS, which route-12b moves (see below) | route-12c, sign-off clocks check, scripts/check_clock.py; route-12 |
+| SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.52% SLVT; 9,449 hold buffers, 689.1 um2, 2.15% of the cell area, counted by the stage marks (8,851 from the tree stage, 525 from global routing, 73 from the closure); route-12: 11.52%, 9,468, 2.16% | route-12c, scripts/check_cells.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 3% of the standard cells (7,090) | 128 + 29 = 157 on the routed design, met (hold at FF with 10 ps: worst -3.7 ps at u_ingress/link_subband[3]/D); 62 SRAM-input nets and 2 bus nets over 90 ps, against the base's aim of 85 ps (missed); SRAM inputs' hold at FF with 10 ps met (+0.2 ps); route-12: 122 + 226, 60 and 3, +1.0 ps. The closure touched 152 instances (30 of them the port branch's buffers it removed) and the threshold-voltage stage swapped 19 | route-12c, scripts/check_eco_budget.py |
+| Power on the sustained workload, IR drop 2.5% | 192.6 mW on the sustained workload at TT, 73.4 mW of it in the SRAMs (an estimate, since SRAM power is what their Liberty states; route-11: 193.3 mW); static drop 0.90% (6.33 mV) on VDD and 0.81% on VSS, fed at the M7 pins (an estimate) | route-12c, sign-off power and ir checks |
+| Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81; no X, Z or non-low output in 1,383 cycles after reset) | route-12c, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
+| Final netlist equal to the RTL | passed: the sign-off rtl check proves 99 of 99 outputs and 28,493 of 28,493 registers' next states equal to the RTL on route-12c's final netlist (with scan_en at 0); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 24 of 24) | route-12c, sign-off rtl, equiv and gatesim checks |
+| Coverage 90% of lines and branches | 100% of 1,610 lines and 771 branches | sign-off coverage check in route-12c's whole sign-off run |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 19 of 20: 2 of 2 mutant items passed. Three survive, with no test that catches them: the lane's fill reset (reading the RTL, the next capture overwrites the stale value before any use), the word holding's grant between lanes 4 and 5 (a probe build of the twelve bench runs never saw those two lanes request together at six lanes, and the sign-off bench runs six lanes only) and the register port's take (reading the RTL, it differs only while a request's fields change during an access, which the interface forbids) | sign-off mutant check in route-12c's whole sign-off run |
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -197,7 +189,8 @@ registers moved, 118.8 minutes and 47.7 GB, after which eight
 faster-voltage swaps took setup from -17.7 to +4.0 ps and eleven
 slower-voltage swaps took hold from -8.0 to -1.1 ps with the stage's 9 ps
 of hold uncertainty. A cell whose swap stays may take the next voltage on
-a later pass of the swap stage. In
+a later pass of the swap stage, and no swap may take any pin's transition
+past the worst one before its pass. In
 route-11 the closure met setup at +8.1 ps in its repair's view and read
 -10.5 ps on its routed result, and seven faster-voltage swaps took it to
 +2.3 ps (runs/route-11.rst). Runs eco-6, route-4 and route-10 describe it.
