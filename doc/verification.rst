@@ -39,12 +39,18 @@ rate over seven reports.
    * - ``test=throughput``
      - Single reports of 16, 64 and 128 samples into an idle block: the time from the closing beat to the header grows by the sample period of the specification's table plus the CQI pass's cycles a sample. A second report of each length has its passes held behind the first report's stalled subband beat: from that beat to the second header grows by the CQI pass alone, 8 cycles a sample with the 8-port rank-1 precoders alone allowed, and with the rank-2 ones alone 8 at four lane pairs or more and 10 at three.
    * - ``test=probes``
-     - Short reports with one sample per subband whose CQI thresholds are programmed as a ladder around the model's exact layer scores, so that an error of one score step moves a CQI. Both codebooks and ranks, small and large exponents, every lane in both CQI roles.
+     - Short reports with one sample per subband whose CQI thresholds are programmed as a ladder around the model's exact layer scores, so that an error of one score step moves a CQI. Both codebooks and ranks, small and large exponents, every lane in both CQI roles. Last, two rank-2 reports at noise 1 (8 ports, then 4) whose second column is 64 times the first in amplitude, so that every second-layer score, in each subband and in the wideband sum, is 1,024 or more and the top bit of the 11-bit layer score reaches the CQIs; the generator checks that they are.
 
 Every run also checks the valid/ready rules of both links, that no beat comes
 when none is expected, the header sequence numbers, the ``reg_ack`` protocol,
 ``ce_ready`` and ``rpt_valid`` low during ``rst_n`` and ``reg_ack`` low during
-``ctrl_rst_n``, and has a watchdog.
+``ctrl_rst_n``, and has a watchdog. A script's plain register reads check
+the whole word: the bits outside the register's fields, as the interface
+document's register map gives them, must read as 0, and every bit of a hole;
+wherever ``LANES`` is read, its bits 31:4 must be 0. Polls, the ``STATUS``
+watch of ``test=registers``, and in ``test=resets`` and ``test=reset_core``
+the masked reads across a reset and the ``UNFRAMED_BEATS`` check after one,
+check only the bits they name.
 
 ``tests/run_bench_probes.py`` builds the same bench with ``BENCH_PROBES``
 defined and runs ``test=resets`` and ``test=registers``. The probes reach

@@ -920,6 +920,9 @@ module luffing_pmi_tb;
                     if (lanes < 6 || lanes > 12) begin
                         fail($sformatf("LANES reads %0d", lanes));
                     end
+                    if (value[31:4] !== '0) begin
+                        fail($sformatf("LANES reads %h: bits 31:4 not 0", value));
+                    end
                 end
                 OP_CHECK_UNFRAMED: begin
                     check_read(ADDR_UNFRAMED, beats_before_first, 32'h0000_FFFF);
