@@ -33,7 +33,12 @@ passed every check on route-12c's final database in 2 h 3 min at 12 cores:
 setup +4.0 ps at SS, hold +1.7 ps at TT at worst, worst transition 119.4 ps
 against 120, port registers of `clk` at most 36.7 ps from their mean at SS
 against 45.2, DRC, LVS, routing, IR drop and every function check;
-`runs/signoff.csv` holds its figures. The project's own checks on
+`runs/signoff.csv` holds its figures. That run's bench is the one before commit
+a6706fc, which added checks that register bits outside their fields read
+as 0 and reports whose second-layer scores are 1,024 or more; the RTL is
+the same, and the new bench passes the function checks (`make
+test-function`: bench, coverage 100%, mutants 28 of 30 and 19 of 20), but
+the sign-off command's gate-level run of it (gatesim) has not been made. The project's own checks on
 route-12c, whose limits are tighter than sign-off's, miss the clock tree's
 transition (119.4 ps at SS and 109.2 at FF at a leaf buffer's input,
 against 60; at the flops' clock pins sign-off reads at most 34.0 ps at TT,
