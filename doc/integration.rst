@@ -393,8 +393,10 @@ stopped in detailed routing), so ``make handoff-eco`` stops at the missing
 Open items and estimates
 ------------------------
 
-Route-12c is signed off: every check of the sign-off command passed. These
-results matter at the chip. The project's own open items are in the README
+Route-12c is not signed off: every check of the sign-off command passed on
+the base's final database, but the clock tree misses the required 60 ps
+transition (119.4 ps at SS), the own clock and ECO-budget checks fail, and
+no ECO revision has been built. These results matter at the chip. The project's own open items are in the README
 and ``signoff/pending``.
 
 .. list-table::
