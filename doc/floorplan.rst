@@ -179,24 +179,36 @@ Clock tree
 ----------
 
 The clock gates hang on the clock pin's net. Beside the pin, the ungated
-flops (``clk_free``) and the port registers (``clk_ports``: the flops behind
-the ``ce_`` and ``rpt_`` inputs and in front of every output, found through
-the timing graph) get a root buffer and a tree of their own, which the tree
-builder builds. The SRAMs get a clock that the tree builder does not touch: a
-root buffer in the middle of the core and one buffer beside each row of six.
-The fetch gate takes eight delay buffers in front of its clock pin. After the
-tree, ``flow/cts_post.tcl`` moves any sink of a root that the tree builder
-cloned to the nearest leaf net of its own branch and puts repeaters on clock
-wires over 60 um. ``flow/cts_subtree.tcl`` then visits each flop branch from
-the leaves up and puts delay buffers in front of any subtree whose latest
-flop comes more than 15 ps before its latest sibling's, since the repeaters
-make some subtrees late. Last, ``flow/cts_balance.tcl`` measures each
-branch's mean clock arrival and puts delay buffers in front of the early
-roots until the flop branches and the port registers arrive within 10 ps of
-the latest branch at SS and the SRAMs 36 to 46 ps before the flops at FF.
-The tree builder places buffers every 30 um and clusters the flops by ten
-within 30 um. Runs cts-1, cts-3, cts-4, cts-8 and route-9 give the trials
-behind this. Clock wires are estimated on M5.
+flops (``clk_free``) and the ``ce_`` capture flops in the column along the
+west pins (``clk_ports_west``) get a root buffer and a tree of their own,
+which the tree builder builds. The other port registers (the flops behind
+the ``rpt_`` inputs and in front of every output, found through the timing
+graph, at the east edge and beside the clock pin) join ``clk_free``. The
+SRAMs get a clock that the tree builder does not touch: a root buffer in the
+middle of the core and one buffer beside each row of six. The fetch gate
+takes eight delay buffers in front of its clock pin. After the tree,
+``flow/cts_post.tcl`` moves any sink of a root that the tree builder cloned
+to the nearest leaf net of its own branch, puts a buffer beside the
+``ctrl_clk`` pin (the constraints' BUFx2 at the port otherwise drives the
+wire to the tree's root, about 50 um away) and puts repeaters on clock
+wires over 60 um. ``flow/cts_slew.tcl`` then holds every clock net to 40 ps
+of load transition at SS on the estimated wires, 20 ps under the 60 ps
+clock transition to leave room for the routed wires: it swaps the net's
+driver up BUFx12f, BUFx16f and BUFx24, which have the same input
+capacitance, and splits the loads of a net still over into groups of at
+most six under new BUFx24 buffers. The nets it mends are mostly the bottom
+nets of the tree builder's H-trees, where one buffer drives up to 23 leaf
+buffers. ``flow/cts_subtree.tcl`` then visits each flop branch from the
+leaves up and puts delay buffers in front of any subtree whose latest flop
+comes more than 15 ps before its latest sibling's, since the repeaters and
+the splits make some subtrees late. Last, ``flow/cts_balance.tcl`` measures
+each branch's mean clock arrival and puts delay buffers in front of the
+early roots until the flop branches and the port registers arrive within
+10 ps of the latest branch at SS and the SRAMs 36 to 46 ps before the flops
+at FF. The tree builder places buffers every 30 um and clusters the flops by
+ten within 30 um. Runs cts-1, cts-3, cts-4, cts-8, route-9 and route-13 give
+the trials behind this. Clock wires are estimated on M5, and the router
+keeps them to M4 to M7.
 
 Checks
 ------

@@ -157,6 +157,11 @@ export CTS_CLUSTER_SIZE = 10
 export CTS_CLUSTER_DIAMETER = 30
 export LUFFING_CLOCK_WIRE_LENGTH = 60
 export FETCH_CLOCK_DELAY = 8
+# Clock transition repair after the tree (flow/cts_slew.tcl): the worst load
+# transition of a clock net at SS on the tree stage's estimated wires, and
+# the most loads a new buffer takes
+export LUFFING_CLOCK_SLEW_TARGET ?= 40
+export LUFFING_CLOCK_SLEW_GROUP ?= 6
 
 # The tree builder picked BUFx24 for every level, and leaf nets with ten of
 # its inputs on 100 um of wire reached 180 ps of transition in run route-1.
@@ -169,6 +174,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # Hooks must be present
 FLOW_HOOKS = $(FOOTPRINT_TCL) $(FLOW_DIR)/pins.tcl $(PDN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_SWAP_TCL) \
              $(POST_GLOBAL_PLACE_TCL) $(SCAN_STITCH_TCL) $(POST_DETAIL_PLACE_TCL) \
-             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/cts_subtree.tcl $(FLOW_DIR)/cts_balance.tcl $(FLOW_DIR)/budget_offsets.tcl \
+             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/cts_slew.tcl $(FLOW_DIR)/cts_subtree.tcl $(FLOW_DIR)/cts_balance.tcl $(FLOW_DIR)/budget_offsets.tcl \
              $(FLOW_DIR)/repair_targets.tcl $(FLOW_DIR)/hold_origin.tcl $(POST_GLOBAL_ROUTE_TCL)
 $(foreach hook,$(FLOW_HOOKS),$(if $(wildcard $(hook)),,$(error flow hook $(hook) is missing)))

@@ -92,6 +92,32 @@ foreach net [$block getNets] {
   incr removed_clones
 }
 utl::info FLW 974 "Moved $moved_sinks sinks of $removed_clones cloned clock roots to their branches' leaf nets."
+
+# Register port clock
+# The constraints drive every input from a BUFx2, and the tree builder puts
+# the root of ctrl_clk's tree about 50 um from its pin at the east edge
+# (a buffer put beside the pin before the tree went there too). The BUFx2
+# then drove that wire at 84.4 ps at SS on estimated wires, over the 60 ps
+# clock transition. A buffer beside the pin, added once the tree stands,
+# takes that wire; the port budgets below are measured with it.
+set ctrl_bterm [$block findBTerm ctrl_clk]
+set ctrl_port_net [$ctrl_bterm getNet]
+set ctrl_tree_net [odb::dbNet_create $block ctrl_clk_tree]
+$ctrl_tree_net setSigType CLOCK
+foreach iterm [$ctrl_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $ctrl_tree_net
+}
+set ctrl_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ctrl_buffer [odb::dbInst_create $block $ctrl_master ctrl_clk_root]
+[$ctrl_buffer findITerm A] connect $ctrl_port_net
+[$ctrl_buffer findITerm Y] connect $ctrl_tree_net
+set ctrl_core [$block getCoreArea]
+set ctrl_box [$ctrl_bterm getBBox]
+set ctrl_x [expr {min([$ctrl_box xMin], [$ctrl_core xMax] - [$ctrl_master getWidth])}]
+set ctrl_y [expr {max([$ctrl_core yMin], min([$ctrl_box yMin], [$ctrl_core yMax] - [$ctrl_master getHeight]))}]
+$ctrl_buffer setLocation $ctrl_x $ctrl_y
+$ctrl_buffer setPlacementStatus PLACED
 estimate_parasitics -placement
 
 # The tree's last level drove up to ten leaf buffers over 120 um of wire, at
@@ -112,7 +138,10 @@ read_sdc $::env(LUFFING_SDC)
 source $::env(LUFFING_FLOW_DIR)/repair_targets.tcl
 estimate_parasitics -placement
 
-# Subtrees that the repeaters made late get their siblings padded
+# Clock nets whose loads see too slow an edge get their loads split
+source $::env(LUFFING_FLOW_DIR)/cts_slew.tcl
+
+# Subtrees that the repeaters and the split made late get their siblings padded
 source $::env(LUFFING_FLOW_DIR)/cts_subtree.tcl
 
 # Depth of each flop branch: the tree builder gives all sinks of a branch the

@@ -249,9 +249,21 @@ foreach iterm $stray_pins {
 if {[llength $west_pins] < 400} {
   utl::error FLW 954 "Found [llength $west_pins] port registers along the west edge, expected at least the 408 ce_data flops."
 }
+# The other port registers, at the east edge and beside the clock pin on the
+# south edge, lie over 100 um apart. On a branch of their own, rooted beside
+# the clock pin, they came up to 77.8 ps from their mean at SS in run
+# route-12 (two leaves, a chain of five repeaters to the east edge and 15
+# root buffers); moved to the nearest leaves of the ungated tree they came
+# within 36.7 ps (route-12b). They therefore join the ungated flops' tree
+# here, whose leaves cover the core and which the tree builder clusters with
+# its other sinks.
+foreach iterm $east_pins {
+  $iterm disconnect
+  $iterm connect $free_net
+  lappend flop_pins $iterm
+}
 clock_branch $block clk_ports_west $west_pins $root_x $root_y
-clock_branch $block clk_ports $east_pins $root_x $root_y
-utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops on clk_free, [llength $west_pins] port registers on clk_ports_west and [llength $east_pins] on clk_ports, [llength $sram_pins] SRAMs on clk_sram."
+utl::info FLW 951 "clk split: [llength $gate_pins] gates on the pin's net, [llength $flop_pins] flops on clk_free ([llength $east_pins] of them port registers away from the west column), [llength $west_pins] port registers on clk_ports_west, [llength $sram_pins] SRAMs on clk_sram."
 
 # Sinks and roots of each branch, for the balancing after the tree
 proc pin_name {iterm} {
@@ -260,7 +272,6 @@ proc pin_name {iterm} {
 set ::luffing_branches [dict create]
 dict set ::luffing_branches free [dict create kind flops root clk_free_root/A sinks [lmap iterm $flop_pins {pin_name $iterm}]]
 dict set ::luffing_branches sram [dict create kind srams root clk_sram_root/A sinks [lmap iterm $sram_pins {pin_name $iterm}]]
-dict set ::luffing_branches ports [dict create kind ports root clk_ports_root/A sinks [lmap iterm $east_pins {pin_name $iterm}]]
 dict set ::luffing_branches ports_west [dict create kind ports root clk_ports_west_root/A sinks [lmap iterm $west_pins {pin_name $iterm}]]
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
@@ -300,7 +311,7 @@ foreach iterm $gate_pins {
 }
 
 # One tree under each branch and each gate
-set branch_nets [list clk_free clk_ports clk_ports_west [[[$block findBTerm ctrl_clk] getNet] getName]]
+set branch_nets [list clk_free clk_ports_west [[[$block findBTerm ctrl_clk] getNet] getName]]
 foreach iterm $gate_pins {
   lappend branch_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }

@@ -12,7 +12,7 @@ ECO_MAX_INSTANCES ?= 7090
 # so that the base's final files stay for its sign-off and hand-off.
 CLOSURE_TARGETS ?= $(FLOW_ROOT)/flow/eco_closure_targets.tcl
 ECO_TARGETS ?= $(FLOW_ROOT)/flow/eco_targets.tcl
-ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_port_clock.tcl budget_offsets.tcl hold_origin.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl budget_offsets.tcl hold_origin.tcl)
 # The closure routes every net again from its guide (flow/eco.tcl, Fresh
 # routing); the ECO revision keeps the wires of the nets it leaves alone.
 ECO_FRESH_ROUTE ?= 1

@@ -160,13 +160,6 @@ proc read_spef_all_corners { spef } {
 # netlist, so that every net changed from here on is routed again.
 log_cmd global_route -start_incremental
 
-# Port registers of the east port branch onto the ungated tree's leaves
-# (flow/eco_port_clock.tcl), before the port budgets are measured on the tree.
-# The extraction above is of the routed wires before this move, so until the
-# extraction after routing the leaf nets that took a register are read from
-# an extraction that lacks its pin.
-source $::env(LUFFING_FLOW_DIR)/eco_port_clock.tcl
-
 estimate_parasitics -placement
 read_spef_all_corners $spef
 
@@ -333,7 +326,7 @@ repair_timing_helper -setup
 # Only hold repair takes a cap, as a share of all instances. It stops with
 # RSZ-0060 a few buffers past the cap (three on gcd), and the cap is never
 # below 100 buffers, so ten are held back and the budget check still applies.
-set touched [expr { [touched_count [instance_changes $instances_before [instance_states]]] + $port_clock_removed }]
+set touched [expr { [touched_count [instance_changes $instances_before [instance_states]]] }]
 set hold_share [expr { 100.0 * max($budget - $touched - 10, 0) / [llength [$block getInsts]] }]
 set hold_args [list -hold -max_buffer_percent [expr { min($hold_share, 100.0) }]]
 # The ECO's hold uncertainty is in the targets, so no margin comes on top
@@ -346,12 +339,11 @@ tag_hold_buffers eco
 
 # Budget
 set changes [instance_changes $instances_before [instance_states]]
-set touched [expr { [touched_count $changes] + $port_clock_removed }]
+set touched [expr { [touched_count $changes] }]
 report_line "\nRepair"
 foreach category {added resized removed} {
   report_line "instances $category [llength [dict get $changes $category]]"
 }
-report_line "port branch buffers removed before repair $port_clock_removed"
 report_line "instances touched $touched of $budget allowed"
 if { $touched > $budget } {
   utl::error FLW 950 "The ECO touched $touched instances, more than ECO_MAX_INSTANCES ($budget)"

@@ -1,8 +1,12 @@
 # Port registers of the east port branch onto the ungated tree's leaves
 #
-# Sourced by flow/eco.tcl on the routed database, before the port budgets are
-# measured and before repair, with the incremental global route started, so
-# that the nets changed here are routed again with the repair's.
+# Not part of the flow: the tree stage now puts these registers on the
+# ungated tree itself (flow/cts_pre.tcl), so the routed base has no clk_ports
+# branch. Kept for the closure of run route-12b and route-12c, which sourced
+# it from flow/eco.tcl up to commit 1508ed5 (on the routed database, before
+# the port budgets were measured and before repair, with the incremental
+# global route started, so that the nets changed here were routed again with
+# the repair's).
 #
 # The tree stage (flow/cts_pre.tcl) puts the port registers that are not in
 # the ce_ column along the west pins on a branch of their own, clk_ports. In

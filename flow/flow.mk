@@ -54,7 +54,7 @@ FLOORPLAN_HASH  = $(call flow_hash,$(SYNTH_HASH) $(call config_until,Placement),
 PLACE_HASH      = $(call flow_hash,$(FLOORPLAN_HASH) $(call config_until,Clock tree),\
                     $(addprefix $(FLOW_ROOT)/flow/,place.tcl detail_place.tcl) $(FLOW_SCAN_STITCH))
 CTS_HASH        = $(call flow_hash,$(PLACE_HASH) $(call config_until,Routing) $(FLOW_SETTINGS),\
-                    $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl cts_subtree.tcl cts_balance.tcl budget_offsets.tcl repair_targets.tcl hold_origin.tcl))
+                    $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl cts_slew.tcl cts_subtree.tcl cts_balance.tcl budget_offsets.tcl repair_targets.tcl hold_origin.tcl))
 ROUTE_HASH      = $(call flow_hash,$(CTS_HASH) $(config_all) $(FLOW_SETTINGS),$(FLOW_CONFIG) $(FLOW_ROOT)/flow/global_route_post.tcl)
 CONGESTION_HASH = $(call flow_hash,$(PLACE_HASH),$(FLOW_ROOT)/flow/congestion.tcl)
 

@@ -168,13 +168,12 @@ threshold-voltage step, so that the base's final files stay for its sign-off and
 reference register from the mean, measured again on the extracted
 parasitics (`flow/budget_offsets.tcl`), gives the hold
 buffers on failing input paths the SLVT cell of their footprint where hold
-allows, and repairs slew, setup and hold within 7,090 touched instances (3% of route-7's standard cells). Before
-the budgets and the repair, the closure moves every register of the tree's
-east port branch (`clk_ports`) to the nearest leaf of the ungated tree and
-removes that branch's buffers (`flow/eco_port_clock.tcl`; they count as
-touched), since in run route-12 that branch, built near the `clk` pin for
-registers at the east edge and beside the pin, put port registers up to
-77.8 ps from their mean at SS. Its
+allows, and repairs slew, setup and hold within 7,090 touched instances (3% of route-7's standard cells). The
+closures of runs route-12b and route-12c first moved every register of the
+tree's east port branch (`clk_ports`) to the nearest leaf of the ungated
+tree (`flow/eco_port_clock.tcl`, sourced by `flow/eco.tcl` up to commit
+1508ed5); the tree stage now puts those registers on the ungated tree
+itself, so the script stays in the tree outside the flow. Its
 detailed routing loads the whole routed block: in run eco-6 it was killed
 for lack of memory with 40 GB of swap while a sign-off run shared the
 machine, and it ran with 64 GB of swap. In the closure every net loses
