@@ -1,7 +1,7 @@
 # After the clock tree: balance the branches of clk by delay buffers at their roots
 #
-# flow/cts_pre.tcl splits clk into the free flops (clk_free), the port
-# registers (clk_ports_west, clk_ports), the SRAMs (clk_sram) and the two clock gates, and the
+# flow/cts_pre.tcl splits clk into the free flops (clk_free), the ce_ port
+# registers (clk_ports_west), the SRAMs (clk_sram) and the two clock gates, and the
 # tree builder balances each branch alone. Here the mean clock arrival of each
 # branch is measured on the built tree, and buffers go in front of each early
 # branch root until the flop branches arrive together, the port registers

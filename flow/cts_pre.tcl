@@ -56,9 +56,9 @@ if {[llength $sram_pins] != 12 || [llength $gate_pins] != 2} {
 # flops behind the ce_ and rpt_ inputs and in front of every output must
 # arrive at that mean. On the ungated tree they came 148 ps apart at SS in
 # run route-3, and the ce_data capture flops, clocked late at the west edge,
-# missed hold by 14.5 ps at FF. They get a branch of their own. They are found
-# as the own clock check finds them: forward from the inputs and backward
-# from the outputs through wires and gates.
+# missed hold by 14.5 ps at FF. The ce_ column therefore gets a branch of its
+# own (below). They are found as the own clock check finds them: forward
+# from the inputs and backward from the outputs through wires and gates.
 sta::find_timing_cmd 1
 proc port_trace {start direction} {
   set found {}

@@ -203,16 +203,13 @@ proc clock_slew_split {net} {
     lassign $centre x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend ::luffing_clock_slew_nets $new_net
     incr added
   }
   return $added
 }
 
-set ::luffing_clock_slew_count 0
-set ::luffing_clock_slew_resized 0
-set slew_report [open $::env(REPORTS_DIR)/4_cts_slew.rpt w]
-for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+# Clock nets over the target, as {name worst} pairs, on wires estimated anew
+proc clock_slew_over {} {
   estimate_parasitics -placement
   # Without a full timing update the swapped drivers' slews were not recomputed
   sta::find_timing_cmd 1
@@ -223,6 +220,14 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
       lappend over [list [$net getName] $worst]
     }
   }
+  return $over
+}
+
+set ::luffing_clock_slew_count 0
+set ::luffing_clock_slew_resized 0
+set slew_report [open $::env(REPORTS_DIR)/4_cts_slew.rpt w]
+for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+  set over [clock_slew_over]
   puts $slew_report [format "round %d: %d clock nets over %.1f ps at SS on estimated wires" $round [llength $over] $::clock_slew_target]
   if {![llength $over]} {
     break
@@ -253,15 +258,7 @@ for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
     break
   }
 }
-estimate_parasitics -placement
-sta::find_timing_cmd 1
-set left {}
-foreach net [sta::find_all_clk_nets] {
-  set worst [clock_slew_worst $net]
-  if {$worst > $::clock_slew_target} {
-    lappend left [format "%s %.1f" [$net getName] $worst]
-  }
-}
+set left [lmap item [clock_slew_over] {format "%s %.1f" {*}$item}]
 puts $slew_report "after: [llength $left] clock nets over [format %.1f $::clock_slew_target] ps: [join $left {, }]"
 close $slew_report
 utl::info FLW 978 "Clock transition repair: $::luffing_clock_slew_resized drivers swapped, $::luffing_clock_slew_count buffers added, [llength $left] clock nets still over $::clock_slew_target ps at SS on estimated wires, see $::env(REPORTS_DIR)/4_cts_slew.rpt."
