@@ -175,8 +175,8 @@ the ECO revision.
 
 A run of the sign-off command's clocks, electrical and slack groups on this
 database (``signoff run signoff/luffing_pmi.toml -D work=<build>/flow --out
-<scratch> --only clocks,electrical,slack -j 6``) was stopped unfinished to
-land the work, before it gave a verdict. Its functional-mode reports at TT
+<scratch> --only clocks,electrical,slack -j 6``) was stopped unfinished
+after 32 minutes, before it gave a verdict. Its functional-mode reports at TT
 and FF, which it had written, show what the closure is there for: data
 pins over the 120 ps transition limit at FF (the worst 145.9 ps on
 ``u_ingress/ce_ready_port``'s SETN, a constant net, then 138.7 ps at
