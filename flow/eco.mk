@@ -16,7 +16,15 @@ ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl budget_offsets.tcl hold_ori
 # The closure routes every net again from its guide (flow/eco.tcl, Fresh
 # routing); the ECO revision keeps the wires of the nets it leaves alone.
 ECO_FRESH_ROUTE ?= 1
-ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES) $(ECO_FRESH_ROUTE),$(ECO_SCRIPTS) $(CLOSURE_TARGETS))
+# The closure holds the SRAM inputs to this transition at SS (ps; flow/eco.tcl,
+# SRAM input transition); the ECO revision keeps to its own limits.
+CLOSURE_SRAM_INPUT_TRANSITION ?= 80
+# The closure moves flops that hang on the tree's upper levels to leaf nets
+# (flow/eco.tcl, Flops on the tree's upper levels); the ECO revision keeps the tree.
+CLOSURE_TREE_SINK_MOVE ?= 1
+ECO_HASH = $(call flow_hash,$(ROUTE_HASH) $(ECO_MAX_INSTANCES) $(ECO_FRESH_ROUTE) $(CLOSURE_SRAM_INPUT_TRANSITION) \
+             $(CLOSURE_TREE_SINK_MOVE),\
+             $(ECO_SCRIPTS) $(CLOSURE_TARGETS))
 
 .PHONY: eco
 
@@ -29,7 +37,8 @@ eco: $(FLOW_STAMPS)/eco.$(ECO_HASH)
 $(FLOW_STAMPS)/eco.$(ECO_HASH): $(FLOW_STAMPS)/route.$(ROUTE_HASH)
 	rm -f $(FLOW_STAMPS)/eco.* $(FLOW_RESULTS)/5_4_eco*
 	$(ORFS) do-5_route do-5_route.sdc
-	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(CLOSURE_TARGETS) ECO_FRESH_ROUTE=$(ECO_FRESH_ROUTE) $(ORFS) run \
+	ECO_MAX_INSTANCES=$(ECO_MAX_INSTANCES) ECO_TARGETS_TCL=$(CLOSURE_TARGETS) ECO_FRESH_ROUTE=$(ECO_FRESH_ROUTE) \
+	  ECO_SRAM_INPUT_TRANSITION=$(CLOSURE_SRAM_INPUT_TRANSITION) ECO_TREE_SINK_MOVE=$(CLOSURE_TREE_SINK_MOVE) $(ORFS) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc

@@ -14,6 +14,66 @@ write_spef $spef"
 close $channel
 exec {*}$::env(OPENROAD_CMD) $script >@ stdout 2>@ stderr
 
+# SRAM input transition
+# The base's own aim for the SRAM inputs is about 85 ps at SS, below the
+# ECO's 90, since their nets are too many for the ECO's budget. The tree
+# stage's repair meets it on estimated wires, but the routed wires of run
+# route-13 left 72 SRAM-input nets over 90 ps at SS (worst 115.3 ps at a
+# wd_in pin), while the closure's design limit is sign-off's 110. OpenSTA
+# takes no transition limit on a pin from the constraints, so with
+# ECO_SRAM_INPUT_TRANSITION (ps) the stage reads run-time copies of the SRAM
+# views whose input pins, clk aside, carry that max_transition, and repair
+# holds those pins to it. The closure sets 80, which leaves 10 ps for the
+# routing of the repaired nets and for sign-off's extraction.
+proc sram_view_copy { source limit_ps folder } {
+  set channel [open $source]
+  set lines [split [read $channel] \n]
+  close $channel
+  set group ""
+  set limited 0
+  set out {}
+  foreach line $lines {
+    lappend out $line
+    if { [regexp {^\s*(?:pin|bus)\s*\(\s*(\w+)\s*\)} $line -> name] } {
+      set group $name
+    } elseif { [regexp {^\s*direction\s*:\s*input\s*;} $line] && $group ne "clk" } {
+      lappend out [format "        max_transition : %.4f ;" [expr { $limit_ps / 1000.0 }]]
+      incr limited
+    }
+  }
+  if { $limited == 0 } {
+    utl::error FLW 1130 "No input pin besides clk found in $source"
+  }
+  file mkdir $folder
+  set copy $folder/[file tail $source]
+  set channel [open $copy w]
+  puts -nonewline $channel [join $out \n]
+  close $channel
+  utl::info FLW 1131 "SRAM view $copy: max_transition $limit_ps ps on $limited input pin groups"
+  return $copy
+}
+# (before load.tcl, so without its helpers)
+if { [info exists ::env(ECO_SRAM_INPUT_TRANSITION)] && $::env(ECO_SRAM_INPUT_TRANSITION) ne "" } {
+  set copies [dict create]
+  foreach key {SLOW_LIB_FILES FAST_LIB_FILES} {
+    set files {}
+    foreach file $::env($key) {
+      if { [string match fakeram* [file tail $file]] } {
+        if { ![dict exists $copies $file] } {
+          dict set copies $file [sram_view_copy $file $::env(ECO_SRAM_INPUT_TRANSITION) \
+                                   $::env(OBJECTS_DIR)/5_4_eco_sram_views]
+        }
+        set file [dict get $copies $file]
+      }
+      lappend files $file
+    }
+    set ::env($key) $files
+  }
+  if { [dict size $copies] != 2 } {
+    utl::error FLW 1132 "Expected the two SRAM views in the corners' libraries, found [dict size $copies]"
+  }
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -246,6 +306,74 @@ foreach inst [$block getInsts] {
   }
 }
 report_line "tie cells moved $moved_ties (farther than $tie_distance um from their one load)"
+
+# Flops on the tree's upper levels
+# The tree builder hangs a few flops straight on the nets of its H-tree, one
+# level above the leaf buffers, where they are clocked early. In run
+# route-13, u_store/write_a sat so on clknet_6_6__leaf_clk_free, and on the
+# extraction at SS its clock came 21.5 ps before any other flop's (546.0 ps
+# late arrival against 567.5, the latest 639.4), so that one flop set the skew
+# at the flops. With ECO_TREE_SINK_MOVE = 1 (the closure) the clock pin of each
+# flop, clock gate or SRAM aside, whose net an H-tree buffer (clkbuf_<level>_*)
+# drives moves to the leaf net (clkbuf_leaf_*) of the same branch whose
+# buffer is nearest. Both nets are routed again with the other changed nets.
+set moved_sinks 0
+if { [env_var_equals ECO_TREE_SINK_MOVE 1] } {
+  set leaf_buffers [dict create]
+  foreach inst [$block getInsts] {
+    if { [regexp {^clkbuf_leaf_\d+_(\S+)$} [$inst getName] -> branch] } {
+      dict lappend leaf_buffers $branch $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isClocked] || $net == "NULL" } {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if { [$other isOutputSignal] } {
+          set driver [$other getInst]
+        }
+      }
+      if { $driver == "" || ![regexp {^clkbuf_\d+_\S*?_(clk_\S+)$} [$driver getName] -> branch]
+           || ![dict exists $leaf_buffers $branch] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set best ""
+      foreach leaf [dict get $leaf_buffers $branch] {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr { abs($lx - $x) + abs($ly - $y) }]
+        if { $best == "" || $distance < $best_distance } {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set leaf_net ""
+      foreach other [$best getITerms] {
+        if { [$other isOutputSignal] } {
+          set leaf_net [$other getNet]
+        }
+      }
+      if { $leaf_net == "" || $leaf_net == "NULL" } {
+        utl::error FLW 1133 "Leaf buffer [$best getName] drives no net"
+      }
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr moved_sinks
+      report_line [format "flop %s moved from %s (driven by %s) to %s, %.1f um from its buffer" \
+                     [$inst getName] [$net getName] [$driver getName] [$leaf_net getName] \
+                     [expr { $best_distance / double($dbu) }]]
+    }
+  }
+}
+report_line "flops moved from the H-tree's nets to leaf nets $moved_sinks"
 
 # Hold buffers behind the input ports
 # The base flow of run route-6 read the inputs' hold 11 ps worse than
