@@ -261,7 +261,14 @@ apply there. The stage runs in this order:
 #. Parasitics are extracted with the platform's OpenRCX rules and read as
    SPEF at both corners, and the violations are reported.
 #. Fillers are removed, then ``repair_design``, setup repair and hold repair
-   run. Instances added, resized or removed count
+   run. In the closure alone (``make eco``), repair reads run-time copies of
+   the SRAM views whose input pins, ``clk`` aside, carry a max_transition of
+   80 ps (``CLOSURE_SRAM_INPUT_TRANSITION``), so that the SRAM inputs come
+   back to the base's own aim on the routed wires, and before repair the
+   clock pin of any flop that the tree builder hung on an H-tree net moves
+   to the leaf net of its branch whose buffer is nearest
+   (``CLOSURE_TREE_SINK_MOVE``); the ECO revision leaves the tree and the
+   SRAM views as they are. Instances added, resized or removed count
    against ``ECO_MAX_INSTANCES`` (7,090 by default, 3% of route-7's standard cells, the budget of the
    specification's section ECO margins), and the stage fails above it before
    any routing.
