@@ -450,13 +450,13 @@ the diagnosis and the fix, is the file of the same name.
      - 0
      - SIGNOFF PASS of the whole sign-off run (2 h 3 min at 12 cores; levels, faults, record, frozen, antenna and rebuilt not applicable); worst transition 119.4 ps at SS (limit 120), port registers of clk at most 36.7 ps from their mean at SS (limit 45.2); the own checks still miss the clock tree's transition and skew and the base's SRAM-input aim (signoff/pending)
    * - route-13
-     - RTL of commit 02a6d45 from synthesis with the tree stage of flow/cts_slew.tcl (clock nets held to 40 ps at SS on estimated wires) and the ctrl_clk pin buffer; detailed routing; finished without the closure (make final FLOW_ECO=0); own checks only
+     - RTL of commit 02a6d45 from synthesis with the tree stage of flow/cts_slew.tcl (clock nets held to 40 ps at SS on estimated wires) and the ctrl_clk pin buffer; detailed routing; the closure of commit 1d8e62d (SRAM inputs held to 80 ps, flops moved off H-tree nets), the threshold-voltage stage and GDS; own checks, not the whole sign-off command
      - 6
-     - 237,604 routed
-     - 32,069.6
-     - +0.0 (global-route repair's view)
-     - 0 (global-route repair's view)
-     - -6.2 at FF with 10 ps (own check, no closure)
+     - 237,812 routed
+     - 32,100.2
+     - +2.1 (the threshold-voltage stage's view)
+     - 0
+     - -1.2 with 9 ps of uncertainty (the stage's view); -1.6 at FF with 10 ps (own check)
      - none
      - 0
-     - Clock transition met on the routed wires: 45.2 ps at SS and 39.6 at FF, no clock pin over 60 (route-12c: 119.4 and 109.2, 201 and 35 pins); skew 84.7 ps at SS and 51.4 at FF and port registers 51.0 ps apart at SS miss the own 50 ps; 72 SRAM-input nets over 90 ps; closure, threshold-voltage stage, sign-off command and ECO revision not run
+     - Clock transition met on the routed wires: 45.5 ps at SS and 40.2 at FF, no clock pin over 60 (route-12c: 119.4 and 109.2, 201 and 35 pins); skew 63.4 ps at SS (own 50, missed; route-11 72.6) and 45.8 at FF (met); port registers 51.0 ps apart at SS (missed); 1 SRAM-input and 2 bus nets over 90 ps (route-12c: 62 and 2); SRAM-input hold at FF with 10 ps -0.3 ps; whole sign-off command and ECO revision not run

@@ -13,9 +13,17 @@ grt`` and ``make route`` (``FLOW_NUM_CORES=12`` from global routing on),
 then ``make final FLOW_ECO=0``, which finishes the
 routed design without the closure. It was run to find whether the tree
 stage's mend brings the routed clock tree under the required 60 ps clock
-transition. The closure, the threshold-voltage stage, the sign-off command
-and the ECO revision were not run on it, so it is not a candidate for
-sign-off; route-12c stays the design of record.
+transition. The closure of commit 1d8e62d, the threshold-voltage stage and
+the final stage then ran on the same routed base (Closure, below). The
+whole sign-off command and the ECO revision were not run on it, so it is
+not signed off and route-12c stays the design of record.
+
+The tree stage of commit d152e31 (those comments and the refactor), run
+again at 8 threads in a scratch folder from route-13's placement, wrote a
+``4_cts.odb`` and ``4_cts.sdc`` identical to route-13's (sha1 e9697cd6 of
+the database) and the same tree-stage reports, so the stamps of route-13's
+tree, global-routing and routing stages were renamed to the present
+hashes and the closure started from route-13's routed base.
 
 Cause
 -----
@@ -181,3 +189,86 @@ and FF, which it had written, show what the closure is there for: data
 pins over the 120 ps transition limit at FF (the worst 145.9 ps on
 ``u_ingress/ce_ready_port``'s SETN, a constant net, then 138.7 ps at
 ``u_ingress/_2823_/A``) and hold misses of about 1 ps at TT.
+
+Closure
+-------
+
+``make final FLOW_NUM_CORES=12`` with the flow of commit 1d8e62d ran the
+closure, the threshold-voltage stage (``flow/eco_vt.tcl`` as in route-12c)
+and the final stage on route-13's routed base, 157.8 minutes in all. The
+closure of that commit holds the SRAM inputs to 80 ps at SS through
+run-time copies of the SRAM views, and moves flops that the tree builder
+hung on H-tree nets to the nearest leaf net (``flow/eco.tcl``).
+
+.. code-block:: text
+
+   before repair    setup -11.1 ps, hold -6.7 ps with 9 ps of uncertainty; 220 pins over their
+                    transition limit (mostly SRAM inputs over 80 ps)
+   moves            u_store/write_a (from clknet_6_6__leaf_clk_free, 25.5 um to its new leaf
+                    buffer) and u_store/fetch_left[4] (from clknet_6_12__leaf_clk_free); one
+                    tie cell moved 182.6 um onto its flop
+   repair           173 buffers on 171 transition nets; setup repair from -16.7 ps to +1.5 ps
+                    (66 resized, 18 pin swaps, 6 clones); 24 hold buffers;
+                    255 of 7,090 instances touched (208 added, 47 resized)
+   routing          from the guides, one round: 53,162, 5,648, 3,505, 72, 12, 7, 7, 0
+                    violations, 110.6 min at 12 threads, peak 47.8 GB; 0 antenna violations
+   after routing    setup -14.0 ps (23 endpoints), hold -1.2 ps with 9 ps (12 endpoints)
+   vt stage         17 swaps: setup +2.1 ps, hold -1.2 ps with 9 ps (10 endpoints), that is
+                    +1.8 ps with the constraints' 6 ps; 272 instances touched in all
+   vt and final     about 29 minutes together (fill, extraction, reports and GDS)
+
+Own checks on the final database (``make own-checks``, 6_final.odb and
+6_final.spef):
+
+.. code-block:: text
+
+   PASS cell mix      237,812 standard cells, 32,100.2 um2; SLVT 11.47%; hold buffers 9,594,
+                      699.5 um2, 2.18% (cts 9,060, grt 505, eco 29)
+   FAIL clock         transition 45.5 ps at SS and 40.2 at FF (limit 60; 0 of 36,076 pins
+                      over); skew 63.4 ps at SS (limit 50, missed) and 45.8 at FF (met); port
+                      registers 51.0 ps apart at SS (missed) and 33.8 at FF; SRAMs 47.2 ps
+                      before the flops at FF (met); insertion 532.2 to 595.6 ps at SS
+   FAIL ECO budget    59 nets over 90 ps at SS and 19 hold endpoints at FF with 10 ps (worst
+                      -1.6 ps): 78 of 7,090, met; 1 SRAM-input and 2 bus nets over 90 ps;
+                      SRAM-input hold at FF with 10 ps -0.3 ps (one input,
+                      u_store/u_bank_a_matrix_0/u_macro/wd_in[126])
+   PASS reset X, floorplan (utilization 53.31%, aspect 1.499, macros and keep-outs)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-11
+     - route-12c
+     - route-13, closed
+   * - Worst clock transition, SS / FF
+     - 95.4 / 77.2 ps
+     - 119.4 / 109.2 ps
+     - 45.5 / 40.2 ps
+   * - Clock pins over 60 ps, SS / FF
+     - 179 / 30
+     - 201 / 35
+     - 0 / 0
+   * - Skew at the flops, SS / FF (own limit 50 ps)
+     - 72.6 / 43.4 ps
+     - 90.7 / 50.7 ps
+     - 63.4 / 45.8 ps
+   * - Port registers apart, SS / FF (own limit 50 ps)
+     - 58.8 / 41.2 ps
+     - 50.9 / 36.5 ps
+     - 51.0 / 33.8 ps
+   * - SRAM-input nets over 90 ps (base's aim about 85 ps)
+     - 52
+     - 62
+     - 1
+
+Every figure of the table comes back to route-11's or better except the
+skew at FF (45.8 ps against 43.4, within the own 50). Still missed: the
+skew at SS (63.4 ps against 50), the port registers' spread at SS
+(51.0 ps against 50), one SRAM-input and two bus nets over 90 ps, and the
+SRAM-input hold at FF with the ECO's 10 ps (-0.3 ps on one input).
+
+A run of the sign-off command's clocks, electrical and slack groups on this
+final database (``--only clocks,electrical,slack -j 5``, an output folder
+of its own) was started beside the own checks; its outcome is given below.
+The whole sign-off command and the ECO revision were not run.

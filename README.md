@@ -29,14 +29,18 @@ been built and `make signoff` has not run as a whole. There is no
 release.**
 The tree stage now holds every clock net to 40 ps of load transition at SS
 on its estimated wires (`flow/cts_slew.tcl`) and buffers the `ctrl_clk`
-pin. Run route-13 lays the same RTL out with it to detailed routing and
-finishes it without the closure (`make final FLOW_ECO=0`): the clock
-transition is met there, 45.2 ps at SS and 39.6 ps at FF with no clock pin
-over 60 ps, but the flops' skew (84.7 ps at SS, 51.4 at FF) and the port
-registers' spread at SS (51.0 ps) miss the own 50 ps, 72 SRAM-input nets
-are over 90 ps, and the closure, the threshold-voltage stage, the sign-off
-command and the ECO revision have not run on it. Route-12c, built with the
-flows of the commits named below, stays the design of record.
+pin, and the closure holds the SRAM inputs to 80 ps at SS and moves flops
+that the tree builder hung on H-tree nets to leaf nets (`flow/eco.tcl`).
+Run route-13 lays the same RTL out with them through the closure, the
+threshold-voltage stage and GDS (runs/route-13.rst). The own checks on its
+final database meet the clock transition (45.5 ps at SS and 40.2 ps at FF,
+no clock pin over 60 ps), the skew at FF (45.8 ps) and the ECO budget (78
+of 7,090), and miss the skew at SS (63.4 ps against the own 50; route-11
+72.6), the port registers' spread at SS (51.0 ps against 50), the base's
+aim for 1 SRAM-input and 2 bus nets (over 90 ps) and the SRAM-input hold
+at FF with the ECO's 10 ps (-0.3 ps on one input). The whole sign-off
+command and the ECO revision have not run on it, so route-12c, built with
+the flows of the commits named below, stays the design of record.
 The RTL, its testbench, constraints and the whole flow to GDS run at six
 lanes. Run route-12 built the design from synthesis with the flow of commit
 82fe430 (placement -2.7 ps, no overflow, 0 routing violations). Run
@@ -76,8 +80,9 @@ runs/route-11.rst) are given where they differ, and runs eco-6, eco-8 and
 eco-11 (runs/eco-6.rst, runs/eco-8.rst, runs/eco-11.rst) are the post-route
 repairs tried; eco-11 is the ECO revision's first build, not finished. Run
 route-13 (runs/route-13.rst) is the same RTL laid out with the present
-tree stage to detailed routing and finished without the closure; its
-figures are given where they bear on the clock tree and the ECO budget.
+tree stage and closure through GDS, without the sign-off command; its
+own checks' figures are given where they bear on the clock tree and the
+ECO budget.
 
 | Target (specification) | Result | Run |
 |---|---|---|
@@ -94,9 +99,9 @@ figures are given where they bear on the clock tree and the ECO budget.
 | Global routing without overflow | no overflow, 20.76% use | route-12 |
 | Detailed routing, DRC, LVS | 0 violations after seven iterations (86.9 min at 12 threads, route-12), and 0 after the closure's routing from the guides (118.8 min, seven iterations, route-12b); sign-off DRC (0 violations in 185 of 925 windows drawn; 79,341 markers in 16 rules that stock blocks break too, not judged), LVS (metal traced to the cells' pins, SRAMs as black boxes) and routing (0 opens and 0 shorts on 239,025 nets, nothing above M7) passed | route-12c, route-12b, route-12 |
 | Max transition 120 ps | met: worst 119.4 ps at SS in both modes, at clkbuf_leaf_309_clk_free/A; u_ingress/link_subband[0]/D, which route-12b's swap stage had taken to 126.8 ps, is below that worst (117.3 ps in a timing session with the sign-off constraints on a scratch run of the same stage); the closure stage repairs to 110 ps | route-12c, sign-off electrical check; route-12b |
-| Clock transition 60 ps; SRAM offset chosen from the SRAM-input hold margin (at least 36 ps at FF) | missed on route-12c: worst transition on any clock pin 119.4 ps at SS and 109.2 at FF (201 and 35 pins over 60, own check; route-11: 95.4 and 77.2), at leaf-buffer inputs on H-tree bottom nets where one BUFx12f drove up to 23 leaf buffers; met on route-13's routed base before any closure: 45.2 ps at SS and 39.6 at FF, no pin over 60, with skew 84.7 ps at SS and 51.4 at FF and port registers 51.0 ps apart at SS (own limit 50, missed); on route-12c the sign-off clocks check passed, reading the flops' clock pins only: clock transition there at most 34.0 ps at TT (limit 60), port registers of `clk` at most 36.7 ps from their mean at SS, 30.6 at TT and 28.2 at FF (limit 45.2), mean arrival 562.6 ps at SS; own check: SRAMs 54.1 ps early at FF, met (93.5 at SS); skew 90.7 ps at SS and 50.7 at FF (own limit 50, missed), port registers 50.9 ps apart at SS (own limit 50, missed) and 36.5 at FF (met); route-12's sign-off clocks check had failed on port registers up to 77.8 ps from their mean at SS, which route-12b moves (see below) | route-12c, sign-off clocks check, scripts/check_clock.py; route-13 (runs/route-13.rst), scripts/check_clock.py; route-12 |
+| Clock transition 60 ps; SRAM offset chosen from the SRAM-input hold margin (at least 36 ps at FF) | missed on route-12c: worst transition on any clock pin 119.4 ps at SS and 109.2 at FF (201 and 35 pins over 60, own check; route-11: 95.4 and 77.2), at leaf-buffer inputs on H-tree bottom nets where one BUFx12f drove up to 23 leaf buffers; met on route-13's final database after its closure (own check): 45.5 ps at SS and 40.2 at FF, no pin over 60, with skew 63.4 ps at SS (own limit 50, missed) and 45.8 at FF (met), port registers 51.0 ps apart at SS (own limit 50, missed) and SRAMs 47.2 ps early at FF; on route-12c the sign-off clocks check passed, reading the flops' clock pins only: clock transition there at most 34.0 ps at TT (limit 60), port registers of `clk` at most 36.7 ps from their mean at SS, 30.6 at TT and 28.2 at FF (limit 45.2), mean arrival 562.6 ps at SS; own check: SRAMs 54.1 ps early at FF, met (93.5 at SS); skew 90.7 ps at SS and 50.7 at FF (own limit 50, missed), port registers 50.9 ps apart at SS (own limit 50, missed) and 36.5 at FF (met); route-12's sign-off clocks check had failed on port registers up to 77.8 ps from their mean at SS, which route-12b moves (see below) | route-12c, sign-off clocks check, scripts/check_clock.py; route-13 (runs/route-13.rst), scripts/check_clock.py; route-12 |
 | SLVT at most 35% of instances; hold buffers under 8% of cell area | 11.52% SLVT; 9,449 hold buffers, 689.1 um2, 2.15% of the cell area, counted by the stage marks (8,851 from the tree stage, 525 from global routing, 73 from the closure); route-12: 11.52%, 9,468, 2.16% | route-12c, scripts/check_cells.py |
-| ECO budget: nets over 90 ps and hold misses at 10 ps within 3% of the standard cells (7,090) | 128 + 29 = 157 on the routed design, met (hold at FF with 10 ps: worst -3.7 ps at u_ingress/link_subband[3]/D); 62 SRAM-input nets and 2 bus nets over 90 ps, against the base's aim of 85 ps (missed); SRAM inputs' hold at FF with 10 ps met (+0.2 ps); route-12: 122 + 226, 60 and 3, +1.0 ps; route-13's routed base before any closure: 138 + 31, 72 SRAM-input and 1 bus nets over 90 ps, SRAM-input hold -2.4 ps. The closure touched 152 instances (30 of them the port branch's buffers it removed) and the threshold-voltage stage swapped 19 | route-12c, route-13, scripts/check_eco_budget.py |
+| ECO budget: nets over 90 ps and hold misses at 10 ps within 3% of the standard cells (7,090) | 128 + 29 = 157 on the routed design, met (hold at FF with 10 ps: worst -3.7 ps at u_ingress/link_subband[3]/D); 62 SRAM-input nets and 2 bus nets over 90 ps, against the base's aim of 85 ps (missed); SRAM inputs' hold at FF with 10 ps met (+0.2 ps); route-12: 122 + 226, 60 and 3, +1.0 ps; route-13 after its closure, which holds the SRAM inputs to 80 ps: 59 + 19 = 78, 1 SRAM-input and 2 bus nets over 90 ps (missed), SRAM-input hold -0.3 ps on one input (missed). The closure touched 152 instances (30 of them the port branch's buffers it removed) and the threshold-voltage stage swapped 19 | route-12c, route-13, scripts/check_eco_budget.py |
 | Power on the sustained workload, IR drop 2.5% | 192.6 mW on the sustained workload at TT, 73.4 mW of it in the SRAMs (an estimate, since SRAM power is what their Liberty states; route-11: 193.3 mW); static drop 0.90% (6.33 mV) on VDD and 0.81% on VSS, fed at the M7 pins (an estimate) | route-12c, sign-off power and ir checks |
 | Scan shift through every chain, no unknown control output after reset | passed (chains of 3,529 to 3,530 flops and 81; no X, Z or non-low output in 1,383 cycles after reset) | route-12c, scripts/scan_shift_sim.py, scripts/check_reset_x.py |
 | Final netlist equal to the RTL | passed: the sign-off rtl check proves 99 of 99 outputs and 28,493 of 28,493 registers' next states equal to the RTL on route-12c's final netlist (with scan_en at 0); equal to the synthesized netlist (equiv) and passes the bench at gate level (gatesim, 24 of 24) | route-12c, sign-off rtl, equiv and gatesim checks |
