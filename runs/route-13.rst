@@ -232,7 +232,8 @@ Own checks on the final database (``make own-checks``, 6_final.odb and
                       -1.6 ps): 78 of 7,090, met; 1 SRAM-input and 2 bus nets over 90 ps;
                       SRAM-input hold at FF with 10 ps -0.3 ps (one input,
                       u_store/u_bank_a_matrix_0/u_macro/wd_in[126])
-   PASS reset X, floorplan (utilization 53.31%, aspect 1.499, macros and keep-outs)
+   PASS reset X, floorplan (utilization 53.31%, aspect 1.499, macros and keep-outs), scan
+                      shift (chains of 3,529 to 3,530 flops and 81); 26.6 min for all
 
 .. list-table::
    :header-rows: 1
@@ -270,5 +271,11 @@ SRAM-input hold at FF with the ECO's 10 ps (-0.3 ps on one input).
 
 A run of the sign-off command's clocks, electrical and slack groups on this
 final database (``--only clocks,electrical,slack -j 5``, an output folder
-of its own) was started beside the own checks; its outcome is given below.
-The whole sign-off command and the ECO revision were not run.
+of its own) ran beside the own checks. Electrical (13 of 13 items) and
+slack (45 of 45) passed after 34 minutes: setup +2.1 ps at SS in the
+functional mode (u_reducer/u_control.u_maximum.level_1_value[41]/D),
++95.3 ps at TT and +131.4 ps at FF; hold +1.8 ps at SS, +1.4 ps at TT and
++2.4 ps at FF at worst; paths through the SRAMs are estimates. The clocks
+group had not finished after 71 minutes and the run was stopped, so it
+gave no verdict. The whole sign-off command and the ECO revision were not
+run.

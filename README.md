@@ -38,8 +38,10 @@ no clock pin over 60 ps), the skew at FF (45.8 ps) and the ECO budget (78
 of 7,090), and miss the skew at SS (63.4 ps against the own 50; route-11
 72.6), the port registers' spread at SS (51.0 ps against 50), the base's
 aim for 1 SRAM-input and 2 bus nets (over 90 ps) and the SRAM-input hold
-at FF with the ECO's 10 ps (-0.3 ps on one input). The whole sign-off
-command and the ECO revision have not run on it, so route-12c, built with
+at FF with the ECO's 10 ps (-0.3 ps on one input). The sign-off
+command's electrical and slack groups pass on it (setup +2.1 ps at SS,
+hold +1.4 ps at TT at worst); its clocks group was stopped unfinished, and
+the whole sign-off command and the ECO revision have not run on it, so route-12c, built with
 the flows of the commits named below, stays the design of record.
 The RTL, its testbench, constraints and the whole flow to GDS run at six
 lanes. Run route-12 built the design from synthesis with the flow of commit
